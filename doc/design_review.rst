@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. A second reading of the plan
+against the requirements added cases 12 and 13. Each row gives the failing
+case, its severity, the fix, and the bench run or layout run that covers it.
+Bench runs are named as in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one idle clock among the three pairs after pair n, pair n left the
+       shallow tap after 14 clocks instead of 13, and a stream that stopped
+       kept its last pairs inside until the next burst.
+     - high
+     - Rows, sample line and taps move on every clock. An idle clock holds the
+       metrics, shifts each row onto itself and marks the slot empty on a
+       shared slot-valid line. Every pair takes d + 9 clocks.
+     - bench run ``gaps`` (latency of every pair checked, last pair leaves on
+       time) and the latency checks of every run
+   * - 2
+     - A core reset zeroed the target, so an update near a core reset had two
+       outcomes depending on the order.
+     - high
+     - The configuration is reset by ``ring_rst_n`` alone. A core reset clears
+       the datapath only, and a transfer completes during it.
+     - bench runs ``core_reset`` (target kept), ``update_in_reset`` (applied
+       once) and ``ring_reset`` (target returns to zero, traffic goes on)
+   * - 3
+     - The decision fan-out to the survivor rows sat inside the one-clock ACS
+       loop: on IHP at the slow corner about 0.37 ns of row selects on top of
+       a 5.7 to 5.9 ns metric loop.
+     - high
+     - Decisions are registered and cloned, rows load one clock later, tap bits
+       are delayed two clocks, latency unchanged. Carry-save compare, reset and
+       hold folded into the select, fast cells for the ASAP7 loop.
+     - placed timing at the slow corner on both kits, with the ACS loop and
+       the row load reported as their own groups by the stage-balance script
+   * - 4
+     - After a core reset the rebuild used zero context, so the first pairs
+       carried false errors (off by 6.0, 3.0 and 1.0 for the target
+       (1.0, 1.5, 1.0, 0.5)).
+     - medium
+     - Each tap keeps its valid low for the first two valid slots after a core
+       reset.
+     - bench run ``core_reset``: the first output is the third pair accepted,
+       with the model's errors
+   * - 5
+     - For 33 clocks after an update the deep tap rebuilt old-target decisions
+       with new levels, and nothing at the ports marked it.
+     - medium
+     - A one-bit epoch travels with each pair, the core keeps the current and
+       previous level tables, and each pair is rebuilt with its own table. The
+       next switch waits until the older epoch has drained.
+     - bench run ``update_traffic``: every error checked against the pair's
+       own target
+   * - 6
+     - An update could be dropped without a sign, and no spacing held while the
+       core was in reset.
+     - medium
+     - Transfers complete during a core reset and take under 10 ring clocks
+       while the clock ratio is at least four. The specification sets the
+       spacing at 16 ring clocks, which a controller meets because a new target
+       takes 24 shifts.
+     - bench run ``update_spacing``: updates at the minimum spacing all
+       applied, one inside a transfer ignored
+   * - 7
+     - ``SURVIVOR_STEPS`` moves the size by under 2% over 16 to 32 and cannot
+       differ between the kits.
+     - medium
+     - One value for both kits, set after both first syntheses, and the planned
+       size corrected if the counts stay off.
+     - first synthesis of both kits, recorded in the run records
+   * - 8
+     - The first IHP outline guess was about 10% small for 2,300 scan flops.
+     - medium
+     - The outline is computed from the first scan-inserted synthesis.
+     - outline script output and the floorplan check at the first placement
+   * - 9
+     - The first BMU cut put the square and the branch sum 273 ps apart on
+       ASAP7, against 150 ps allowed.
+     - medium
+     - Re-cut: difference and flag, then small squares and products, then one
+       final adder fused with the branch sum.
+     - stage-balance script on the placed database of both kits
+   * - 10
+     - Survivor position 1, the sign of the error and the ring bit order were
+       not fixed.
+     - low
+     - Position 1 holds the row's own pair, the error is the sample minus the
+       level, and the ring order is specified.
+     - every bench run (exact compare with the model)
+   * - 11
+     - Clock-gated registers with a synchronous reset never cleared, and
+       power-up left X at the outputs.
+     - medium
+     - Every gate's enable includes its domain's synchronous reset.
+     - four-state reset simulation and the mid-traffic reset runs
+   * - 12
+     - A ring reset of one ring period during a transfer released the core
+       half of the handshake while the request was still high, so the core
+       reloaded the old target after the reset.
+     - medium
+     - Each reset must be held for at least four clocks of its domain, so the
+       request is cleared before the core half leaves reset.
+     - bench run ``ring_reset_min``: minimum-width ring resets at each phase of
+       a transfer
+   * - 13
+     - The context registers loaded only on a valid output, so after a core
+       reset the third pair was rebuilt with zero context (error0 of 2.0 for
+       g0 = g1 = 1.0, all bits 1, samples 2.0).
+     - medium
+     - The context loads on every valid slot, including the two suppressed
+       ones.
+     - bench run ``core_reset`` (the case above, error 0)
+
+Smaller points now stated in the plan and the interface: the exact clock on
+which each reset ends, both resets applied after a scan test, the sample line
+length of ``SURVIVOR_STEPS`` + 8 stages, and the ASAP7 strap pitch.

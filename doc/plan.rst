@@ -1,0 +1,304 @@
+Indigobird-VD plan
+==================
+
+Indigobird-VD is the read channel's radix-4 early-decision Viterbi detector.
+It takes two equalized samples on every core clock, runs an 8-state trellis
+against a programmable four-tap partial-response target, and gives hard
+decisions at three survivor depths, each with the two sample errors that the
+timing, gain and equalizer loops need. The same SystemVerilog RTL is hardened
+twice, flat and without macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Kit
+     - Core clock
+     - Ring clock
+     - Planned size
+     - Use
+   * - vd_asap7
+     - ASAP7
+     - 1.0 GHz (SS, 0.63 V, 100 C)
+     - 100 MHz
+     - about 45,000 cells
+     - nearline disk SoC, one per read channel
+   * - vd_ihp
+     - IHP SG13G2
+     - 168 MHz (slow, 1.08 V, 125 C)
+     - 25 MHz
+     - about 30,000 cells
+     - tape read-channel ASIC, sixteen instances
+
+Each core clock is half the channel bit rate (2.0 Gb/s on disk, 336 Mb/s per
+tape track), so the detector decides two bits every clock. What is seen at the
+ports, clock by clock, is in the interface document. This document gives the
+structure, the budgets and the physical plan.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Input stage
+     - registers ``in_valid`` and the sample pair, with cloned sample registers
+       for the fan-out to 32 squared-error units
+   * - Branch-metric unit
+     - 32 squared-error units (16 levels for each sample) and 32 branch sums,
+       in three stages
+   * - Add-compare-select
+     - 8 states, each a 4-way modulo compare of 12-bit candidates in one clock;
+       registered and cloned decisions
+   * - Survivor exchange
+     - 8 rows of ``SURVIVOR_STEPS`` pairs, loaded one clock after the metrics,
+       with shared slot-valid and epoch lines
+   * - Best-state finder
+     - pipelined 8-to-1 modulo minimum in three stages
+   * - Decision taps
+     - shallow (depth 4), mid (10) and deep (``SURVIVOR_STEPS``): select the
+       pair, rebuild both ideal samples, form the saturated errors
+   * - Sample line
+     - carries each sample pair to the error stage of every tap
+   * - Target ring
+     - 24-bit shift register, holding register and request on ``ring_clk``
+   * - Target shadow
+     - core target register, current and previous level tables, epoch bit,
+       acknowledge and drain counter, reset by the ring reset
+
+Metric width
+~~~~~~~~~~~~
+
+A squared error saturates at 255 quarter units and a branch adds two, so a
+branch metric is at most 510. Every state can be reached from every other in
+two clocks and branch metrics are never negative, so the eight state metrics
+never spread by more than two branches, 1020. The four candidates of one
+add-compare-select then differ by at most 1020 + 510 = 1530, which is below
+2048. The sign of a 12-bit difference therefore orders any two candidates or
+any two states correctly, and the metrics can wrap freely without
+renormalization ("VLSI Design of EPR-4 Viterbi Decoder for Magnetic Disk Read
+Channel", section III.2). After reset every metric is zero.
+
+Squarer
+~~~~~~~
+
+A difference of 8.0 or more saturates, so the squarer sees the 6-bit
+magnitude ``m`` in eighths and a flag. We split ``m = 8a + b`` with 3-bit
+``a`` and ``b``, so that
+
+.. code-block:: text
+
+   m*m = 64*a*a + 16*a*b + b*b,   floor(m*m/16) = 4*a*a + a*b + floor(b*b/16)
+
+``4*a*a + floor(b*b/16)`` is a concatenation of two small squares, and
+``a*b`` is a 3-by-3 product. The branch metric then adds four short terms and
+two saturation overrides, which fits the final stage together with the
+branch sum.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - input
+     - ``in_valid`` and samples registered
+   * - 1
+     - BMU 1
+     - ``y - L`` for 32 units, magnitude and saturation flag
+   * - 2
+     - BMU 2
+     - small squares and the 3-by-3 products
+   * - 3
+     - BMU 3
+     - final adders fused with the 32 branch sums
+   * - 4
+     - ACS
+     - metrics and registered decisions
+   * - 5
+     - survivor
+     - rows loaded, the pair at position 1
+   * - 4 + d
+     - 
+     - the pair at position d, tap bits then delayed 2 clocks
+   * - 4 + d to 6 + d
+     - finder 1 to 3
+     - 8 to 4 to 2 to 1 over the metrics of edge 3 + d
+   * - 7 + d
+     - select
+     - decision pair of the best state
+   * - 8 + d
+     - rebuild
+     - the two ideal levels from the pair and its context
+   * - 9 + d
+     - error
+     - saturated errors into the output registers
+
+The latency is d + 9 clocks, 13, 19 and 33 at d = 4, 10 and 24, which are
+exactly the required ceilings, so no stage can be added anywhere. The finder
+works on the metrics of the clock before the rows reach position d, which
+belong to the same trellis step. One finder serves all three taps because each
+tap only reads a different position of the same rows.
+
+The feed-forward stages (BMU 1 to 3, finder 1 to 3, select, rebuild and error)
+must have worst setup paths within 15% of the period of one another at the slow
+corner, 150 ps on ASAP7 and 893 ps on IHP. Work is therefore moved across the
+cut points when one stage is long, rather than adding a stage. The
+add-compare-select loop, the row load and registers that only delay data are
+not feed-forward stages for this rule.
+
+Critical loops
+~~~~~~~~~~~~~~
+
+The add-compare-select closes on itself in one clock through each state's
+four predecessors. The candidates are compared in carry-save form, as the sign
+of ``M_i + B_i - M_j - B_j``, in parallel with the candidate sums, and the
+synchronous reset and the hold for an empty slot are folded into an AND-OR
+select, so the loop is an adder, a compare and one select deep. Decisions are
+registered and the rows load one clock later, so each decision's fan-out to
+its whole row is outside the loop. Decision and input sample registers are
+cloned in the RTL and kept apart through synthesis. On ASAP7 the loop's cone
+may use LVT or SLVT cells within the 28% SLVT limit.
+
+Survivor depth and size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``SURVIVOR_STEPS`` is one package parameter for both kits, because both harden
+the same RTL with the same latency. It was chosen within 16 to 32 from the
+first synthesis of both kits (see the run records). One step costs about
+8 x 2 row flops with their 4:1 multiplexers and 12 sample-line flops, so the
+parameter moves the size by under 2% over its range.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ASAP7
+     - IHP
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 5.952 ns
+     - core
+   * - ``ring_clk``
+     - 10 ns
+     - 40 ns
+     - target ring, asynchronous to ``clk``
+   * - both, in shift mode
+     - 10 ns
+     - 40 ns
+     - scan shift
+
+Setup uncertainty is 30 ps on ASAP7 and 180 ps on IHP, hold uncertainty 8 ps
+and 50 ps, on every clock. Timing is signed off in the modes func and shift at
+the slow and fast corners with 5% on-chip variation.
+
+Both resets are asynchronous at the pins and pass through two-flop
+synchronizers in each domain that they reach. Every flop has a synchronous
+reset or none, because ASAP7's scan flops have no asynchronous reset, so the
+clocks must run during reset. The configuration (ring register, holding
+register, target, level tables, epoch and handshake) belongs to the ring reset,
+and the core reset clears the datapath only. The clock ratio must be at least
+four (it is 10 on ASAP7 and 6.7 on IHP).
+
+The only crossings are the request and the acknowledge of the four-phase
+handshake, each through a two-flop synchronizer, and the holding register,
+which is stable whenever the core samples it. They are bounded in the
+constraints with ``set_max_delay -ignore_clock_latency`` at one core period
+and have no hold check.
+
+Clock gates sit behind the ``vd_clock_gate`` wrapper, one file for each kit
+(ASAP7 ``ICGx1_ASAP7_75t_R``, IHP ``sg13g2_slgcp_1``), with ``scan_en`` as
+their test enable. The ring register, the holding register, the target
+register, the level tables and each tap's output data registers are gated.
+Each gate's enable includes its domain's synchronous reset.
+
+Scan
+----
+
+Full scan uses eight chains of at most 500 flops. Chain 7 holds the ring
+domain and chains 0 to 6 the core, so no chain changes clock. Flops are
+swapped for scan flops after the floorplan and stitched by location after
+global placement, and no chain ends on a synchronizer's first stage. The scan
+ports are declared in the RTL, with ``scan_out`` tied low until the chains are
+stitched.
+
+Floorplan
+---------
+
+The outline is an L: a 2:1 bounding box W x H with its north-east quarter
+(W/2 x H/2) notched for the ADC and timing-recovery neighbor. The core area of
+the L is 0.75 W H = 1.5 H^2. It is sized for 58% utilization of the
+scan-inserted cell area of the first synthesis, so
+
+.. code-block:: text
+
+   H = sqrt(A_scan / (0.58 * 1.5)),   W = 2 H
+
+where ``A_scan`` is the synthesized cell area with every flop counted at the
+area of its scan twin. The die is drawn as a polygon with the notch corner at
+the centre of the box, and rows, sites and notch edges sit on the kit's grids.
+The outline script prints the figures that it used, and the run records give
+the outline of each kit.
+
+Data flows west to east and ends at the notch corner and the south edge. The
+input registers sit at the west edge and the branch-metric unit fills the west
+half. The add-compare-select and the finder sit just south-west of the notch
+corner, the shallow tap at that corner with its pins on the two notch edges,
+and the survivor rows run east from there through the south-east quadrant. The
+mid and deep taps sit above their south pins. The target ring and shadow sit in
+the north-west quadrant under their north pins.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Interface
+     - Side
+   * - ``clk``, ``rst_n``, samples
+     - west
+   * - shallow tap
+     - notch edges (the west-facing and the north-facing edge of the notch)
+   * - mid tap, deep tap (east of mid)
+     - south
+   * - target ring, scan
+     - north
+
+Signals route on M1 to M7 (ASAP7) and Metal1 to Metal5 (IHP). Power straps run
+on M8 and M9, and on TopMetal1 and TopMetal2, down to the rails, with the
+block's supply pins on the top layer. Static drop is at most 2% (ASAP7) and
+3% (IHP) on each rail.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ASAP7
+     - IHP
+   * - samples, input delay
+     - 0.4 ns
+     - 2.4 ns
+   * - shallow tap, output delay
+     - 0.45 ns
+     - 2.7 ns
+   * - mid and deep taps, output delay
+     - 0.5 ns
+     - 3.0 ns
+   * - ring data
+     - 5 ns
+     - 20 ns
+
+Budgets count from the mean clock arrival at the registers, in func mode.
+Every port is driven by ``BUFx2_ASAP7_75t_R`` (ASAP7) or ``sg13g2_buf_2``
+(IHP) and loaded with 3 fF or 10 fF.

@@ -1,0 +1,280 @@
+Verification
+============
+
+Indigobird-VD is checked at its ports by one self-checking testbench,
+``tb/vd_tb.sv`` (module ``vd_tb``). The bench does two jobs. It plays the test
+cases that the reference model (``model/vd_model.py``) writes into
+``tests/cases/``, comparing every output on every clock with the model's
+values, and it runs its own checks of latency, reset and ring behaviour,
+written from "Indigobird-VD interface" and independent of the model. The
+bench was written from that specification and does not look inside the
+design, so the same bench runs on the RTL and on both kits' netlists.
+
+How the bench works
+-------------------
+
+A case is a list of inputs and expected outputs for each clock, one file pair
+for each clock domain. The bench reads them with ``$readmemh``, drives ``clk``
+and ``ring_clk`` itself and applies one stimulus line per clock. Both clocks
+start low at time 0. ``scan_en`` and ``scan_in`` stay at 0.
+
+.. list-table:: Event times in a case (``T`` and ``Tr`` are the core and ring periods, ``k`` and ``j`` the line numbers)
+   :header-rows: 1
+
+   * - Event
+     - Core
+     - Ring
+   * - stimulus line applied
+     - ``k*T``
+     - ``j*Tr + T/4``
+   * - rising edge
+     - ``k*T + T/2``
+     - ``j*Tr + Tr/2 + T/4``
+   * - expected line compared
+     - ``k*T + 3T/4``
+     - ``j*Tr + 3Tr/4 + T/4``
+
+The ring times are shifted by ``T/4`` so that no ring event falls on a core
+edge on either kit. The periods come from ``clocks.hex`` in the case folder
+(ASAP7: 1000 ps and 10000 ps, IHP: 5952 ps and 40000 ps), and the run stops
+with a failure if ``+period_ns`` differs from the core period by more than
+1 ps.
+
+.. list-table:: Case files (plain ``$readmemh`` text, one hex word per line)
+   :header-rows: 1
+
+   * - File
+     - Line 0
+     - Following lines
+   * - ``NAME.core_in.hex``
+     - N, the number of core cycles (8 digits)
+     - N lines of 4 digits: ``{2'b00, rst_n, in_valid, in_sample1, in_sample0}``
+   * - ``NAME.core_out.hex``
+     - cycle 0
+     - N lines of 15 digits: bit 59 check, bits 58:57 zero, then deep (56:38), mid (37:19) and shallow (18:0)
+   * - ``NAME.ring_in.hex``
+     - J, the number of ring cycles (8 digits)
+     - J lines of 1 digit: ``{ring_rst_n, ring_update, ring_in, ring_shift}``
+   * - ``NAME.ring_out.hex``
+     - ring cycle 0
+     - J lines of 1 digit: ``{check, 2'b00, ring_out}``
+
+Each tap's 19 bits are ``{valid, bits[1:0], error1[7:0], error0[7:0]}``. A
+line with its check bit set is compared in full, valid or not, so the values
+that a tap holds while its valid is low are checked as well. The check bit is
+0 until the edge after the one at which the relevant reset first acts. This
+lets the gate-level runs start from random or all-ones register states.
+``scan_out`` is never compared. The ring lines cover at least the time of the
+core lines, and whichever clock finishes first keeps running with its last
+line held.
+
+The bench rejects a case whose files are missing, short, long or out of
+range before it starts the clocks, and it fails a run in which no cycle was
+compared. The first 20 mismatches are printed with their time, cycle, port,
+expected and actual value, and the run ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Own checks
+----------
+
+The own checks use only the stimulus and the rules of the specification.
+They start at the first edge at which the core reset (or, for the ring, the
+ring reset) acts, that is the first edge ``m`` for which the reset was sampled
+low at edge ``m-2``. A pair is accepted at edge ``m`` when ``in_valid`` is high
+and ``rst_n`` was sampled high at edge ``m-2``. A reset that acts at a later
+edge clears every pair that has not yet left a tap.
+
+For every tap the bench keeps the list of accepted pairs in order. The first
+two pairs after each core reset are never output. Every other pair must leave
+the tap exactly ``d + 9`` clocks after it was accepted, where ``d`` is 4, 10 or
+``vd_pkg::SURVIVOR_STEPS`` (13, 19 and 33 clocks at 24 steps). When a tap's
+valid rises, the oldest pair outstanding is taken as the one it belongs to,
+and its latency is measured from there. A late, early, missing or extra
+output therefore shows up as a latency failure at the clock where it happens.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - latency
+     - a tap outputs a pair other than ``d + 9`` clocks after it was accepted, or gives no output at that clock
+   * - first pairs after a core reset
+     - a tap outputs the first or second pair accepted after the reset
+   * - valid count
+     - a tap's valid is high with no accepted pair outstanding, or in more clocks than pairs were accepted
+   * - core reset
+     - any tap output (valid, bits or errors) is not zero after an edge at which the core reset acts
+   * - held outputs
+     - ``*_bits`` or ``*_error*`` change after an edge that leaves the tap's valid low
+   * - target ring
+     - ``ring_out`` differs from a 24-bit model of the ring register (cleared by the ring reset, ``{ring_in, R[23:1]}`` on a shift, ``ring_out = R[0]``)
+
+The levels, the errors and the handshake are checked only against the
+model's expected values, because predicting them needs the model itself.
+
+Runs
+----
+
+There is one case for each run, with the same name in ``tests/cases/asap7``
+and ``tests/cases/ihp``. Every case starts with both resets low for at least
+six ring clocks and keeps the run short. The eleven runs together take about
+half a second in Verilator on either kit, against the 40 s budget.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+     - Design review finding
+   * - ``workload``
+     - A target is loaded through the ring (24 shifts and ``ring_update``), followed by 1600 pairs on consecutive clocks and an idle tail until the deep tap is empty. This run gives the figures and the activity for power.
+     - 1
+   * - ``gaps``
+     - Random one-clock gaps, gaps of 40 to 70 clocks (longer than the deep latency), a single pair and a stream that stops.
+     - 1
+   * - ``core_reset``
+     - Core resets of 4, 5 and 6 clocks in traffic keep the target, with a pair at the first accepting edge ``k+2`` and none at ``k+1``. Around one reset the target is (1.0, 1.0, 0, 0) with all bits 1 and samples at 2.0, so the third pair after the reset is the first output and its errors are 0.
+     - 2, 4, 11
+   * - ``ring_reset``
+     - A ring reset of 5 ring clocks in traffic sets the levels to zero while traffic goes on. A shift and update arrive on the first ring edge out of reset and none on the edge before, and a new target is loaded after that.
+     - 2, 11
+   * - ``update_in_reset``
+     - A ``ring_update`` while the core is in reset is applied exactly once, and traffic follows.
+     - 2, 6
+   * - ``update_traffic``
+     - Two updates with a pair on every clock. Every error is checked against the target that its own pair used.
+     - 5
+   * - ``update_spacing``
+     - Updates 16 ring clocks apart are all applied, and one issued during a transfer is ignored.
+     - 6
+   * - ``extremes``
+     - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875.
+     - none
+   * - ``ties_wrap``
+     - Ties in the add-compare-select and the best-state finder (all-zero target, samples halfway between levels), and large branch metrics that make the 12-bit metrics wrap many times.
+     - none
+   * - ``ring_shift``
+     - 300 ring clocks of random shifting with ``ring_out`` compared on every ring clock and ``ring_shift`` sometimes low, then updates.
+     - 10
+   * - ``ring_reset_min``
+     - Ring resets of exactly 4 ring clocks hit a transfer with the request just raised, with request and acknowledge high, and with the request low and the acknowledge still high. After each, the target and all levels must be zero and the old target is never reloaded. A normal update follows.
+     - 2
+
+The design review, finding 10 (survivor position 1, the error sign and the
+ring bit order), is covered by every run, since each of them fails if any of
+the three is reversed. Findings 3, 7, 8 and 9 of the design review concern
+timing, size and floorplan and are covered by the flow, not by the bench.
+
+Figures
+-------
+
+The ``workload`` run prints the figures that the sign-off limits read. The
+bench finds the sustained window itself, as the longest run of pairs accepted
+on consecutive clocks.
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Limit
+     - ASAP7 and IHP
+   * - ``FIGURE bits_per_clock``
+     - 2 times the deep outputs of the sustained window, divided by the clocks from the first of them to the last
+     - at least 2.0
+     - 2.0000
+   * - ``FIGURE latency_shallow``
+     - largest shallow latency measured, in clocks
+     - at most 13
+     - 13
+   * - ``FIGURE latency_mid``
+     - largest mid latency measured
+     - at most 19
+     - 19
+   * - ``FIGURE latency_deep``
+     - largest deep latency measured
+     - at most ``survivor_steps + 9``
+     - 33
+   * - ``FIGURE survivor_steps``
+     - ``vd_pkg::SURVIVOR_STEPS``
+     - 16 to 32
+     - 24
+
+The workload case must give at least 1500 deep outputs in the sustained
+window, or the run fails rather than print a figure from too short a stream.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs every entry of
+the bench's plusargs in the design description, adding ``+period_ns`` last:
+
+.. code-block:: sh
+
+   signoff run signoff/vd_asap7.toml --only design,bench
+   signoff run signoff/vd_ihp.toml --only design,bench
+
+Each plusargs entry names a run and its kit folder, for example
+``+test=gaps +cases=tests/cases/asap7``. To run one case by hand on ASAP7, the
+kit's own cell model provides the clock gate:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 3 \
+       --top-module vd_tb --Mdir build/tb/asap7 \
+       $(cat rtl/FILES.txt) \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+       tb/vd_tb.sv
+   build/tb/asap7/Vvd_tb +test=gaps +cases=tests/cases/asap7 +period_ns=1
+
+The IHP kit's Verilog model of ``sg13g2_slgcp_1`` does not build in
+Verilator, so for IHP either use the sign-off command, which makes its cell
+models from Liberty, or give Verilator a small latch model of the cell
+(``GCLK = CLK & enable``, with ``enable`` latched from ``GATE | SCE`` while
+``CLK`` is low) in a build folder. Use ``rtl/ihp/vd_clock_gate.sv`` in place
+of the ASAP7 wrapper and ``+period_ns=5.952``.
+
+A run that has not finished by the end of its last line plus eight ring
+clocks is stopped by the bench's watchdog with ``BENCH FAIL``.
+
+Showing that the bench fails
+----------------------------
+
+Each check was made to fail once on a bad input. The faults were planted in
+copies under ``build/tb/`` (ASAP7, RTL), and none of them is committed.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - one expected ``deep_error0`` changed in a copy of the workload case
+     - ``MISMATCH ... core cycle 1000: deep_error0 expected 3 got 2``, ``BENCH FAIL``
+   * - one expected ``shallow_bits`` changed in a clock with valid low, and one expected ``ring_out`` flipped (gaps)
+     - two mismatches, ``BENCH FAIL``
+   * - a core output file five lines short
+     - rejected before the clocks start, ``BENCH FAIL``
+   * - bench built with a deep depth of ``SURVIVOR_STEPS + 1``
+     - ``deep latency is 33 clocks ..., expected 34`` on 1599 pairs, no mismatch, ``BENCH FAIL``
+   * - design wrapped so that the deep tap is one clock late
+     - ``no deep output for the pair accepted at edge 418`` and ``deep latency is 34 clocks``, ``BENCH FAIL``
+   * - design wrapped so that ``ring_out`` is one ring clock late, with the expected ring checks cleared
+     - 120 ring model failures, ``BENCH FAIL``
+   * - watchdog set to half the run time
+     - ``BENCH FAIL: watchdog expired``
+
+What the bench does not cover
+-----------------------------
+
+- Scan shift. ``scan_en`` is held low and ``scan_out`` is never compared. The
+  shift simulation through every chain is a separate project script.
+- Gate-level timing. The gate-level runs of the sign-off command use cells
+  without delay, and timing is judged by static timing analysis.
+- X-propagation. Verilator has two-state values, so an output that would be
+  unknown after reset is not seen here. The four-state reset simulation in
+  Icarus covers the control outputs.
+- The handshake and the level tables are not observed directly. Their effect
+  on the errors is compared with the model, but the bench has no own check of
+  when an update takes effect.
+- Clock ratios other than the two kits' nominal periods are not run.

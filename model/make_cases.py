@@ -1,0 +1,716 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases in tests/cases/<kit>/ from the reference model."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import vd_model as vd  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+KITS = {"asap7": (1000, 10000), "ihp": (5952, 40000)}
+
+# Targets in eighths, g0 first
+MAIN_TARGET = (10, 7, 4, 2)
+SECOND_TARGET = (8, 11, 3, -2)
+THIRD_TARGET = (12, 4, -4, -3)
+FLAT_TARGET = (8, 8, 0, 0)
+NEGATIVE_TARGET = (-32, -32, -32, -32)
+POSITIVE_TARGET = (31, 31, 31, 31)
+ALTERNATING_TARGET = (31, -32, 31, -32)
+
+RESET_LINES = 8
+TRANSFER_LINES = 8
+DRAIN_CLOCKS = 60
+
+
+class Channel:
+    def __init__(self, rng, noise=2):
+        self.rng = rng
+        self.noise = noise
+        self.history = (0, 0, 0)
+
+    def pair(self, levels, bits=None, noise=None):
+        noise = self.noise if noise is None else noise
+        b0, b1 = bits if bits else (self.rng.randrange(2), self.rng.randrange(2))
+        a1, a2, a3 = self.history
+        y0 = levels[8 * b0 + 4 * a1 + 2 * a2 + a3] + self.rng.randint(-noise, noise)
+        y1 = levels[8 * b1 + 4 * b0 + 2 * a1 + a2] + self.rng.randint(-noise, noise)
+        self.history = (b1, b0, a1)
+        return max(-32, min(31, y0)), max(-32, min(31, y1))
+
+
+class Case:
+    def __init__(self, name, kit, steps, seed):
+        self.name = name
+        self.kit = kit
+        self.steps = steps
+        self.core_period, self.ring_period = KITS[kit]
+        self.rng = random.Random(seed)
+        self.channel = Channel(self.rng)
+        self.core = []
+        self.ring = []
+        self.levels_after = None
+        self.facts = []
+
+    # Clock conversion
+
+    def ring_edge_time(self, j):
+        return j * self.ring_period + self.ring_period // 2 + self.core_period // 4
+
+    def core_after_ring(self, j):
+        return (self.ring_edge_time(j) - self.core_period // 2) // self.core_period + 1
+
+    def ring_line_at_core(self, k):
+        return (k * self.core_period + self.core_period // 2 - self.core_period // 4) // self.ring_period
+
+    def core_span_of_ring(self, lines):
+        return math.ceil(lines * self.ring_period / self.core_period)
+
+    # Ring program
+
+    def ring_add(self, count=1, rst_n=1, update=0, data=0, shift=0):
+        for _ in range(count):
+            self.ring.append(vd.ring_line(rst_n, update, data, shift))
+
+    def ring_until(self, j):
+        assert len(self.ring) <= j, f"{self.name}: ring program already at {len(self.ring)}, wanted {j}"
+        self.ring_add(j - len(self.ring))
+
+    def ring_shift_word(self, word, bits=vd.RING_BITS):
+        for position in range(bits):
+            self.ring_add(data=(word >> position) & 1, shift=1)
+
+    def ring_load(self, target):
+        self.ring_shift_word(vd.ring_word(target))
+        update_line = len(self.ring)
+        self.ring_add(update=1)
+        return update_line
+
+    def start(self):
+        self.ring_add(RESET_LINES, rst_n=0)
+        self.ring_add(1)
+        self.core_reset_lines = self.core_span_of_ring(RESET_LINES)
+
+    # Target schedule from the handshake alone
+
+    def plan(self, core_count):
+        self.ring_until(max(len(self.ring), math.ceil(core_count * self.core_period / self.ring_period) + 1))
+        idle = [vd.core_line(1, 0, 0, 0)] * core_count
+        levels_after = []
+
+        def observe(kind, index, detector, reset):
+            if kind == "core":
+                levels_after.append(detector.current)
+
+        vd.simulate(idle, self.ring, self.core_period, self.ring_period, self.steps, observer=observe,
+                    datapath=False)
+        self.levels_after = levels_after
+
+    def levels_at(self, k):
+        return self.levels_after[min(k, len(self.levels_after) - 1)]
+
+    # Core program
+
+    def core_add(self, rst_n, valid, sample0, sample1):
+        self.core.append(vd.core_line(rst_n, valid, sample0, sample1))
+
+    def random_sample(self):
+        return self.rng.randrange(-32, 32)
+
+    def core_initial_reset(self):
+        for _ in range(self.core_reset_lines):
+            self.core_add(0, 0, self.random_sample(), self.random_sample())
+
+    def core_idle(self, count):
+        for _ in range(count):
+            self.core_add(1, 0, self.random_sample(), self.random_sample())
+
+    def core_until(self, k):
+        assert len(self.core) <= k, f"{self.name}: core program already at {len(self.core)}, wanted {k}"
+        self.core_idle(k - len(self.core))
+
+    def core_pair(self, rst_n=1, valid=1, bits=None, noise=None, samples=None):
+        if samples is None:
+            samples = self.channel.pair(self.levels_at(len(self.core)), bits, noise)
+        self.core_add(rst_n, valid, *samples)
+
+    def core_stream(self, count, gap=0.0, **options):
+        for _ in range(count):
+            self.core_pair(**options)
+            if gap and self.rng.random() < gap:
+                self.core_idle(1)
+
+    def core_reset(self, count, **options):
+        """Hold rst_n low for count clocks with pairs offered, then none at k + 1."""
+        for _ in range(count):
+            self.core_pair(rst_n=0, **options)
+        self.core_pair(**options)
+        self.core_idle(1)
+
+    def finish(self):
+        self.core_idle(DRAIN_CLOCKS)
+        needed = math.ceil(len(self.core) * self.core_period / self.ring_period) + 1
+        self.ring_add(max(0, needed - len(self.ring)))
+
+    # Reference run
+
+    def run(self):
+        stats = {
+            "latency": {name: set() for name in vd.TAP_NAMES},
+            "outputs": {name: 0 for name in vd.TAP_NAMES},
+            "accepted": 0,
+            "switch_edges": [],
+            "load_edges": [],
+            "core_reset_edges": 0,
+            "ring_reset_edges": 0,
+        }
+        state = {"in_valid": 0, "switches": 0, "loads": 0}
+
+        def observe(kind, index, detector, reset):
+            if kind == "ring":
+                stats["ring_reset_edges"] += int(bool(reset))
+                return
+            core_reset, _ = reset
+            stats["core_reset_edges"] += int(bool(core_reset))
+            stats["accepted"] += detector.in_valid
+            for name, tap in zip(vd.TAP_NAMES, detector.taps):
+                if tap.valid:
+                    stats["outputs"][name] += 1
+                    stats["latency"][name].add(index - tap.tag)
+            if detector.switches != state["switches"]:
+                stats["switch_edges"].append(index)
+            if detector.loads != state["loads"]:
+                stats["load_edges"].append(index)
+            state["switches"] = detector.switches
+            state["loads"] = detector.loads
+            stats["metric_wraps"] = max(stats.get("metric_wraps", 0), detector.metric_wraps)
+            stats["final_target"] = detector.target
+
+        self.core_words, self.ring_words = vd.simulate(self.core, self.ring, self.core_period, self.ring_period,
+                                                       self.steps, observer=observe)
+        self.stats = stats
+        return stats
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        core_in = [f"{len(self.core):08x}"] + [f"{line:04x}" for line in self.core]
+        ring_in = [f"{len(self.ring):08x}"] + [f"{line:01x}" for line in self.ring]
+        files = {
+            "core_in": core_in,
+            "core_out": [f"{word:015x}" for word in self.core_words],
+            "ring_in": ring_in,
+            "ring_out": [f"{word:01x}" for word in self.ring_words],
+        }
+        for suffix, lines in files.items():
+            (folder / f"{self.name}.{suffix}.hex").write_text("\n".join(lines) + "\n")
+
+
+# Handshake probes
+
+def handshake_trace(case, ring_lines):
+    core_count = math.ceil(len(ring_lines) * case.ring_period / case.core_period) - 1
+    idle = [vd.core_line(1, 0, 0, 0)] * core_count
+    ring_records = []
+    core_records = []
+
+    def observe(kind, index, detector, reset):
+        if kind == "ring":
+            ring_records.append((index, bool(reset), detector.req, detector.ack_sync[1], detector.loads))
+        else:
+            core_records.append((index, bool(reset[1]), detector.ack, detector.req, detector.loads))
+
+    vd.simulate(idle, ring_lines, case.core_period, case.ring_period, case.steps, observer=observe, datapath=False)
+    return ring_records, core_records
+
+
+def reset_phase(case, update_line, offset):
+    """Handshake state seen by the first ring and core edges at which a 4-line ring reset acts."""
+    lines = list(case.ring[:update_line + 1])
+    while len(lines) < update_line + offset:
+        lines.append(vd.ring_line(1, 0, 0, 0))
+    lines[update_line + offset:] = [vd.ring_line(0, 0, 0, 0)] * 4
+    if offset == 0:
+        lines[update_line] = vd.ring_line(0, 1, 0, 0)
+    lines += [vd.ring_line(1, 0, 0, 0)] * 6
+    ring_records, core_records = handshake_trace(case, lines)
+
+    ring_act = next(i for i, record in enumerate(ring_records) if record[1] and record[0] > update_line)
+    _, _, ring_req, ring_ack_sync, _ = ring_records[ring_act - 1]
+    first_core = case.core_after_ring(update_line - 1)
+    core_act = next(i for i, record in enumerate(core_records) if record[1] and record[0] >= first_core)
+    _, _, core_ack, _, loads_before = core_records[core_act - 1]
+    req_at_core = core_records[core_act][3]
+    loads_at_update = core_records[first_core - 1][4]
+    loaded = loads_before != loads_at_update
+    return {"ring_req": ring_req, "ring_ack_sync": ring_ack_sync, "core_ack": core_ack,
+            "req_at_core": req_at_core, "loaded": loaded}
+
+
+# The core half of a ring reset acts two core clocks after the pin, long before
+# the ring half, so each phase is named by what each domain holds when its own
+# reset first acts.
+PHASES = {
+    "request just raised": lambda s: s["ring_req"] and not s["core_ack"] and not s["loaded"],
+    "request and acknowledge high": lambda s: s["ring_req"] and s["core_ack"] and s["req_at_core"],
+    "request low, acknowledge still high": lambda s: not s["ring_req"] and s["core_ack"],
+}
+
+
+# The cases
+
+def traffic_start(case, update_line):
+    return case.core_after_ring(update_line + TRANSFER_LINES)
+
+
+def case_workload(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    case.plan(begin + 1700)
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(1600)
+    case.window = (begin, begin + 1600)
+    case.finish()
+    case.facts.append("target (10, 7, 4, 2) through the ring, then 1600 pairs on consecutive clocks")
+
+
+def case_gaps(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    case.plan(begin + 1600)
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(400, gap=0.3)
+    case.core_idle(45)
+    case.core_stream(150, gap=0.15)
+    case.core_idle(70)
+    case.core_stream(3)
+    case.core_idle(40)
+    case.core_stream(1)
+    case.core_idle(40)
+    case.core_stream(300)
+    case.finish()
+    case.facts.append("random one-clock gaps, gaps of 40 to 70 clocks, a single pair and a stream that stops")
+
+
+def case_core_reset(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+
+    # target (1.0, 1.0, 0, 0) is loaded while the first segment runs
+    first_segment = begin + 200 + 7 + 250
+    update_flat = case.ring_line_at_core(first_segment) - 2
+    case.ring_until(update_flat - 24)
+    update_flat = case.ring_load(FLAT_TARGET)
+    flat_begin = traffic_start(case, update_flat)
+    case.plan(flat_begin + 1000)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(200)
+    case.core_reset(5)
+    case.core_stream(250)
+    case.core_until(flat_begin)
+    case.core_stream(100)
+    case.core_reset(6, samples=(16, 16))
+    case.core_stream(60, samples=(16, 16))
+    case.core_stream(100, gap=0.2)
+    case.core_reset(4)
+    case.core_stream(150, gap=0.2)
+    case.finish()
+    case.facts.append("core resets of 5, 6 and 4 clocks in traffic, pairs offered during reset, none at k + 1")
+    case.facts.append("target (1.0, 1.0, 0, 0) with all bits 1 at 2.0 around the 6-clock reset")
+
+
+def case_ring_reset(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+
+    reset_line = update + 30
+    case.ring_until(reset_line)
+    case.ring_add(5, rst_n=0)
+    case.ring_add(2)
+    word = vd.ring_word(SECOND_TARGET)
+    case.ring_add(update=1, data=word & 1, shift=1)
+    case.ring_shift_word(word >> 1, vd.RING_BITS - 1)
+    second_update = len(case.ring)
+    case.ring_add(update=1)
+    end = traffic_start(case, second_update) + 300
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(end - begin)
+    case.finish()
+    case.facts.append("ring reset of 5 ring clocks in traffic, shift and update on the first edge out of reset")
+    case.facts.append(f"ring reset lines {reset_line} to {reset_line + 4}, access at line {reset_line + 7}, "
+                      f"new target (8, 11, 3, -2) updated at line {second_update}")
+
+
+def case_update_in_reset(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    reset_begin = begin + 200
+    second_update = case.ring_line_at_core(reset_begin) + 4
+    case.ring_until(second_update - 24)
+    case.ring_load(SECOND_TARGET)
+    reset_end = case.core_after_ring(second_update + 14)
+    case.plan(reset_end + 400)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(200)
+    case.core_reset(reset_end - reset_begin)
+    case.core_stream(300, gap=0.1)
+    case.finish()
+    case.reset_window = (reset_begin, reset_end + 2)
+    case.facts.append(f"ring_update at line {second_update} while rst_n is low for {reset_end - reset_begin} clocks")
+
+
+def case_update_traffic(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    second_update = case.ring_line_at_core(begin + 250)
+    case.ring_until(second_update - 24)
+    case.ring_load(SECOND_TARGET)
+    case.ring_add(5)
+    third_update = case.ring_load(THIRD_TARGET)
+    end = traffic_start(case, third_update) + 300
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(end - begin)
+    case.finish()
+    case.facts.append(f"updates at ring lines {second_update} and {third_update} with a pair on every clock")
+
+
+def case_update_spacing(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+
+    # continuous random shifting, updates 16 ring clocks apart
+    case.ring_add(4)
+    first = len(case.ring) + 24
+    updates = [first + 16 * i for i in range(4)]
+    case.ring_until(first - 24)
+    while len(case.ring) <= updates[-1]:
+        case.ring_add(update=int(len(case.ring) in updates), data=case.rng.randrange(2), shift=1)
+
+    # one more ring_update while the last transfer is still busy
+    ring_records, _ = handshake_trace(case, case.ring + [vd.ring_line(1, 0, 0, 0)] * 20)
+    busy = next(index + 1 for index, _, req, ack_sync, _ in ring_records
+                if index > updates[-1] and (req or ack_sync))
+    while len(case.ring) <= busy:
+        case.ring_add(update=int(len(case.ring) == busy), data=case.rng.randrange(2), shift=1)
+    last = updates[-1] + 20
+    while len(case.ring) <= last:
+        case.ring_add(update=int(len(case.ring) == last), data=case.rng.randrange(2), shift=1)
+    end = traffic_start(case, last) + 200
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(end - begin)
+    case.finish()
+    case.expected_loads = 1 + len(updates) + 1
+    case.facts.append(f"updates at ring lines {updates} and {last}, one at line {busy} during a transfer")
+
+
+def case_extremes(case):
+    case.start()
+    first = case.ring_load(NEGATIVE_TARGET)
+    begin = traffic_start(case, first)
+    second = case.ring_line_at_core(begin + 300)
+    case.ring_until(second - 24)
+    second = case.ring_load(POSITIVE_TARGET)
+    third = case.ring_line_at_core(traffic_start(case, second) + 300)
+    case.ring_until(third - 24)
+    third = case.ring_load(ALTERNATING_TARGET)
+    end = traffic_start(case, third) + 300
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    while len(case.core) < end:
+        choice = case.rng.random()
+        if choice < 0.4:
+            case.core_pair(noise=4)
+        elif choice < 0.7:
+            case.core_pair(samples=(case.rng.choice((-32, 31)), case.rng.choice((-32, 31))))
+        else:
+            case.core_pair(samples=(case.random_sample(), case.random_sample()))
+    case.finish()
+    case.facts.append("taps all -4.0, all 3.875, then alternating, samples at -4.0 and 3.875")
+
+
+def case_ties_wrap(case):
+    case.start()
+    begin = case.core_span_of_ring(RESET_LINES) + 20
+    half = max(len(case.ring), case.ring_line_at_core(begin + 200) - 24)
+    case.ring_until(half)
+    half = case.ring_load((8, 0, 0, 0))
+    quarter = case.ring_line_at_core(traffic_start(case, half) + 200) - 24
+    case.ring_until(quarter)
+    quarter = case.ring_load((4, 4, 0, 0))
+    wrap = case.ring_line_at_core(traffic_start(case, quarter) + 200) - 24
+    case.ring_until(wrap)
+    wrap = case.ring_load(NEGATIVE_TARGET)
+    end = traffic_start(case, wrap) + 1200
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    while len(case.core) < end:
+        levels = case.levels_at(len(case.core))
+        if levels == vd.target_levels((0, 0, 0, 0)):
+            case.core_pair(samples=(case.random_sample(), case.random_sample()))
+        elif levels == vd.target_levels((8, 0, 0, 0)):
+            case.core_pair(samples=(case.rng.choice((0, 0, 0, 4, -4)), case.rng.choice((0, 0, 0, 4, -4))))
+        elif levels == vd.target_levels((4, 4, 0, 0)):
+            case.core_pair(samples=(case.rng.choice((4, -4, 0)), case.rng.choice((4, -4, 0))))
+        else:
+            case.core_pair(samples=(case.rng.choice((-32, 31, -31, 30)), case.rng.choice((-32, 31, -31, 30))))
+    case.finish()
+    case.facts.append("all-zero target, samples halfway between levels, then taps all -4.0 with samples at the rails")
+
+
+def case_ring_shift(case):
+    case.start()
+    case.ring_add(2)
+    for _ in range(300):
+        case.ring_add(data=case.rng.randrange(2), shift=int(case.rng.random() < 0.8))
+    first = len(case.ring)
+    case.ring_add(update=1, data=case.rng.randrange(2), shift=1)
+    for _ in range(30):
+        case.ring_add(data=case.rng.randrange(2), shift=int(case.rng.random() < 0.8))
+    second = len(case.ring)
+    case.ring_add(update=1)
+    for _ in range(20):
+        case.ring_add(data=case.rng.randrange(2), shift=1)
+    end = case.core_after_ring(len(case.ring))
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(case.core_reset_lines + 10)
+    case.core_stream(end - len(case.core), gap=0.3, noise=3)
+    case.finish()
+    case.facts.append(f"300 ring clocks of random shifting without update, updates at lines {first} and {second}")
+
+
+def case_ring_reset_min(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+
+    chosen = []
+    for phase, predicate in PHASES.items():
+        case.ring_add(3)
+        update_line = case.ring_load(SECOND_TARGET)
+        offset = next((o for o in range(8) if predicate(reset_phase(case, update_line, o))), None)
+        assert offset is not None, f"{case.kit}: no ring reset offset reaches '{phase}'"
+        chosen.append((phase, update_line, offset))
+        case.ring = case.ring[:update_line]
+        if offset == 0:
+            case.ring_add(update=1, rst_n=0)
+            case.ring_add(3, rst_n=0)
+        else:
+            case.ring_add(update=1)
+            case.ring_add(offset - 1)
+            case.ring_add(4, rst_n=0)
+        case.ring_add(12)
+    last = case.ring_load(THIRD_TARGET)
+    end = traffic_start(case, last) + 200
+    case.plan(end + 100)
+
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(end - begin)
+    case.finish()
+    case.phases = chosen
+    for name, line, offset in chosen:
+        case.facts.append(f"{name}: update at ring line {line}, ring_rst_n low from line {line + offset} for 4 lines")
+
+
+CASES = {
+    "workload": case_workload,
+    "gaps": case_gaps,
+    "core_reset": case_core_reset,
+    "ring_reset": case_ring_reset,
+    "update_in_reset": case_update_in_reset,
+    "update_traffic": case_update_traffic,
+    "update_spacing": case_update_spacing,
+    "extremes": case_extremes,
+    "ties_wrap": case_ties_wrap,
+    "ring_shift": case_ring_shift,
+    "ring_reset_min": case_ring_reset_min,
+}
+
+
+def check_case(case):
+    """Properties that the generated stimulus must have, checked on the model run."""
+    stats = case.stats
+    depths = dict(zip(vd.TAP_NAMES, vd.tap_depths(case.steps)))
+    for name, depth in depths.items():
+        assert stats["latency"][name] <= {depth + 9}, f"{case.name}: {name} latency {stats['latency'][name]}"
+        assert stats["outputs"][name] > 0, f"{case.name}: no {name} output"
+    assert len(case.ring) * case.ring_period >= len(case.core) * case.core_period
+
+    if case.name == "update_in_reset":
+        inside = [edge for edge in stats["switch_edges"] if case.reset_window[0] <= edge <= case.reset_window[1]]
+        assert len(inside) == 1 and len(stats["switch_edges"]) == 2, stats["switch_edges"]
+        assert stats["final_target"] == SECOND_TARGET
+    if case.name == "update_spacing":
+        assert len(stats["load_edges"]) == case.expected_loads, stats["load_edges"]
+    if case.name == "ring_reset_min":
+        assert len(stats["load_edges"]) == 4, stats["load_edges"]
+        assert stats["final_target"] == THIRD_TARGET
+
+    # every load follows a ring_update within the transfer time
+    update_lines = [j for j, line in enumerate(case.ring) if vd.split_ring_line(line)[1]]
+    for edge in stats["load_edges"]:
+        assert any(case.core_after_ring(j) <= edge <= case.core_after_ring(j + 10) for j in update_lines), \
+            f"{case.name}: load at core edge {edge} follows no ring_update"
+    if case.name == "ring_reset":
+        assert stats["final_target"] == SECOND_TARGET
+        assert len(stats["load_edges"]) == 3, stats["load_edges"]
+
+
+def readme(kits, summaries, steps):
+    lines = [
+        "Generated test cases",
+        "====================",
+        "",
+        "Every file in this folder is generated by ``model/make_cases.py`` from the reference model",
+        "``model/vd_model.py``, so it must not be edited by hand. Run ``python3 model/make_cases.py``",
+        f"to rebuild the folder. These files were generated with SURVIVOR_STEPS = {steps}.",
+        "",
+        "Files",
+        "-----",
+        "",
+        "Each kit folder (``asap7``, ``ihp``) holds ``clocks.hex`` with the core period T and the ring",
+        "period Tr in ps, one 8-digit word each, and four ``$readmemh`` files per case. The first line",
+        "of each input file is its line count (8 digits).",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - One line per",
+        "     - Bits",
+        "   * - ``NAME.core_in.hex``",
+        "     - core cycle k",
+        "     - 13 ``rst_n``, 12 ``in_valid``, 11:6 ``in_sample1``, 5:0 ``in_sample0``",
+        "   * - ``NAME.core_out.hex``",
+        "     - core edge k",
+        "     - 59 check, 56:38 deep, 37:19 mid, 18:0 shallow",
+        "   * - ``NAME.ring_in.hex``",
+        "     - ring cycle j",
+        "     - 3 ``ring_rst_n``, 2 ``ring_update``, 1 ``ring_in``, 0 ``ring_shift``",
+        "   * - ``NAME.ring_out.hex``",
+        "     - ring edge j",
+        "     - 3 check, 0 ``ring_out``",
+        "",
+        "Each tap field is ``{valid, bits[1:0], error1[7:0], error0[7:0]}``. Lines whose check bit is",
+        "0 are not compared. The check bit rises on the edge after the one at which the domain's reset",
+        "first acts, which is edge 3 in every case because both resets are low from line 0.",
+        "",
+        "Timing",
+        "------",
+        "",
+        "Both clocks start low at time 0. Core rising edge k is at k*T + T/2, its stimulus line is",
+        "applied at k*T and its expected line is compared at k*T + 3T/4. Ring rising edge j is at",
+        "j*Tr + Tr/2 + T/4, its stimulus is applied at j*Tr + T/4 and its expected line is compared at",
+        "j*Tr + 3Tr/4 + T/4. No core edge falls on a ring edge or on a ring stimulus change, and the",
+        "model stops with an error if a case breaks that. ``scan_en`` and ``scan_in`` are held at 0.",
+        "",
+        "Cases",
+        "-----",
+        "",
+        "The latency from the input register to the output register is 13, 19 and 33 clocks",
+        f"(shallow, mid, deep at D = {steps}) for every pair of every case. The workload gives two bits",
+        "per clock over its 1600-pair stream.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Kit",
+        "     - Core cycles",
+        "     - Ring cycles",
+        "     - Accepted pairs",
+        "     - Deep outputs",
+        "     - What it exercises",
+    ]
+    for name in CASES:
+        for kit in kits:
+            summary = summaries[(kit, name)]
+            lines += [
+                f"   * - {name}",
+                f"     - {kit}",
+                f"     - {summary['core']}",
+                f"     - {summary['ring']}",
+                f"     - {summary['accepted']}",
+                f"     - {summary['deep']}",
+                f"     - {'; '.join(summary['facts'])}",
+            ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--steps", type=int, default=None, help="SURVIVOR_STEPS (default: rtl/vd_pkg.sv or 24)")
+    parser.add_argument("--kit", choices=sorted(KITS), action="append")
+    parser.add_argument("--case", choices=sorted(CASES), action="append")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+    steps = args.steps or vd.survivor_steps(ROOT)
+    kits = args.kit or ["asap7", "ihp"]
+    names = args.case or list(CASES)
+
+    summaries = {}
+    for kit in kits:
+        folder = args.out / kit
+        folder.mkdir(parents=True, exist_ok=True)
+        core_period, ring_period = KITS[kit]
+        (folder / "clocks.hex").write_text(f"{core_period:08x}\n{ring_period:08x}\n")
+        for index, name in enumerate(CASES):
+            if name not in names:
+                continue
+            case = Case(name, kit, steps, seed=1000 + index)
+            CASES[name](case)
+            stats = case.run()
+            check_case(case)
+            case.write(folder)
+            latency = "/".join(str(min(stats["latency"][tap])) for tap in vd.TAP_NAMES)
+            line = (f"{kit:6s} {name:16s} core {len(case.core):5d} ring {len(case.ring):4d} "
+                    f"accepted {stats['accepted']:5d} deep {stats['outputs']['deep']:5d} latency {latency} "
+                    f"switches {len(stats['switch_edges'])} wraps {stats['metric_wraps']}")
+            if name == "workload":
+                first, last = case.window
+                line += f" bits_per_clock {2 * stats['accepted'] / (last - first):.3f}"
+            print(line, flush=True)
+            for fact in case.facts:
+                print(f"       {fact}")
+            summaries[(kit, name)] = {"core": len(case.core), "ring": len(case.ring),
+                                      "accepted": stats["accepted"], "deep": stats["outputs"]["deep"],
+                                      "facts": case.facts}
+
+    if set(names) == set(CASES):
+        (args.out / "README.rst").write_text(readme(kits, summaries, steps))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,71 @@
+// Best-state finder, a three-stage tree of modular compares
+
+module vd_best_state
+  import vd_pkg::*;
+(
+  input  logic                               clk,
+  input  logic [STATES-1:0][METRIC_WIDTH-1:0] metric,
+  output logic [2:0][2:0]                    best_state
+);
+
+  // The right operand wins only when it is strictly less, so ties go to the lower state.
+  function automatic logic right_wins(
+    input logic [METRIC_WIDTH-1:0] left,
+    input logic [METRIC_WIDTH-1:0] right
+  );
+    logic [METRIC_WIDTH-1:0] difference;
+
+    difference = right - left;
+    return difference[METRIC_WIDTH-1];
+  endfunction
+
+  // Stage 1: pairs of states
+  logic [3:0][METRIC_WIDTH-1:0] finder1_metric;
+  logic [3:0]                   finder1_index;
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      if (right_wins(metric[2 * pair], metric[2 * pair + 1])) begin
+        finder1_metric[pair] <= metric[2 * pair + 1];
+        finder1_index[pair] <= 1'b1;
+      end else begin
+        finder1_metric[pair] <= metric[2 * pair];
+        finder1_index[pair] <= 1'b0;
+      end
+    end
+  end
+
+  // Stage 2: halves
+  logic [1:0][METRIC_WIDTH-1:0] finder2_metric;
+  logic [1:0][1:0]              finder2_index;
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (right_wins(finder1_metric[2 * half], finder1_metric[2 * half + 1])) begin
+        finder2_metric[half] <= finder1_metric[2 * half + 1];
+        finder2_index[half] <= {1'b1, finder1_index[2 * half + 1]};
+      end else begin
+        finder2_metric[half] <= finder1_metric[2 * half];
+        finder2_index[half] <= {1'b0, finder1_index[2 * half]};
+      end
+    end
+  end
+
+  // Stage 3: one copy of the best state for each tap
+  logic            last_right_wins;
+  logic [2:0]      last_index;
+  logic [2:0][2:0] finder3_index;
+
+  assign last_right_wins = right_wins(finder2_metric[0], finder2_metric[1]);
+  assign last_index = last_right_wins ? {1'b1, finder2_index[1]} : {1'b0, finder2_index[0]};
+
+  for (genvar copy = 0; copy < 3; copy++) begin : gen_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      finder3_index[copy] <= last_index;
+    end
+  end
+
+  assign best_state = finder3_index;
+
+endmodule
