@@ -11,7 +11,7 @@ plan.
 Edges are rising edges of ``clk`` unless ``ring_clk`` is named. "Edge n"
 samples the inputs that were set up before it, and "after edge n" means the
 register values that edge n produced. ``D`` is ``SURVIVOR_STEPS`` (package
-``vd_pkg``, 24).
+``vd_pkg``, 32).
 
 Ports
 -----
@@ -184,7 +184,7 @@ it was accepted.
      - error: the tap's output registers
 
 The latency from the input register to the tap's output register is therefore
-``d + 9`` clocks: 13 (shallow), 19 (mid) and 33 (deep, at D = 24).
+``d + 9`` clocks: 13 (shallow), 19 (mid) and 41 (deep, at D = 32).
 
 Add-compare-select and survivors
   At edge n+4 the eight metrics take their new values if the pair of edge n was

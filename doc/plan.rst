@@ -140,8 +140,10 @@ Pipeline and latency
      - error
      - saturated errors into the output registers
 
-The latency is d + 9 clocks, 13, 19 and 33 at d = 4, 10 and 24, which are
-exactly the required ceilings, so no stage can be added anywhere. The finder
+The latency is d + 9 clocks: 13 and 19 for the shallow and mid taps, and
+``SURVIVOR_STEPS`` + 9 for the deep tap (41 at 32 steps). These are exactly
+the required ceilings (13, 19, and 33 at 24 steps moving one clock per step),
+so no stage can be added anywhere. The finder
 works on the metrics of the clock before the rows reach position d, which
 belong to the same trellis step. One finder serves all three taps because each
 tap only reads a different position of the same rows.

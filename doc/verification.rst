@@ -87,7 +87,7 @@ edge clears every pair that has not yet left a tap.
 For every tap the bench keeps the list of accepted pairs in order. The first
 two pairs after each core reset are never output. Every other pair must leave
 the tap exactly ``d + 9`` clocks after it was accepted, where ``d`` is 4, 10 or
-``vd_pkg::SURVIVOR_STEPS`` (13, 19 and 33 clocks at 24 steps). When a tap's
+``vd_pkg::SURVIVOR_STEPS`` (13, 19 and 41 clocks at 32 steps). When a tap's
 valid rises, the oldest pair outstanding is taken as the one it belongs to,
 and its latency is measured from there. A late, early, missing or extra
 output therefore shows up as a latency failure at the clock where it happens.
@@ -131,7 +131,7 @@ half a second in Verilator on either kit, against the 40 s budget.
      - A target is loaded through the ring (24 shifts and ``ring_update``), followed by 1600 pairs on consecutive clocks and an idle tail until the deep tap is empty. This run gives the figures and the activity for power.
      - 1
    * - ``gaps``
-     - Random one-clock gaps, gaps of 40 to 70 clocks (longer than the deep latency), a single pair and a stream that stops.
+     - Random one-clock gaps, gaps of 40 to 70 clocks (longer than the deep latency), a single pair and a stream that stops, then 400 pairs of random samples with one pair every 5 clocks.
      - 1
    * - ``core_reset``
      - Core resets of 4, 5 and 6 clocks in traffic keep the target, with a pair at the first accepting edge ``k+2`` and none at ``k+1``. Around one reset the target is (1.0, 1.0, 0, 0) with all bits 1 and samples at 2.0, so the third pair after the reset is the first output and its errors are 0.
@@ -146,10 +146,10 @@ half a second in Verilator on either kit, against the 40 s budget.
      - Two updates with a pair on every clock. Every error is checked against the target that its own pair used.
      - 5
    * - ``update_spacing``
-     - Updates 16 ring clocks apart are all applied, and one issued during a transfer is ignored.
+     - Updates 16 ring clocks apart are all applied. Two more are issued during a transfer and must be ignored, one while the request is high and one on the last ring edge at which the request is low but the synchronized acknowledge is still high.
      - 6
    * - ``extremes``
-     - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875.
+     - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875. The last target (-4.0, -4.0, 3.875, 0) saturates sample 0 against levels 2 and 3 on every pair.
      - none
    * - ``ties_wrap``
      - Ties in the add-compare-select and the best-state finder (all-zero target, samples halfway between levels), and large branch metrics that make the 12-bit metrics wrap many times.
@@ -195,11 +195,11 @@ on consecutive clocks.
    * - ``FIGURE latency_deep``
      - largest deep latency measured
      - at most ``survivor_steps + 9``
-     - 33
+     - 41
    * - ``FIGURE survivor_steps``
      - ``vd_pkg::SURVIVOR_STEPS``
      - 16 to 32
-     - 24
+     - 32
 
 The workload case must give at least 1500 deep outputs in the sustained
 window, or the run fails rather than print a figure from too short a stream.
@@ -255,7 +255,7 @@ copies under ``build/tb/`` (ASAP7, RTL), and none of them is committed.
      - two mismatches, ``BENCH FAIL``
    * - a core output file five lines short
      - rejected before the clocks start, ``BENCH FAIL``
-   * - bench built with a deep depth of ``SURVIVOR_STEPS + 1``
+   * - bench built with a deep depth of ``SURVIVOR_STEPS + 1``, at 24 steps
      - ``deep latency is 33 clocks ..., expected 34`` on 1599 pairs, no mismatch, ``BENCH FAIL``
    * - design wrapped so that the deep tap is one clock late
      - ``no deep output for the pair accepted at edge 418`` and ``deep latency is 34 clocks``, ``BENCH FAIL``
@@ -264,6 +264,214 @@ copies under ``build/tb/`` (ASAP7, RTL), and none of them is committed.
    * - watchdog set to half the run time
      - ``BENCH FAIL: watchdog expired``
 
+Mutants
+-------
+
+The sign-off command plants one fault at a time in the RTL and reruns the
+eleven cases. It draws 30 mutants over all modules and 20 more in control
+logic, and at least 26 and 14 of them must make some run fail. We run the draw
+on both kits and with a second seed on ASAP7:
+
+.. code-block:: sh
+
+   signoff run signoff/vd_asap7.toml --only mutants -j 4
+   signoff run signoff/vd_ihp.toml --only mutants -j 4
+   signoff run signoff/vd_asap7.toml --only mutants --seed 2 -j 4
+
+.. list-table:: Mutant runs at 32 survivor steps (caught of all, caught of control, proved equivalent)
+   :header-rows: 1
+
+   * - Draw
+     - Before the cases below
+     - Now
+     - Survivors now
+   * - ASAP7, seed 1
+     - 28 of 30, 19 of 20, 1
+     - 30 of 30, 20 of 20, 1
+     - none
+   * - IHP, seed 1
+     - 28 of 30, 19 of 20, 1
+     - 30 of 30, 19 of 20, 1
+     - ``acknowledge_sync`` stuck at 1 in the request (listed below)
+   * - ASAP7, seed 2
+     - 28 of 30, 18 of 20, 1
+     - 29 of 30, 18 of 20, 1
+     - holding gate test pin, ``target_enable`` and the acknowledge reset (listed below)
+
+In the first draw the proved-equivalent mutant holds bit 1 of the shallow
+tap's suppression counter at 0 in its increment. The counter only increments
+below two, when that bit is already 0, so the change never reaches a port.
+
+Mutants closed by the cases
+  Three mutants survived the first draw on both kits and four the second
+  draw. Three of them are now caught by better cases. For each, the model has a test-only copy of the mutant
+  (``vd_model.MUTANTS``, off unless named), and ``model/make_cases.py`` fails if
+  the copy does not change the compared lines of the case that is meant to
+  catch it.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mutant
+       - Case and stimulus
+     * - ``u_ring.u_ack_sync.sync_second`` stuck at 0 in the capture term
+         ``~acknowledge_sync`` (``rtl/vd_target_ring.sv``, line 55)
+       - ``update_spacing``. After the last spaced update the generator finds
+         the ring edges at which the request has already fallen but the
+         synchronized acknowledge is still high, from the model's handshake
+         state, and issues a ``ring_update`` on the last of them. It asserts
+         that the update fell in that window and that the ring register then
+         differs from the core's target. The design ignores the update. The
+         mutant captures and loads it, so about 10 ring clocks of traffic are
+         rebuilt with the wrong target (182 compared lines change on ASAP7,
+         121 on IHP).
+     * - bit 3 of the saturated square inverted (255 becomes 247) in
+         ``u_bmu.gen_level[3].u_square0`` (``rtl/vd_square_unit.sv``, line 52)
+       - ``extremes``. Level 3 is ``-g0 - g1 + g2 + g3``, which is 0 for all
+         three of the old targets, so that unit never saturated. The case now
+         ends with 300 clocks at target (-4.0, -4.0, 3.875, 0), where levels 2
+         and 3 are both 11.875 and sample 0 always saturates against them. For
+         states 0 and 4, candidates 2 and 3 then carry the same two squared
+         errors and differ only by the metrics of states 2 and 3. Samples at
+         the rails make these near-ties often enough that the 8 lost by the
+         mutant flips some decisions (11 compared lines change on ASAP7, 30 on
+         IHP).
+     * - ``decided[0]`` stuck at 0 in the row multiplexer of state 6, position
+         21 (``rtl/vd_survivor.sv``, line 41), so decision 3 takes row 2
+       - ``gaps``. In a full stream the survivors of states 2 and 3 have merged
+         long before position 20, so rows 2 and 3 agree there. The case now
+         ends with 400 pairs of random samples, one every 5 clocks. Empty slots
+         shift every row onto itself, so position 20 then holds a pair only
+         four accepted steps old, where the two rows still differ. A decision
+         along such a path reaches the deep tap only now and then, so the
+         generator redraws the segment (at most 16 times) until the model's
+         copy of the mutant changes the outputs (15 compared lines on both
+         kits).
+
+Survivors that the bench cannot reach within the specification
+  By "within the specification" we mean updates at least 16 ring clocks apart,
+  a clock ratio of at least four and resets of at least four clocks, and no
+  scan.
+
+  ``u_ring.acknowledge_sync`` stuck at 1 in ``ring_request & acknowledge_sync``
+  (``rtl/vd_target_ring.sv``, line 62) makes the request fall one ring clock
+  after it rises, without waiting for the acknowledge. It is caught on ASAP7
+  and survives on IHP.
+
+  No stimulus within the specification shows this mutant at the ports. Every
+  update finds the handshake idle in both designs, so it is
+  captured on the same ring edge with the same ring register. When the core
+  first sees the request, the acknowledge is low, the drain counter has
+  expired (D + 8 = 40 core clocks after the previous load, about 11 ring
+  clocks at a ratio of four) and the ring reset is not acting. The target is therefore loaded on
+  that same core edge in both designs. A request of one ring clock lasts at
+  least four core clocks, so the core never misses it. A ring reset of four
+  ring clocks clears the request before the core half leaves its reset in both
+  designs, so no reset sequence tells them apart either.
+
+  The mutant differs only for an update issued during a transfer, which the
+  specification says is ignored. The design ignores it, but the mutant has
+  already dropped its request and captures the update. The core then loads it
+  only if that one-clock request arrives after the drain counter has expired.
+  On ASAP7 the drain lasts 4 ring clocks and the transfer about 5, so the late
+  update of ``update_spacing`` is loaded and the mutant is caught. On IHP the
+  drain lasts 40 x 5.952 ns, about 6 ring clocks, which outlasts the whole
+  transfer, so every update that the mutant captures during a transfer is
+  lost at the core as well and the outputs match. The generator reports this
+  case as a note and does not require it. With the model copy, the same case
+  catches the mutant on IHP at 16, 20, 24 and 28 survivor steps, and only 32
+  steps hide it.
+
+  The SE pin of ``u_ring.u_ring_holding_gate`` stuck at 1 (seed 2,
+  ``rtl/asap7/vd_clock_gate.sv``, line 10) makes the holding register copy the
+  ring register on every ring clock instead of only at a capture. The core
+  reads the holding register only when it loads the target. That happens on
+  the second or third core edge after the capture, because the drain counter
+  has expired and the acknowledge is low by then, so it is always before the
+  next ring edge and the holding register still has the captured value. A
+  later load needs an update issued while the drain counter is still running,
+  which takes updates closer than 16 ring clocks and a clock ratio near four.
+  Note that this mutant shows only with the test pin of a clock gate raised.
+  The sign-off command sets such mutants aside once the sign-off
+  configuration holds ``scan_en`` at 0 (an ``[[inserted]]`` entry).
+
+  ``u_shadow.target_enable`` stuck at 1 (seed 2, ``rtl/vd_target_shadow.sv``,
+  line 74) makes the target register reload the holding register on every core
+  clock. The target is read only by the switch, one clock after a load, and the
+  ring reset still clears it. The holding register cannot change between a
+  load and its switch, because the request stays high until the acknowledge is
+  back in the ring domain and no capture is possible while it is high. No
+  functional stimulus shows it, whatever the update spacing.
+
+  ``u_config_reset_sync.sync_second`` stuck at 1 in the reset of
+  ``target_acknowledge`` (seed 2, ``rtl/vd_target_shadow.sv``, line 41) keeps
+  the ring reset from clearing the acknowledge, and lets it rise during the
+  reset. The target, switch, drain counter and tables are still cleared, so
+  nothing reaches the datapath. The ring half of the reset clears the request
+  on its first acting edge, two ring edges after the pin falls, so the
+  acknowledge falls within a few core clocks of that and its synchronized copy
+  is low again two ring edges later. With a reset of at least four ring
+  clocks this is at least one ring edge before the ring half leaves reset, so
+  the first ``ring_update`` out of reset is captured in both designs. A ring
+  reset of two or three clocks would show the mutant, and the specification
+  forbids it for this reason. This argument was not checked with a model copy.
+
+Four-state reset simulation
+---------------------------
+
+Verilator has two values, so the bench cannot see an output that would be
+unknown after reset. ``scripts/reset_xsim.py`` runs the RTL in Icarus Verilog
+(``iverilog -g2012``), where every register starts at X, with a small bench of
+its own, ``tb/vd_reset_xsim_tb.sv``. The file list and the clock periods come
+from ``designs/vd_asap7.json`` and ``designs/vd_ihp.json``, so each kit runs
+with its own clock gate wrapper. The wrapper's cell is read in place from the
+kit, ``ICGx1_ASAP7_75t_R`` from the ASAP7 platform's sequential cell model and
+``sg13g2_slgcp_1`` from the IHP standard-cell Verilog with its primitives.
+
+.. code-block:: sh
+
+   python3 scripts/reset_xsim.py                 # both kits
+   python3 scripts/reset_xsim.py --kit ihp --build build/reset_xsim
+
+Both clocks run from time 0. Both resets are low from time 0 for the
+specification's minimum (four ``clk`` periods for ``rst_n``, four ``ring_clk``
+periods for ``ring_rst_n``) and are then released. ``in_valid``, the samples,
+the ring inputs and ``scan_en`` stay at 0. From the first edge at which each
+reset acts (edge 3 of its clock) the bench checks on every falling edge that
+every tap output (``*_valid``, ``*_bits``, ``*_error0``, ``*_error1``) and
+``ring_out`` is neither X nor Z, and that all of them are zero. It runs at
+least 500 core clocks and 100 ring clocks. The registers without reset
+(survivor rows, sample line, branch-metric data) may stay X inside, and are
+judged only through the outputs.
+
+The script fails when a check fails, when Icarus reports anything about a
+project file, when the run does not print its summary and ``RESET XSIM PASS``,
+or when a tool or file is missing. Icarus reads all of the RTL without change.
+The only messages that it gives are "sorry: ifnone with an edge-sensitive path
+is not supported" for specify blocks of the kit models (3 in the ASAP7 file and
+68 in the IHP file, none of them in the clock gate cells). These blocks hold
+timing only and are skipped, and the script accepts that message from the kit
+files alone.
+
+.. list-table:: Reset simulation results
+   :header-rows: 1
+
+   * - Kit
+     - Clocks checked (core, ring)
+     - Result
+   * - ASAP7 (1.0 ns, 10 ns)
+     - 998, 97
+     - ``RESET XSIM PASS``
+   * - IHP (5.952 ns, 40 ns)
+     - 670, 97
+     - ``RESET XSIM PASS``
+
+To show that it fails, a copy of ``rtl/vd_tap.sv`` with the core reset removed
+from ``out_valid_register`` was given with ``--override``. On both kits the run
+reports ``UNKNOWN shallow_valid = 0000000x after core edge 3`` and the same for
+the mid and deep taps, and exits with ``RESET XSIM FAIL``. A copy of
+``rtl/vd_sample_line.sv`` cut short stops it at compile time, and a missing kit
+model stops it before compiling.
 What the bench does not cover
 -----------------------------
 
@@ -272,8 +480,8 @@ What the bench does not cover
 - Gate-level timing. The gate-level runs of the sign-off command use cells
   without delay, and timing is judged by static timing analysis.
 - X-propagation. Verilator has two-state values, so an output that would be
-  unknown after reset is not seen here. The four-state reset simulation in
-  Icarus covers the control outputs.
+  unknown after reset is not seen here. The four-state reset simulation below
+  covers every output after the resets, with no traffic.
 - The handshake and the level tables are not observed directly. Their effect
   on the errors is compared with the model, but the bench has no own check of
   when an update takes effect.

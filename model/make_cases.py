@@ -23,6 +23,9 @@ NEGATIVE_TARGET = (-32, -32, -32, -32)
 POSITIVE_TARGET = (31, 31, 31, 31)
 ALTERNATING_TARGET = (31, -32, 31, -32)
 
+# Levels 2 and 3 are both +95, so sample 0 saturates against them on every pair.
+SATURATING_TARGET = (-32, -32, 31, 0)
+
 RESET_LINES = 8
 TRANSFER_LINES = 8
 DRAIN_CLOCKS = 60
@@ -56,6 +59,8 @@ class Case:
         self.ring = []
         self.levels_after = None
         self.facts = []
+        self.mutants = []
+        self.watched_mutants = []
 
     # Clock conversion
 
@@ -157,6 +162,15 @@ class Case:
         needed = math.ceil(len(self.core) * self.core_period / self.ring_period) + 1
         self.ring_add(max(0, needed - len(self.ring)))
 
+    def shows(self, mutant):
+        """Whether the stimulus so far, with an idle tail, gives different outputs with the mutant."""
+        core = self.core + [vd.core_line(1, 0, 0, 0)] * DRAIN_CLOCKS
+        needed = math.ceil(len(core) * self.core_period / self.ring_period) + 1
+        ring = self.ring + [vd.ring_line(1, 0, 0, 0)] * max(0, needed - len(self.ring))
+        normal = vd.simulate(core, ring, self.core_period, self.ring_period, self.steps)
+        changed = vd.simulate(core, ring, self.core_period, self.ring_period, self.steps, mutant=mutant)
+        return normal != changed
+
     # Reference run
 
     def run(self):
@@ -228,6 +242,21 @@ def handshake_trace(case, ring_lines):
     return ring_records, core_records
 
 
+def ring_states(case, ring_lines):
+    """Handshake state that each ring edge sees before it acts, with the core's target at that time."""
+    core_count = math.ceil(len(ring_lines) * case.ring_period / case.core_period) - 1
+    idle = [vd.core_line(1, 0, 0, 0)] * core_count
+    after = []
+
+    def observe(kind, index, detector, reset):
+        if kind == "ring":
+            after.append({"req": detector.req, "ack_sync": detector.ack_sync[1], "ring": detector.ring,
+                          "target": detector.target, "reset": bool(reset)})
+
+    vd.simulate(idle, ring_lines, case.core_period, case.ring_period, case.steps, observer=observe, datapath=False)
+    return [None] + after[:-1]
+
+
 def reset_phase(case, update_line, offset):
     """Handshake state seen by the first ring and core edges at which a 4-line ring reset acts."""
     lines = list(case.ring[:update_line + 1])
@@ -296,8 +325,25 @@ def case_gaps(case):
     case.core_stream(1)
     case.core_idle(40)
     case.core_stream(300)
+
+    # Sparse pairs of random samples keep the survivors of states 2 and 3 apart
+    # for more than 20 positions. A decision through them reaches the deep tap
+    # only rarely, so the segment is redrawn until the model's mutant copy shows.
+    mutant = "row6_position21_ignores_decision_bit0"
+    start = len(case.core)
+    for attempt in range(16):
+        del case.core[start:]
+        segment = random.Random(attempt)
+        for _ in range(400):
+            case.core_pair(samples=(segment.randrange(-32, 32), segment.randrange(-32, 32)))
+            case.core_idle(4)
+        if case.steps < 21 or case.shows(mutant):
+            break
+    if case.steps >= 21:
+        case.mutants.append(mutant)
     case.finish()
-    case.facts.append("random one-clock gaps, gaps of 40 to 70 clocks, a single pair and a stream that stops")
+    case.facts.append("random one-clock gaps, gaps of 40 to 70 clocks, a single pair and a stream that stops, "
+                      "then random samples with a pair every 5 clocks")
 
 
 def case_core_reset(case):
@@ -415,6 +461,22 @@ def case_update_spacing(case):
                 if index > updates[-1] and (req or ack_sync))
     while len(case.ring) <= busy:
         case.ring_add(update=int(len(case.ring) == busy), data=case.rng.randrange(2), shift=1)
+
+    # one more with the request already low but the acknowledge still high
+    states = ring_states(case, case.ring + [vd.ring_line(1, 0, 0, 0)] * 20)
+    window = [j for j in range(busy + 1, len(states)) if not states[j]["req"] and states[j]["ack_sync"]]
+    assert window, f"{case.kit}: no ring edge with the request low and the acknowledge high"
+    late = window[0]
+    while late + 1 in window:
+        late += 1
+    while len(case.ring) <= late:
+        case.ring_add(update=int(len(case.ring) == late), data=case.rng.randrange(2), shift=1)
+    case.late_update = late
+    case.mutants.append("capture_ignores_ack_sync")
+
+    # On IHP the drain counter outlasts this window, so the short request of this mutant is lost there.
+    case.watched_mutants.append("request_ignores_ack_sync")
+
     last = updates[-1] + 20
     while len(case.ring) <= last:
         case.ring_add(update=int(len(case.ring) == last), data=case.rng.randrange(2), shift=1)
@@ -426,7 +488,8 @@ def case_update_spacing(case):
     case.core_stream(end - begin)
     case.finish()
     case.expected_loads = 1 + len(updates) + 1
-    case.facts.append(f"updates at ring lines {updates} and {last}, one at line {busy} during a transfer")
+    case.facts.append(f"updates at ring lines {updates} and {last}, one at line {busy} during a transfer "
+                      f"and one at line {late} with the acknowledge still high")
 
 
 def case_extremes(case):
@@ -439,21 +502,28 @@ def case_extremes(case):
     third = case.ring_line_at_core(traffic_start(case, second) + 300)
     case.ring_until(third - 24)
     third = case.ring_load(ALTERNATING_TARGET)
-    end = traffic_start(case, third) + 300
+    fourth = case.ring_line_at_core(traffic_start(case, third) + 300)
+    case.ring_until(fourth - 24)
+    fourth = case.ring_load(SATURATING_TARGET)
+    end = traffic_start(case, fourth) + 300
     case.plan(end + 100)
+    case.mutants.append("square0_level3_saturates_at_247")
 
     case.core_initial_reset()
     case.core_until(begin)
     while len(case.core) < end:
         choice = case.rng.random()
-        if choice < 0.4:
+        if case.levels_at(len(case.core)) == vd.target_levels(SATURATING_TARGET):
+            # near-ties between candidates that both carry a saturated sample 0 term
+            case.core_pair(samples=(case.rng.choice((-32, 31, -31, 30)), case.rng.choice((-32, 31, -31, 30))))
+        elif choice < 0.4:
             case.core_pair(noise=4)
         elif choice < 0.7:
             case.core_pair(samples=(case.rng.choice((-32, 31)), case.rng.choice((-32, 31))))
         else:
             case.core_pair(samples=(case.random_sample(), case.random_sample()))
     case.finish()
-    case.facts.append("taps all -4.0, all 3.875, then alternating, samples at -4.0 and 3.875")
+    case.facts.append("taps all -4.0, all 3.875, alternating, then (-4.0, -4.0, 3.875, 0), samples at -4.0 and 3.875")
 
 
 def case_ties_wrap(case):
@@ -574,6 +644,9 @@ def check_case(case):
         assert stats["final_target"] == SECOND_TARGET
     if case.name == "update_spacing":
         assert len(stats["load_edges"]) == case.expected_loads, stats["load_edges"]
+        before = ring_states(case, case.ring)[case.late_update]
+        assert not before["req"] and before["ack_sync"], f"{case.kit}: late update outside the window, {before}"
+        assert vd.ring_target(before["ring"]) != before["target"], f"{case.kit}: late update holds the target"
     if case.name == "ring_reset_min":
         assert len(stats["load_edges"]) == 4, stats["load_edges"]
         assert stats["final_target"] == THIRD_TARGET
@@ -586,6 +659,19 @@ def check_case(case):
     if case.name == "ring_reset":
         assert stats["final_target"] == SECOND_TARGET
         assert len(stats["load_edges"]) == 3, stats["load_edges"]
+
+    # the RTL mutants that this case is meant to catch must change its outputs
+    for mutant in case.mutants + case.watched_mutants:
+        core_words, ring_words = vd.simulate(case.core, case.ring, case.core_period, case.ring_period, case.steps,
+                                             mutant=mutant)
+        differences = sum(a != b for a, b in zip(core_words, case.core_words) if a >> 59)
+        differences += sum(a != b for a, b in zip(ring_words, case.ring_words) if a >> 3)
+        assert differences or mutant in case.watched_mutants, \
+            f"{case.kit} {case.name}: mutant {mutant} gives the same outputs"
+        if differences:
+            case.facts.append(f"mutant {mutant} changes {differences} compared lines")
+        else:
+            print(f"       note: mutant {mutant} gives the same outputs on {case.kit}")
 
 
 def readme(kits, summaries, steps):
@@ -639,7 +725,7 @@ def readme(kits, summaries, steps):
         "Cases",
         "-----",
         "",
-        "The latency from the input register to the output register is 13, 19 and 33 clocks",
+        f"The latency from the input register to the output register is 13, 19 and {steps + 9} clocks",
         f"(shallow, mid, deep at D = {steps}) for every pair of every case. The workload gives two bits",
         "per clock over its 1600-pair stream.",
         "",

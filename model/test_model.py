@@ -328,6 +328,47 @@ def test_unknown_power_up_state_is_never_checked():
         assert [w for w in ring_words if w >> 3] == [w for w in reference_ring if w >> 3]
 
 
+def test_square_mutant_changes_only_level3_of_sample0():
+    target = (-32, -32, 31, 0)
+    table = levels_of(target)
+    assert square_error(31 - table[3]) == 255
+    normal = vd.branch_metrics(31, -32, table)
+    changed = vd.branch_metrics(31, -32, table, "square0_level3_saturates_at_247")
+    differing = {(state, k) for state in range(8) for k in range(4) if normal[state][k] != changed[state][k]}
+    assert differing == {(0, 3), (4, 3)}, differing
+    assert all(normal[state][3] - changed[state][3] == 8 for state in (0, 4))
+    clean = levels_of(CLEAN_TARGET)
+    assert vd.branch_metrics(5, -7, clean) == vd.branch_metrics(5, -7, clean, "square0_level3_saturates_at_247")
+
+
+def test_handshake_mutants_change_request_and_capture():
+    core = prologue(800)
+    ring = ring_program([(FIRST_UPDATE, CLEAN_TARGET)], 80)
+
+    def trace(ring_lines, mutant=None):
+        records = []
+
+        def observe(kind, index, detector, reset):
+            if kind == "ring":
+                records.append((detector.req, detector.ack_sync[1], detector.loads))
+
+        vd.simulate(core, ring_lines, CORE_PERIOD, RING_PERIOD, STEPS, observer=observe, mutant=mutant)
+        return records
+
+    # the request waits for the acknowledge, except in the mutant
+    normal = trace(ring)
+    assert sum(req for req, _, _ in normal) >= 3
+    assert sum(req for req, _, _ in trace(ring, "request_ignores_ack_sync")) == 1
+
+    # an update seen with the request low and the acknowledge high is ignored, except in the mutant
+    window = [edge + 1 for edge, (req, ack_sync, _) in enumerate(normal) if edge > FIRST_UPDATE and ack_sync and not req]
+    assert window, "no ring edge with the request low and the acknowledge high"
+    late = list(ring)
+    late[window[-1]] = vd.ring_line(1, 1, 0, 0)
+    assert trace(late)[-1][2] == 1
+    assert trace(late, "capture_ignores_ack_sync")[-1][2] == 2
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

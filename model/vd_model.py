@@ -9,6 +9,14 @@ METRIC_MASK = 0xFFF
 RING_BITS = 24
 TAP_NAMES = ("shallow", "mid", "deep")
 
+# Test-only copies of RTL mutants. None of them is on unless a caller names it.
+MUTANTS = (
+    "capture_ignores_ack_sync",
+    "request_ignores_ack_sync",
+    "row6_position21_ignores_decision_bit0",
+    "square0_level3_saturates_at_247",
+)
+
 
 def survivor_steps(root=None):
     root = Path(root) if root else Path(__file__).resolve().parent.parent
@@ -76,8 +84,10 @@ def own_pair(state):
 
 # Trellis
 
-def branch_metrics(sample0, sample1, levels):
+def branch_metrics(sample0, sample1, levels, mutant=None):
     se0 = [squared_error(sample0 - level) for level in levels]
+    if mutant == "square0_level3_saturates_at_247" and se0[3] == 255:
+        se0[3] = 247
     se1 = [squared_error(sample1 - level) for level in levels]
     metrics = []
     for state in range(8):
@@ -141,9 +151,11 @@ class Tap:
 
 
 class Detector:
-    def __init__(self, steps=None, seed=None, datapath=True):
+    def __init__(self, steps=None, seed=None, datapath=True, mutant=None):
+        assert mutant is None or mutant in MUTANTS, f"unknown mutant {mutant}"
         self.steps = steps or survivor_steps()
         self.datapath = datapath
+        self.mutant = mutant
         rng = random.Random(seed)
         garbage_bit = (lambda: rng.randrange(2)) if seed is not None else (lambda: 1)
 
@@ -311,6 +323,9 @@ class Detector:
         for state in range(8):
             source = 4 * (state & 1) + self.decisions[state] if self.acs_valid else state
             new_rows.append([own_pair(state)] + rows[source][:steps - 1])
+        if self.mutant == "row6_position21_ignores_decision_bit0" and steps >= 21:
+            if self.acs_valid and self.decisions[6] == 3:
+                new_rows[6][20] = rows[2][19]
         self.rows = new_rows
         if reset:
             self.slot_valid = [0] * steps
@@ -334,7 +349,7 @@ class Detector:
 
         # branch-metric stages
         stage1 = (int(self.in_valid and not reset), self.epoch,
-                  branch_metrics(self.in_samples[0], self.in_samples[1], self.current))
+                  branch_metrics(self.in_samples[0], self.in_samples[1], self.current, self.mutant))
         self.bmu = [stage1] + [(int(valid and not reset), epoch, branches) for valid, epoch, branches in self.bmu[:2]]
 
         # input register and sample line
@@ -362,10 +377,11 @@ class Detector:
             return reset
 
         next_req = self.req
-        if update and not self.req and not ack_sync:
+        capture_blocked = ack_sync and self.mutant != "capture_ignores_ack_sync"
+        if update and not self.req and not capture_blocked:
             self.hold = self.ring
             next_req = 1
-        if self.req and ack_sync:
+        elif self.req and (ack_sync or self.mutant == "request_ignores_ack_sync"):
             next_req = 0
         if shift:
             self.ring = (ring_in << (RING_BITS - 1)) | (self.ring >> 1)
@@ -400,14 +416,14 @@ def first_check_edge(reset_levels):
 
 
 def simulate(core_lines, ring_lines, core_period, ring_period, steps=None, seed=None, observer=None,
-             datapath=True):
+             datapath=True, mutant=None):
     """Run both clocks over the stimulus and return (core words, ring words).
 
     Each returned word carries the check bit in its top position. The observer,
     if given, is called as observer(kind, index, detector, reset) after every
     edge, with kind "core" or "ring".
     """
-    detector = Detector(steps, seed, datapath)
+    detector = Detector(steps, seed, datapath, mutant)
     count = len(core_lines)
     ring_count = len(ring_lines)
     assert ring_count * ring_period >= count * core_period, "ring lines must cover the core lines"

@@ -3,7 +3,7 @@
 package vd_pkg;
 
   // Survivor depth and tap depths
-  localparam int SURVIVOR_STEPS = 24;
+  localparam int SURVIVOR_STEPS = 32;
   localparam int SHALLOW_DEPTH = 4;
   localparam int MID_DEPTH = 10;
   localparam int DEEP_DEPTH = SURVIVOR_STEPS;

@@ -9,26 +9,26 @@ module vd_tap
 #(
   parameter int DEPTH = 4
 ) (
-  input  logic                               clk,
-  input  logic                               core_reset,
-  input  logic                               scan_en,
+  input  logic                                            clk,
+  input  logic                                            core_reset,
+  input  logic                                            scan_en,
   input  logic [STATES-1:0][SURVIVOR_STEPS:1][1:0]        row,
   input  logic [SURVIVOR_STEPS:1]                         slot_valid,
   input  logic [SURVIVOR_STEPS:1]                         slot_epoch,
   input  logic [2:0]                                      best_state,
   input  logic [SAMPLE_LINE_STAGES:1][2*SAMPLE_WIDTH-1:0] sample_line,
-  input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_current,
-  input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_previous,
-  input  logic                               epoch,
-  output logic                               out_valid,
-  output logic [1:0]                         out_bits,
-  output logic [ERROR_WIDTH-1:0]             out_error0,
-  output logic [ERROR_WIDTH-1:0]             out_error1
+  input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0]              level_current,
+  input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0]              level_previous,
+  input  logic                                            epoch,
+  output logic                                            out_valid,
+  output logic [1:0]                                      out_bits,
+  output logic [ERROR_WIDTH-1:0]                          out_error0,
+  output logic [ERROR_WIDTH-1:0]                          out_error1
 );
 
   // Position DEPTH of every row
-  logic [STATES-1:0][1:0]        pair;
-  logic [2*SAMPLE_WIDTH-1:0]     sample_pair;
+  logic [STATES-1:0][1:0]    pair;
+  logic [2*SAMPLE_WIDTH-1:0] sample_pair;
 
   for (genvar state = 0; state < STATES; state++) begin : gen_pair
     assign pair[state] = row[state][DEPTH];

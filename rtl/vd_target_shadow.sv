@@ -106,8 +106,8 @@ module vd_target_shadow
   logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_new;
 
   for (genvar pair = 0; pair < 4; pair++) begin : gen_half_sum
-    assign upper_sum[pair] = ((pair / 2) ? tap0 : -tap0) + ((pair % 2) ? tap1 : -tap1);
-    assign lower_sum[pair] = ((pair / 2) ? tap2 : -tap2) + ((pair % 2) ? tap3 : -tap3);
+    assign upper_sum[pair] = ((pair >= 2) ? tap0 : -tap0) + ((pair % 2 == 1) ? tap1 : -tap1);
+    assign lower_sum[pair] = ((pair >= 2) ? tap2 : -tap2) + ((pair % 2 == 1) ? tap3 : -tap3);
   end
 
   for (genvar index = 0; index < LEVELS; index++) begin : gen_level

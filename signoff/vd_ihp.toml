@@ -1,3 +1,91 @@
 # Indigobird-VD on IHP SG13G2
 include = "signoff/vd_ihp.limits.toml"
 design = "designs/vd_ihp.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ihp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ihp/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan step swaps in scan flops after the floorplan and stitches the chains after global placement; scan_en is low in functional mode"
+
+# Scan ports in functional mode: chains 0 to 6 are timed like the samples and
+# the mid tap, chain 7 like the ring data.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+# Scan shift mode: the functional ports keep their functional budgets, and the
+# scan ports get a quarter of the 40 ns shift period.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "shallow_*"
+modes = ["shift"]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "mid_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "deep_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_shift"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_in"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_update"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
