@@ -39,6 +39,8 @@ module vd_acs
   logic acs_valid;
   logic acs_epoch;
 
+  // Kept apart from the decision-valid copies, which have the same input.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acs_valid <= 1'b0;

@@ -1,9 +1,9 @@
 // Add-compare-select of one state. The four candidates are added in parallel
 // with the six pairwise compares, which take the sign of M_i + B_i - M_j - B_j
 // from a carry-save form so that no compare waits for a candidate sum. The
-// select is an AND-OR of the one-hot winner with a hold term, and reset simply
-// turns every select off, which leaves zero. Decisions go to registered
-// copies, one for each segment of the state's survivor row.
+// select is an AND-OR of the one-hot winner with a hold term, and we fold the
+// reset in by turning every select off, which leaves zero. Decisions go to
+// registered copies, one for each segment of the state's survivor row.
 
 module vd_acs_state
   import vd_pkg::*;

@@ -1,7 +1,7 @@
 // Branch-metric unit. Stages 1 and 2 sit in 32 squared-error units, one for
-// each level and sample. Stage 3 adds the two squared errors of every branch
-// straight from their carry-save parts, with two rows of full adders and one
-// carry-propagate adder.
+// each level and sample. In stage 3 we add the two squared errors of every
+// branch straight from their carry-save parts, with two rows of full adders
+// and one carry-propagate adder.
 
 module vd_branch_metric
   import vd_pkg::*;

@@ -2,7 +2,8 @@
 // Each row loads one clock after its metric, from the registered decision copy
 // of its segment. On an accepted step, position j + 1 takes position j of the
 // winning predecessor's row, and on an empty step it takes position j of its
-// own row. Position 1 is the state's own pair and is a constant, not a register.
+// own row. Position 1 always holds the state's own pair, so we keep it as a
+// constant rather than a register.
 
 module vd_survivor
   import vd_pkg::*;
