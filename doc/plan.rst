@@ -275,9 +275,12 @@ the north-west quadrant under their north pins.
      - north
 
 Signals route on M1 to M7 (ASAP7) and Metal1 to Metal5 (IHP). Power straps run
-on M8 and M9, and on TopMetal1 and TopMetal2, down to the rails, with the
-block's supply pins on the top layer. Static drop is at most 2% (ASAP7) and
-3% (IHP) on each rail.
+on M8 and M9, and on TopMetal1 and TopMetal2, with the block's supply pins on
+the top layer. On IHP the top straps drop straight to the Metal1 rails. On
+ASAP7 they reach the M1 and M2 rails through a narrow mesh on M5 to M7 (M5 and
+M6 at 5.4 um, M7 at 10.8 um), because the thin lower layers cannot carry the
+current of a 10.8 um M8 and M9 pitch through a single via stack. Static drop is
+at most 2% (ASAP7) and 3% (IHP) on each rail.
 
 Port budgets
 ------------

@@ -2,6 +2,11 @@
 include = "signoff/vd_ihp.limits.toml"
 design = "designs/vd_ihp.json"
 
+[files]
+synth = "build/ihp/results/ihp-sg13g2/vd_ihp/base/1_2_yosys.v"
+odb = "build/ihp/results/ihp-sg13g2/vd_ihp/base/6_final.odb"
+gds = "build/ihp/results/ihp-sg13g2/vd_ihp/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ihp/func.sdc"]

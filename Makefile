@@ -1,0 +1,104 @@
+# Indigobird-VD: benches, flows and sign-off for both kits
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export TMPDIR := /tmp
+
+KITS := asap7 ihp
+SIGNOFF_JOBS ?= 4
+CI_LOG := build/ci
+
+include flow/asap7/flow.mk
+include flow/ihp/flow.mk
+
+ASAP7_PLACED = $(ASAP7_RESULTS)/3_place.odb
+IHP_PLACED = $(IHP_RESULTS)/3_place.odb
+
+.PHONY: test ci model-test cases bench mutants coverage place early check balance reset-xsim \
+	$(addprefix bench-,$(KITS)) $(addprefix mutants-,$(KITS)) $(addprefix coverage-,$(KITS)) \
+	$(addprefix early-,$(KITS)) $(addprefix check-,$(KITS)) $(addprefix balance-,$(KITS)) \
+	$(addprefix ci-flow-,$(KITS)) $(addprefix ci-function-,$(KITS))
+
+# CI
+
+# The README's test command. Each step leaves a status line in build/ci, and the
+# summary fails the run if any step failed or left no status.
+test:
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	-@$(MAKE) --no-print-directory -j 4 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp
+	@python3 scripts/ci_summary.py $(CI_LOG) model bench-asap7 bench-ihp place-asap7 place-ihp \
+		early-asap7 early-ihp check-asap7 check-ihp reset-xsim
+
+# One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
+define ci_step
+	@start=$$(date +%s); \
+	if $(2) > $(CI_LOG)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	echo "$$result $(1) $$(( $$(date +%s) - start )) s" > $(CI_LOG)/$(1).status; \
+	echo "ci: $(1) $$result"; tail -n 4 $(CI_LOG)/$(1).log
+endef
+
+ci-function-asap7:
+	$(call ci_step,model,python3 model/test_model.py)
+	$(call ci_step,bench-asap7,signoff run signoff/vd_asap7.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_asap7)
+	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
+
+ci-function-ihp:
+	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp)
+
+ci-flow-asap7:
+	$(call ci_step,place-asap7,$(MAKE) --no-print-directory asap7-place)
+	$(call ci_step,early-asap7,signoff run signoff/vd_asap7.toml --early $(ASAP7_PLACED) --out build/signoff/early_asap7)
+	$(call ci_step,check-asap7,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_PLACED))
+
+ci-flow-ihp:
+	$(call ci_step,place-ihp,$(MAKE) --no-print-directory ihp-place)
+	$(call ci_step,early-ihp,signoff run signoff/vd_ihp.toml --early $(IHP_PLACED) --out build/signoff/early_ihp)
+	$(call ci_step,check-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_PLACED))
+
+# Function
+
+model-test:
+	python3 model/test_model.py
+
+# The cases are committed; this rebuilds them from the model.
+cases:
+	python3 model/make_cases.py
+
+bench: $(addprefix bench-,$(KITS))
+bench-%:
+	signoff run signoff/vd_$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_$*
+
+mutants: $(addprefix mutants-,$(KITS))
+mutants-%:
+	signoff run signoff/vd_$*.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_$*
+
+coverage: $(addprefix coverage-,$(KITS))
+coverage-%:
+	signoff run signoff/vd_$*.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage_$*
+
+reset-xsim:
+	python3 scripts/reset_xsim.py
+
+# Flow through placement
+
+place: asap7-place ihp-place
+
+early: $(addprefix early-,$(KITS))
+early-asap7: asap7-place
+	signoff run signoff/vd_asap7.toml --early $(ASAP7_PLACED) --out build/signoff/early_asap7
+early-ihp: ihp-place
+	signoff run signoff/vd_ihp.toml --early $(IHP_PLACED) --out build/signoff/early_ihp
+
+check: $(addprefix check-,$(KITS))
+check-asap7: asap7-place
+	openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_PLACED)
+check-ihp: ihp-place
+	openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_PLACED)
+
+balance: $(addprefix balance-,$(KITS))
+balance-asap7: asap7-place
+	openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_PLACED)
+balance-ihp: ihp-place
+	openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_PLACED)

@@ -1,0 +1,76 @@
+# ASAP7 flow targets, included by the top Makefile
+
+ASAP7_WORK := build/asap7
+ASAP7_RESULTS := $(ASAP7_WORK)/results/asap7/vd_asap7/base
+ASAP7_STAMPS := $(ASAP7_WORK)/stamps
+ASAP7_RTL ?= $(shell sed 's|^rtl/ihp/|rtl/asap7/|' rtl/FILES.txt)
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS from its
+# own config, so the whole list goes on the command line.
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# ABC picks SLVT for a quarter of the cells when it may, which leaves no room
+# under the 28% limit for repair. Synthesis therefore maps to RVT and LVT, and
+# the repair steps bring SLVT in only on the paths that need it.
+ASAP7_SYNTH_DONT_USE := $(ASAP7_DONT_USE) *_ASAP7_75t_SL
+
+ASAP7_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/asap7/config.mk \
+	WORK_HOME=$(CURDIR)/$(ASAP7_WORK) \
+	NUM_CORES=6 \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ASAP7_RTL))" \
+	DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+ASAP7_SYNTH_INPUTS = $(ASAP7_RTL) flow/asap7/flow.mk flow/asap7/config.mk \
+	flow/asap7/flow.sdc constraints/asap7/func.sdc
+ASAP7_FLOORPLAN_INPUTS = flow/asap7/outline.mk flow/asap7/pdn.tcl flow/asap7/scan_replace.tcl \
+	flow/common/pins.tcl flow/common/ports.tsv flow/common/scan.tcl
+ASAP7_PLACE_INPUTS = flow/asap7/scan_stitch.tcl flow/common/scan.tcl
+
+# A stage runs again when the sha256 of its inputs, chained with the stamp of
+# the stage before it, differs from its own stamp. File dates are not used,
+# because a fresh checkout dates every file anew.
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets, $(5) result,
+# $(6) variables for this stage alone
+define asap7_stage
+	@mkdir -p $(ASAP7_STAMPS)
+	@for file in $(3) $(if $(2),$(ASAP7_STAMPS)/$(2)); do \
+	  [ -f $$file ] || { echo "asap7 $(1): $$file is missing"; exit 1; }; \
+	done; \
+	hash=$$(cat $(3) $(if $(2),$(ASAP7_STAMPS)/$(2)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(5) ] && [ "$$hash" = "$$(cat $(ASAP7_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "asap7 $(1) is up to date"; \
+	else \
+	  rm -f $(ASAP7_STAMPS)/$(1) && \
+	  $(ASAP7_ORFS) $(6) $(4) && \
+	  echo $$hash > $(ASAP7_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: asap7-synth asap7-outline asap7-floorplan asap7-place
+
+asap7-synth:
+	$(call asap7_stage,synth,,$(ASAP7_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(ASAP7_RESULTS)/1_synth.odb,DONT_USE_CELLS="$(ASAP7_SYNTH_DONT_USE)")
+
+# The outline is committed once it is sized from the first synthesis, and is
+# only written again on request.
+ASAP7_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
+
+ASAP7_OUTLINE = python3 flow/common/outline.py --kit asap7 \
+	--netlist $(ASAP7_RESULTS)/1_2_yosys.v \
+	--liberty $(ASAP7_LIBERTY) \
+	--scan-twin 'DFFHQNx([123])_ASAP7_75t_(R|L|SL)=SDFHx\1_ASAP7_75t_\2' \
+	--site 0.054 0.270 --margin 1.08 --utilization 0.58 \
+	--output flow/asap7/outline.mk
+
+asap7-outline: asap7-synth
+	$(ASAP7_OUTLINE)
+
+flow/asap7/outline.mk: | asap7-synth
+	$(ASAP7_OUTLINE)
+
+asap7-floorplan: asap7-synth flow/asap7/outline.mk
+	$(call asap7_stage,floorplan,synth,$(ASAP7_FLOORPLAN_INPUTS),do-floorplan,$(ASAP7_RESULTS)/2_floorplan.odb)
+
+asap7-place: asap7-floorplan
+	$(call asap7_stage,place,floorplan,$(ASAP7_PLACE_INPUTS),do-place,$(ASAP7_RESULTS)/3_place.odb)

@@ -1,0 +1,63 @@
+# IHP SG13G2 build targets for the top Makefile
+#
+# A stage reruns only when the content of its inputs changes. Each stage's stamp holds the
+# sha256 of its input files and of the stage before it, so a fresh checkout with new file
+# dates keeps a build folder whose inputs are unchanged.
+
+IHP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+IHP_WORK ?= $(IHP_ROOT)/build/ihp
+IHP_RESULTS = $(IHP_WORK)/results/ihp-sg13g2/vd_ihp/base
+IHP_STAMPS = $(IHP_WORK)/stamps
+IHP_ORFS = $(MAKE) --no-print-directory -C $(IHP_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(IHP_ROOT)/flow/ihp/config.mk WORK_HOME=$(IHP_WORK) $(IHP_FLOW_ARGS)
+
+# Stage inputs, relative to the project root
+IHP_SYNTH_INPUTS = rtl/FILES.txt $(subst rtl/asap7/,rtl/ihp/,$(shell cat $(IHP_ROOT)/rtl/FILES.txt)) \
+	constraints/ihp/func.sdc flow/ihp/config.mk
+IHP_FLOORPLAN_INPUTS = flow/ihp/outline.mk flow/ihp/tracks.tcl flow/ihp/fastroute.tcl \
+	flow/ihp/pdn.tcl flow/ihp/floorplan_post.tcl flow/common/pins.tcl flow/common/ports.tsv \
+	flow/common/scan.tcl
+IHP_PLACE_INPUTS = flow/ihp/place_post.tcl flow/common/scan.tcl
+
+# Run command $(3) for stage $(1) unless its inputs $(2) and the stamp of stage $(5) hash to
+# its own stamp and its result $(4) exists
+define ihp-stage
+	@mkdir -p $(IHP_STAMPS)
+	@cd $(IHP_ROOT) && \
+	hash=$$( { cat $(IHP_STAMPS)/$(5) 2>/dev/null; sha256sum $(2); } | sha256sum | cut -c1-64 ) && \
+	if [ "$$hash" = "$$(cat $(IHP_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(IHP_RESULTS)/$(4) ]; then \
+		echo "ihp-$(1): inputs unchanged, keeping $(4)"; \
+	else \
+		rm -f $(IHP_STAMPS)/$(1) && \
+		$(3) && \
+		echo $$hash > $(IHP_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: ihp-synth ihp-floorplan ihp-place
+
+ihp-synth:
+	$(call ihp-stage,synth,$(IHP_SYNTH_INPUTS),$(IHP_ORFS) do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,)
+
+ihp-floorplan: ihp-synth
+	$(call ihp-stage,floorplan,$(IHP_FLOORPLAN_INPUTS),$(IHP_ORFS) do-floorplan,2_floorplan.odb,synth)
+
+# Placement ends with the flow's timing repair, whose result becomes 3_place.odb
+ihp-place: ihp-floorplan
+	$(call ihp-stage,place,$(IHP_PLACE_INPUTS),$(IHP_ORFS) do-place do-3_6_place_repair_timing && cp $(IHP_RESULTS)/3_6_place_repair_timing.odb $(IHP_RESULTS)/3_place.odb,3_place.odb,floorplan)
+
+# Outline of the L from the first synthesis, counted without ABC's buffers as the floorplan
+# step removes them. It is committed, so it is only rebuilt on request. The core needs a margin,
+# because the outer Metal1 rails would stick out of a die drawn on the core edge, and the margin
+# must sit on both the 0.48 um site and the 3.78 um row grid, so 30.24 um is the smallest.
+IHP_LIBERTY_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: ihp-outline
+ihp-outline: ihp-synth
+	cd $(IHP_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(IHP_RESULTS) \
+		OUTLINE_NETLIST=$(IHP_WORK)/outline_netlist.v \
+		openroad -no_init -exit flow/ihp/outline_netlist.tcl
+	cd $(IHP_ROOT) && python3 flow/common/outline.py --kit ihp-sg13g2 \
+		--netlist $(IHP_WORK)/outline_netlist.v --liberty $(IHP_LIBERTY_SLOW) \
+		--scan-twin 'sg13g2_dfrbpq_(\d)=sg13g2_sdfrbpq_\1' --scan-twin 'sg13g2_dfrbp_(\d)=sg13g2_sdfrbp_\1' \
+		--site 0.48 3.78 --margin 30.24 --output flow/ihp/outline.mk

@@ -1,0 +1,6 @@
+# Scan chains stitched after global placement
+
+source $::env(VD_ROOT)/flow/common/scan.tcl
+
+# Bands of five rows keep each serpentine leg short on this die.
+scan_stitch clk 7 500 SCD Q {sync} 18.9 $::env(REPORTS_DIR)/scan_chains.txt
