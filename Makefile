@@ -48,12 +48,12 @@ ci-function-ihp:
 	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp)
 
 ci-flow-asap7:
-	$(call ci_step,place-asap7,$(MAKE) --no-print-directory asap7-place)
+	$(call ci_step,place-asap7,$(MAKE) --no-print-directory -j1 asap7-place)
 	$(call ci_step,early-asap7,signoff run signoff/vd_asap7.toml --early $(ASAP7_PLACED) --out build/signoff/early_asap7)
 	$(call ci_step,check-asap7,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_PLACED))
 
 ci-flow-ihp:
-	$(call ci_step,place-ihp,$(MAKE) --no-print-directory ihp-place)
+	$(call ci_step,place-ihp,$(MAKE) --no-print-directory -j1 ihp-place)
 	$(call ci_step,early-ihp,signoff run signoff/vd_ihp.toml --early $(IHP_PLACED) --out build/signoff/early_ihp)
 	$(call ci_step,check-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_PLACED))
 
