@@ -9,6 +9,9 @@ export TMPDIR := /tmp
 KITS := asap7 ihp
 SIGNOFF_JOBS ?= 4
 CI_LOG := build/ci
+# A variable, because commas inside $(call) would split its arguments
+CI_CHECKS := lock,design,bench,mutants
+comma := ,
 
 include flow/asap7/flow.mk
 include flow/ihp/flow.mk
@@ -34,18 +37,18 @@ test:
 # One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
 define ci_step
 	@start=$$(date +%s); \
-	if $(2) > $(CI_LOG)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	if { $(2); } > $(CI_LOG)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
 	echo "$$result $(1) $$(( $$(date +%s) - start )) s" > $(CI_LOG)/$(1).status; \
 	echo "ci: $(1) $$result"; tail -n 4 $(CI_LOG)/$(1).log
 endef
 
 ci-function-asap7:
 	$(call ci_step,model,python3 model/test_model.py)
-	$(call ci_step,bench-asap7,signoff run signoff/vd_asap7.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_asap7)
+	$(call ci_step,bench-asap7,signoff run signoff/vd_asap7.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_asap7 && python3 scripts/require_checks.py build/signoff/ci_asap7/report.json $(subst $(comma), ,$(CI_CHECKS)))
 	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
 
 ci-function-ihp:
-	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp)
+	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp && python3 scripts/require_checks.py build/signoff/ci_ihp/report.json $(subst $(comma), ,$(CI_CHECKS)))
 
 ci-flow-asap7:
 	$(call ci_step,place-asap7,$(MAKE) --no-print-directory -j1 asap7-place)

@@ -330,6 +330,19 @@ def check_layers(block, tech, kit, settings, report):
     report.item("supply pins", pin_layers == {kit["supply_pin_layer"]},
                 f"supply pins on {', '.join(sorted(pin_layers)) or 'no layer'}, target {kit['supply_pin_layer']}")
 
+    # every cell's supply pins on a supply net of their own kind
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.item("supply nets", not loose,
+                f"{len(loose)} unconnected supply pins" + (f", first {', '.join(loose[:3])}" if loose else ""))
+
 
 def source_port(iterm, block, design, depth=0):
     """The top port that drives a clock pin, through buffers, inverters and clock gates."""
