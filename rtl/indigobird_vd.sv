@@ -47,19 +47,19 @@ module indigobird_vd
   vd_synchronizer u_core_reset_sync (
     .clk(clk),
     .data_in(rst_n),
-    .data_out(core_reset_n_sync)
+    .sync_second(core_reset_n_sync)
   );
 
   vd_synchronizer u_ring_reset_sync (
     .clk(ring_clk),
     .data_in(ring_rst_n),
-    .data_out(ring_reset_n_sync)
+    .sync_second(ring_reset_n_sync)
   );
 
   vd_synchronizer u_config_reset_sync (
     .clk(clk),
     .data_in(ring_rst_n),
-    .data_out(config_reset_n_sync)
+    .sync_second(config_reset_n_sync)
   );
 
   logic core_reset;
@@ -83,14 +83,16 @@ module indigobird_vd
     .ring_in(ring_in),
     .ring_update(ring_update),
     .acknowledge(acknowledge),
-    .request(request),
-    .holding(holding),
+    .ring_request(request),
+    .ring_holding(holding),
     .ring_out(ring_out)
   );
 
+  logic                               epoch;
+  logic                               target_switch;
   logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_current;
   logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_previous;
-  logic                               epoch;
+  logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_bmu;
 
   vd_target_shadow u_shadow (
     .clk(clk),
@@ -98,10 +100,12 @@ module indigobird_vd
     .scan_en(scan_en),
     .request(request),
     .holding(holding),
-    .acknowledge(acknowledge),
-    .level_current(level_current),
-    .level_previous(level_previous),
-    .epoch(epoch)
+    .target_acknowledge(acknowledge),
+    .target_switch(target_switch),
+    .target_epoch(epoch),
+    .level_table_current(level_current),
+    .level_table_previous(level_previous),
+    .level_table_bmu(level_bmu)
   );
 
   // Input registers
@@ -117,11 +121,11 @@ module indigobird_vd
     .in_valid(in_valid),
     .in_sample0(in_sample0),
     .in_sample1(in_sample1),
-    .valid(input_valid),
-    .sample0(sample0),
-    .sample1(sample1),
-    .sample0_copy(sample0_copy),
-    .sample1_copy(sample1_copy)
+    .input_valid(input_valid),
+    .input_sample0(sample0),
+    .input_sample1(sample1),
+    .input_sample0_copy(sample0_copy),
+    .input_sample1_copy(sample1_copy)
   );
 
   // Branch metrics
@@ -135,11 +139,11 @@ module indigobird_vd
     .valid(input_valid),
     .sample0_copy(sample0_copy),
     .sample1_copy(sample1_copy),
-    .level(level_current),
+    .level(level_bmu),
     .epoch(epoch),
-    .branch(branch),
-    .branch_valid(branch_valid),
-    .branch_epoch(branch_epoch)
+    .bmu3_branch(branch),
+    .bmu3_valid(branch_valid),
+    .bmu3_epoch(branch_epoch)
   );
 
   // Add-compare-select
@@ -155,11 +159,11 @@ module indigobird_vd
     .branch(branch),
     .branch_valid(branch_valid),
     .branch_epoch(branch_epoch),
-    .metric(metric),
-    .decision(decision),
-    .decision_valid(decision_valid),
-    .step_valid(step_valid),
-    .step_epoch(step_epoch)
+    .acs_metric_finder(metric),
+    .acs_decision(decision),
+    .acs_decision_valid(decision_valid),
+    .acs_valid(step_valid),
+    .acs_epoch(step_epoch)
   );
 
   // Survivor rows
@@ -174,18 +178,22 @@ module indigobird_vd
     .decision_valid(decision_valid),
     .step_valid(step_valid),
     .step_epoch(step_epoch),
-    .row(row),
-    .slot_valid(slot_valid),
-    .slot_epoch(slot_epoch)
+    .survivor_row(row),
+    .survivor_valid(slot_valid),
+    .survivor_epoch(slot_epoch)
   );
 
-  // Best state, one copy of the result for each tap
-  logic [2:0][2:0] best_state;
+  // Best state, one copy of the last compare for each tap
+  logic [2:0]      upper_wins;
+  logic [2:0][1:0] lower_index;
+  logic [2:0][1:0] upper_index;
 
   vd_best_state u_finder (
     .clk(clk),
     .metric(metric),
-    .best_state(best_state)
+    .finder3_upper_wins(upper_wins),
+    .finder3_lower_index(lower_index),
+    .finder3_upper_index(upper_index)
   );
 
   // Sample line
@@ -195,7 +203,7 @@ module indigobird_vd
     .clk(clk),
     .sample0(sample0),
     .sample1(sample1),
-    .line(sample_line)
+    .sample_line(sample_line)
   );
 
   // Decision taps
@@ -208,11 +216,14 @@ module indigobird_vd
     .row(row),
     .slot_valid(slot_valid),
     .slot_epoch(slot_epoch),
-    .best_state(best_state[0]),
+    .upper_wins(upper_wins[0]),
+    .lower_index(lower_index[0]),
+    .upper_index(upper_index[0]),
     .sample_line(sample_line),
     .level_current(level_current),
     .level_previous(level_previous),
     .epoch(epoch),
+    .target_switch(target_switch),
     .out_valid(shallow_valid),
     .out_bits(shallow_bits),
     .out_error0(shallow_error0),
@@ -228,11 +239,14 @@ module indigobird_vd
     .row(row),
     .slot_valid(slot_valid),
     .slot_epoch(slot_epoch),
-    .best_state(best_state[1]),
+    .upper_wins(upper_wins[1]),
+    .lower_index(lower_index[1]),
+    .upper_index(upper_index[1]),
     .sample_line(sample_line),
     .level_current(level_current),
     .level_previous(level_previous),
     .epoch(epoch),
+    .target_switch(target_switch),
     .out_valid(mid_valid),
     .out_bits(mid_bits),
     .out_error0(mid_error0),
@@ -248,11 +262,14 @@ module indigobird_vd
     .row(row),
     .slot_valid(slot_valid),
     .slot_epoch(slot_epoch),
-    .best_state(best_state[2]),
+    .upper_wins(upper_wins[2]),
+    .lower_index(lower_index[2]),
+    .upper_index(upper_index[2]),
     .sample_line(sample_line),
     .level_current(level_current),
     .level_previous(level_previous),
     .epoch(epoch),
+    .target_switch(target_switch),
     .out_valid(deep_valid),
     .out_bits(deep_bits),
     .out_error0(deep_error0),

@@ -2,7 +2,8 @@
 // with the six pairwise compares, which take the sign of M_i + B_i - M_j - B_j
 // from a carry-save form so that no compare waits for a candidate sum. The
 // select is an AND-OR of the one-hot winner with a hold term, and we fold the
-// reset in by turning every select off, which leaves zero. Decisions go to
+// reset in by turning every select off, which leaves zero. The new metric also
+// loads a copy that only the best-state finder reads, and decisions go to
 // registered copies, one for each segment of the state's survivor row.
 
 module vd_acs_state
@@ -13,9 +14,10 @@ module vd_acs_state
   input  logic                                      step,
   input  logic [BRANCHES-1:0][METRIC_WIDTH-1:0]     predecessor_metric,
   input  logic [BRANCHES-1:0][BRANCH_WIDTH-1:0]     branch,
-  output logic [METRIC_WIDTH-1:0]                   metric,
-  output logic [SEGMENTS-1:0][1:0]                  decision,
-  output logic [SEGMENTS-1:0]                       decision_valid
+  output logic [METRIC_WIDTH-1:0]                   acs_metric,
+  output logic [METRIC_WIDTH-1:0]                   acs_metric_finder,
+  output logic [SEGMENTS-1:0][1:0]                  acs_decision,
+  output logic [SEGMENTS-1:0]                       acs_decision_valid
 );
 
   localparam int LOW = METRIC_WIDTH - 2;
@@ -95,7 +97,6 @@ module vd_acs_state
   assign select = winner & {BRANCHES{step & ~core_reset}};
   assign hold = ~step & ~core_reset;
 
-  logic [METRIC_WIDTH-1:0] acs_metric;
   logic [METRIC_WIDTH-1:0] metric_next;
 
   always_comb begin
@@ -105,16 +106,20 @@ module vd_acs_state
     end
   end
 
+  // The loop register and the finder copy are both kept, so that the loop
+  // register drives only the four states that read it.
+  (* keep *)
   always_ff @(posedge clk) begin
     acs_metric <= metric_next;
   end
 
-  assign metric = acs_metric;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    acs_metric_finder <= metric_next;
+  end
 
   // Decision copies, one per row segment
-  logic [1:0]                     winner_index;
-  logic [SEGMENTS-1:0][1:0]       acs_decision;
-  logic [SEGMENTS-1:0]            acs_decision_valid;
+  logic [1:0] winner_index;
 
   assign winner_index = {winner[3] | winner[2], winner[3] | winner[1]};
 
@@ -133,8 +138,5 @@ module vd_acs_state
       end
     end
   end
-
-  assign decision = acs_decision;
-  assign decision_valid = acs_decision_valid;
 
 endmodule

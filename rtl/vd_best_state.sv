@@ -1,11 +1,16 @@
-// Best-state finder, a three-stage tree of modular compares
+// Best-state finder, a three-stage tree of modular compares. Stages 1 and 2
+// register the winning metric and index of each pair and each half. Stage 3
+// registers only the result of the last compare and the indices of both halves,
+// one copy for each tap, and each tap's select stage resolves the best state.
 
 module vd_best_state
   import vd_pkg::*;
 (
   input  logic                               clk,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0] metric,
-  output logic [2:0][2:0]                    best_state
+  output logic [2:0]                         finder3_upper_wins,
+  output logic [2:0][1:0]                    finder3_lower_index,
+  output logic [2:0][1:0]                    finder3_upper_index
 );
 
   // The right operand wins only when it is strictly less, so ties go to the lower state.
@@ -51,21 +56,18 @@ module vd_best_state
     end
   end
 
-  // Stage 3: one copy of the best state for each tap
-  logic            last_right_wins;
-  logic [2:0]      last_index;
-  logic [2:0][2:0] finder3_index;
+  // Stage 3: one copy for each tap
+  logic last_right_wins;
 
   assign last_right_wins = right_wins(finder2_metric[0], finder2_metric[1]);
-  assign last_index = last_right_wins ? {1'b1, finder2_index[1]} : {1'b0, finder2_index[0]};
 
   for (genvar copy = 0; copy < 3; copy++) begin : gen_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      finder3_index[copy] <= last_index;
+      finder3_upper_wins[copy] <= last_right_wins;
+      finder3_lower_index[copy] <= finder2_index[0];
+      finder3_upper_index[copy] <= finder2_index[1];
     end
   end
-
-  assign best_state = finder3_index;
 
 endmodule

@@ -13,9 +13,9 @@ module vd_branch_metric
   input  logic [3:0][SAMPLE_WIDTH-1:0]                      sample1_copy,
   input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0]                level,
   input  logic                                              epoch,
-  output logic [STATES-1:0][BRANCHES-1:0][BRANCH_WIDTH-1:0] branch,
-  output logic [STATES-1:0]                                 branch_valid,
-  output logic                                              branch_epoch
+  output logic [STATES-1:0][BRANCHES-1:0][BRANCH_WIDTH-1:0] bmu3_branch,
+  output logic [STATES-1:0]                                 bmu3_valid,
+  output logic                                              bmu3_epoch
 );
 
   // Squared-error units
@@ -29,22 +29,20 @@ module vd_branch_metric
       .clk(clk),
       .sample(sample0_copy[index / 4]),
       .level(level[index]),
-      .square_high(high0[index]),
-      .square_cross(cross0[index])
+      .bmu2_high(high0[index]),
+      .bmu2_cross(cross0[index])
     );
 
     vd_square_unit u_square1 (
       .clk(clk),
       .sample(sample1_copy[index / 4]),
       .level(level[index]),
-      .square_high(high1[index]),
-      .square_cross(cross1[index])
+      .bmu2_high(high1[index]),
+      .bmu2_cross(cross1[index])
     );
   end
 
   // Stage 3: branch sums
-  logic [STATES-1:0][BRANCHES-1:0][BRANCH_WIDTH-1:0] bmu3_branch;
-
   for (genvar state = 0; state < STATES; state++) begin : gen_state
     for (genvar k = 0; k < BRANCHES; k++) begin : gen_branch
       localparam int PREDECESSOR = 4 * (state % 2) + k;
@@ -78,14 +76,11 @@ module vd_branch_metric
     end
   end
 
-  assign branch = bmu3_branch;
-
   // Valid and epoch along the stages
   logic bmu1_valid;
   logic bmu2_valid;
   logic bmu1_epoch;
   logic bmu2_epoch;
-  logic bmu3_epoch;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -104,8 +99,6 @@ module vd_branch_metric
   end
 
   // One copy of the stage 3 valid for each add-compare-select state
-  logic [STATES-1:0] bmu3_valid;
-
   for (genvar state = 0; state < STATES; state++) begin : gen_valid
     (* keep *)
     always_ff @(posedge clk) begin
@@ -116,8 +109,5 @@ module vd_branch_metric
       end
     end
   end
-
-  assign branch_valid = bmu3_valid;
-  assign branch_epoch = bmu3_epoch;
 
 endmodule

@@ -8,16 +8,12 @@ module vd_input_stage
   input  logic                          in_valid,
   input  logic [SAMPLE_WIDTH-1:0]       in_sample0,
   input  logic [SAMPLE_WIDTH-1:0]       in_sample1,
-  output logic                          valid,
-  output logic [SAMPLE_WIDTH-1:0]       sample0,
-  output logic [SAMPLE_WIDTH-1:0]       sample1,
-  output logic [3:0][SAMPLE_WIDTH-1:0]  sample0_copy,
-  output logic [3:0][SAMPLE_WIDTH-1:0]  sample1_copy
+  output logic                          input_valid,
+  output logic [SAMPLE_WIDTH-1:0]       input_sample0,
+  output logic [SAMPLE_WIDTH-1:0]       input_sample1,
+  output logic [3:0][SAMPLE_WIDTH-1:0]  input_sample0_copy,
+  output logic [3:0][SAMPLE_WIDTH-1:0]  input_sample1_copy
 );
-
-  logic                    input_valid;
-  logic [SAMPLE_WIDTH-1:0] input_sample0;
-  logic [SAMPLE_WIDTH-1:0] input_sample1;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -36,9 +32,6 @@ module vd_input_stage
     input_sample1 <= in_sample1;
   end
 
-  logic [3:0][SAMPLE_WIDTH-1:0] input_sample0_copy;
-  logic [3:0][SAMPLE_WIDTH-1:0] input_sample1_copy;
-
   for (genvar copy = 0; copy < 4; copy++) begin : gen_copy
     (* keep *)
     always_ff @(posedge clk) begin
@@ -46,11 +39,5 @@ module vd_input_stage
       input_sample1_copy[copy] <= in_sample1;
     end
   end
-
-  assign valid = input_valid;
-  assign sample0 = input_sample0;
-  assign sample1 = input_sample1;
-  assign sample0_copy = input_sample0_copy;
-  assign sample1_copy = input_sample1_copy;
 
 endmodule

@@ -14,18 +14,18 @@ module vd_survivor
   input  logic [STATES-1:0][SEGMENTS-1:0]         decision_valid,
   input  logic                                    step_valid,
   input  logic                                    step_epoch,
-  output logic [STATES-1:0][SURVIVOR_STEPS:1][1:0] row,
-  output logic [SURVIVOR_STEPS:1]                 slot_valid,
-  output logic [SURVIVOR_STEPS:1]                 slot_epoch
+  output logic [STATES-1:0][SURVIVOR_STEPS:1][1:0] survivor_row,
+  output logic [SURVIVOR_STEPS:1]                 survivor_valid,
+  output logic [SURVIVOR_STEPS:1]                 survivor_epoch
 );
 
   // Rows
-  logic [STATES-1:0][SURVIVOR_STEPS:2][1:0] survivor_row;
+  logic [STATES-1:0][SURVIVOR_STEPS:2][1:0] row_register;
 
   for (genvar state = 0; state < STATES; state++) begin : gen_row
     // Pair (b0, b1) = (bit 1, bit 2) of the state, with b0 in bit 0
-    assign row[state][1] = 2'(state / 2);
-    assign row[state][SURVIVOR_STEPS:2] = survivor_row[state];
+    assign survivor_row[state][1] = 2'(state / 2);
+    assign survivor_row[state][SURVIVOR_STEPS:2] = row_register[state];
 
     for (genvar position = 2; position <= SURVIVOR_STEPS; position++) begin : gen_position
       localparam int SEGMENT = ((position - 2) * SEGMENTS) / (SURVIVOR_STEPS - 1);
@@ -35,7 +35,7 @@ module vd_survivor
       logic [1:0]      chosen;
 
       for (genvar k = 0; k < BRANCHES; k++) begin : gen_source
-        assign source[k] = row[4 * (state % 2) + k][position - 1];
+        assign source[k] = survivor_row[4 * (state % 2) + k][position - 1];
       end
 
       assign decided = decision[state][SEGMENT];
@@ -43,18 +43,15 @@ module vd_survivor
 
       always_ff @(posedge clk) begin
         if (decision_valid[state][SEGMENT]) begin
-          survivor_row[state][position] <= chosen;
+          row_register[state][position] <= chosen;
         end else begin
-          survivor_row[state][position] <= row[state][position - 1];
+          row_register[state][position] <= survivor_row[state][position - 1];
         end
       end
     end
   end
 
   // Slot-valid and epoch lines
-  logic [SURVIVOR_STEPS:1] survivor_valid;
-  logic [SURVIVOR_STEPS:1] survivor_epoch;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       survivor_valid <= '0;
@@ -66,8 +63,5 @@ module vd_survivor
   always_ff @(posedge clk) begin
     survivor_epoch <= {survivor_epoch[SURVIVOR_STEPS-1:1], step_epoch};
   end
-
-  assign slot_valid = survivor_valid;
-  assign slot_epoch = survivor_epoch;
 
 endmodule

@@ -1,8 +1,9 @@
 // Decision tap at one survivor depth. The tap delays position DEPTH of all rows
-// by two clocks to meet the best-state finder, selects the best state's pair,
-// rebuilds the two ideal levels from the pair and its three context bits with
-// the table of the pair's own epoch, and registers the saturated errors. The
-// first two valid slots after a core reset only load the context.
+// by two clocks to meet the best-state finder, then resolves the best state and
+// selects its pair, registering with it which level table belongs to the pair's
+// epoch. The rebuild forms the two ideal levels from the pair and its three
+// context bits, and the output registers take the saturated errors. The first
+// two valid slots after a core reset only load the context.
 
 module vd_tap
   import vd_pkg::*;
@@ -15,11 +16,14 @@ module vd_tap
   input  logic [STATES-1:0][SURVIVOR_STEPS:1][1:0]        row,
   input  logic [SURVIVOR_STEPS:1]                         slot_valid,
   input  logic [SURVIVOR_STEPS:1]                         slot_epoch,
-  input  logic [2:0]                                      best_state,
+  input  logic                                            upper_wins,
+  input  logic [1:0]                                      lower_index,
+  input  logic [1:0]                                      upper_index,
   input  logic [SAMPLE_LINE_STAGES:1][2*SAMPLE_WIDTH-1:0] sample_line,
   input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0]              level_current,
   input  logic [LEVELS-1:0][LEVEL_WIDTH-1:0]              level_previous,
   input  logic                                            epoch,
+  input  logic                                            target_switch,
   output logic                                            out_valid,
   output logic [1:0]                                      out_bits,
   output logic [ERROR_WIDTH-1:0]                          out_error0,
@@ -63,13 +67,22 @@ module vd_tap
   end
 
   // Select
+  logic [2:0] best_state;
+  logic       next_epoch;
   logic [1:0] select_bits;
   logic       select_valid;
-  logic       select_epoch;
+  logic       select_current;
+
+  assign best_state = upper_wins ? {1'b1, upper_index} : {1'b0, lower_index};
+
+  // A switch on the select edge inverts the epoch and shifts the tables before
+  // the rebuild reads them, so the pair's epoch is compared with the epoch
+  // after that edge. A ring reset on the same edge clears both tables.
+  assign next_epoch = epoch ^ target_switch;
 
   always_ff @(posedge clk) begin
     select_bits <= tap_delay2_pair[best_state];
-    select_epoch <= tap_delay2_epoch;
+    select_current <= (tap_delay2_epoch == next_epoch);
   end
 
   always_ff @(posedge clk) begin
@@ -109,7 +122,7 @@ module vd_tap
   logic [3:0]                         index0;
   logic [3:0]                         index1;
 
-  assign level_table = (select_epoch == epoch) ? level_current : level_previous;
+  assign level_table = select_current ? level_current : level_previous;
   assign index0 = {select_bits[0], rebuild_context};
   assign index1 = {select_bits[1], select_bits[0], rebuild_context[2:1]};
 

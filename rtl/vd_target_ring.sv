@@ -10,8 +10,8 @@ module vd_target_ring
   input  logic                    ring_in,
   input  logic                    ring_update,
   input  logic                    acknowledge,
-  output logic                    request,
-  output logic [TARGET_WIDTH-1:0] holding,
+  output logic                    ring_request,
+  output logic [TARGET_WIDTH-1:0] ring_holding,
   output logic                    ring_out
 );
 
@@ -21,7 +21,7 @@ module vd_target_ring
   vd_synchronizer u_ack_sync (
     .clk(ring_clk),
     .data_in(acknowledge),
-    .data_out(acknowledge_sync)
+    .sync_second(acknowledge_sync)
   );
 
   // Ring register
@@ -49,7 +49,6 @@ module vd_target_ring
   assign ring_out = ring_register[0];
 
   // Update handshake
-  logic ring_request;
   logic capture;
 
   assign capture = ~ring_reset & ring_update & ~ring_request & ~acknowledge_sync;
@@ -64,11 +63,8 @@ module vd_target_ring
     end
   end
 
-  assign request = ring_request;
-
   // Holding register
-  logic [TARGET_WIDTH-1:0] ring_holding;
-  logic                    ring_holding_clk;
+  logic ring_holding_clk;
 
   vd_clock_gate u_ring_holding_gate (
     .clk(ring_clk),
@@ -81,7 +77,5 @@ module vd_target_ring
   always_ff @(posedge ring_holding_clk) begin
     ring_holding <= ring_register;
   end
-
-  assign holding = ring_holding;
 
 endmodule

@@ -2,8 +2,10 @@
 // The core half of the update handshake loads the holding register into the
 // target register, and on the next clock (the switch) the current table moves
 // to the previous one, the new levels become current and the epoch inverts.
-// The drain counter then holds off the next load until every pair of the older
-// epoch has left the deep tap. Everything here is cleared by the ring reset only.
+// The branch-metric unit reads its own copy of the current table, and the taps
+// read the original. The drain counter then holds off the next load until every
+// pair of the older epoch has left the deep tap. Everything here is cleared by
+// the ring reset only.
 
 module vd_target_shadow
   import vd_pkg::*;
@@ -13,10 +15,12 @@ module vd_target_shadow
   input  logic                               scan_en,
   input  logic                               request,
   input  logic [TARGET_WIDTH-1:0]            holding,
-  output logic                               acknowledge,
-  output logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_current,
-  output logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_previous,
-  output logic                               epoch
+  output logic                               target_acknowledge,
+  output logic                               target_switch,
+  output logic                               target_epoch,
+  output logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_table_current,
+  output logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_table_previous,
+  output logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_table_bmu
 );
 
   // Request from the ring
@@ -25,12 +29,10 @@ module vd_target_shadow
   vd_synchronizer u_request_sync (
     .clk(clk),
     .data_in(request),
-    .data_out(request_sync)
+    .sync_second(request_sync)
   );
 
   // Handshake
-  logic                   target_acknowledge;
-  logic                   target_switch;
   logic [DRAIN_WIDTH-1:0] target_drain;
   logic                   load;
 
@@ -63,8 +65,6 @@ module vd_target_shadow
       target_drain <= target_drain - 1'b1;
     end
   end
-
-  assign acknowledge = target_acknowledge;
 
   // Target register
   logic [TARGET_WIDTH-1:0] target_value;
@@ -115,11 +115,10 @@ module vd_target_shadow
   end
 
   // Level tables
-  logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_table_current;
-  logic [LEVELS-1:0][LEVEL_WIDTH-1:0] level_table_previous;
-  logic                               level_enable;
-  logic                               level_current_clk;
-  logic                               level_previous_clk;
+  logic level_enable;
+  logic level_current_clk;
+  logic level_previous_clk;
+  logic level_bmu_clk;
 
   assign level_enable = target_switch | config_reset;
 
@@ -153,9 +152,27 @@ module vd_target_shadow
     end
   end
 
-  // Epoch
-  logic target_epoch;
+  // Branch-metric copy of the current table
+  vd_clock_gate u_level_bmu_gate (
+    .clk(clk),
+    .enable(level_enable),
+    .test_enable(scan_en),
+    .gated_clk(level_bmu_clk)
+  );
 
+  // The keep attribute stops yosys from merging this copy into
+  // level_table_current, which loads the same value. The copy takes the 32
+  // squared-error units off the table that the taps' rebuild reads.
+  (* keep *)
+  always_ff @(posedge level_bmu_clk) begin
+    if (config_reset) begin
+      level_table_bmu <= '0;
+    end else begin
+      level_table_bmu <= level_new;
+    end
+  end
+
+  // Epoch
   always_ff @(posedge clk) begin
     if (config_reset) begin
       target_epoch <= 1'b0;
@@ -163,9 +180,5 @@ module vd_target_shadow
       target_epoch <= ~target_epoch;
     end
   end
-
-  assign level_current = level_table_current;
-  assign level_previous = level_table_previous;
-  assign epoch = target_epoch;
 
 endmodule
