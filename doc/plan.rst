@@ -111,10 +111,10 @@ Pipeline and latency
      - ``in_valid`` and samples registered
    * - 1
      - BMU 1
-     - ``y - L`` for 32 units, magnitude and saturation flag
+     - ``y - L`` for 32 units and the saturation flag
    * - 2
      - BMU 2
-     - small squares and the 3-by-3 products
+     - magnitude, small squares and the 3-by-3 products
    * - 3
      - BMU 3
      - final adders fused with the 32 branch sums
@@ -129,10 +129,11 @@ Pipeline and latency
      - the pair at position d, tap bits then delayed 2 clocks
    * - 4 + d to 6 + d
      - finder 1 to 3
-     - 8 to 4 to 2 to 1 over the metrics of edge 3 + d
+     - 8 to 4 to 2 over the metrics of edge 3 + d, then the last comparison
    * - 7 + d
      - select
-     - decision pair of the best state
+     - best state from the last comparison, its decision pair, and the
+       table that the rebuild will read
    * - 8 + d
      - rebuild
      - the two ideal levels from the pair and its context
@@ -147,6 +148,14 @@ so no stage can be added anywhere. The finder
 works on the metrics of the clock before the rows reach position d, which
 belong to the same trellis step. One finder serves all three taps because each
 tap only reads a different position of the same rows.
+
+The cuts were moved once after the first placements, which put BMU 1 and
+finder 1 at the top and BMU 2 and select at the bottom (506 ps apart on
+ASAP7). The magnitude moved from BMU 1 to BMU 2, finder 3 now registers the
+last comparison and both indices and leaves the choice to select, and select
+also registers which level table the rebuild reads. The branch-metric unit
+reads its own copy of the level table and the finder its own copy of the
+metrics, so neither loads the registers that the taps and the loop use.
 
 The feed-forward stages (BMU 1 to 3, finder 1 to 3, select, rebuild and error)
 must have worst setup paths within 15% of the period of one another at the slow
