@@ -15,6 +15,34 @@ sdc = ["constraints/asap7/func.sdc"]
 name = "shift"
 sdc = ["constraints/asap7/shift.sdc"]
 
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each brought into every domain that it resets through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift every flop takes its scan input, so the reset pins reach no flop's data input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_request"]
+reason = "request of the four-phase update handshake, from ring_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shadow.target_acknowledge"]
+reason = "acknowledge of the four-phase update handshake, from clk into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_holding"]
+reason = "the holding register changes only while the handshake is idle, and the target register loads it only on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
