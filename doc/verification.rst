@@ -149,7 +149,7 @@ half a second in Verilator on either kit, against the 40 s budget.
      - Updates 16 ring clocks apart are all applied. Two more are issued during a transfer and must be ignored, one while the request is high and one on the last ring edge at which the request is low but the synchronized acknowledge is still high.
      - 6
    * - ``extremes``
-     - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875. The last target (-4.0, -4.0, 3.875, 0) saturates sample 0 against levels 2 and 3 on every pair.
+     - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875. The target (-4.0, -4.0, 3.875, 0) saturates sample 0 against levels 2 and 3 on every pair. The last target has all taps at -3.0, so level 0 is +12.0 and sample 0 (drawn from -4.0 to -3.0) lies 120 to 128 eighths below it.
      - none
    * - ``ties_wrap``
      - Ties in the add-compare-select and the best-state finder (all-zero target, samples halfway between levels), and large branch metrics that make the 12-bit metrics wrap many times.
@@ -295,16 +295,21 @@ on both kits and with a second seed on ASAP7:
      - ``acknowledge_sync`` stuck at 1 in the request (listed below)
    * - ASAP7, seed 2
      - 28 of 30, 18 of 20, 1
-     - 29 of 30, 18 of 20, 1
-     - holding gate test pin, ``target_enable`` and the acknowledge reset (listed below)
+     - 29 of 30, 19 of 20, 1
+     - holding gate test pin and the acknowledge reset (listed below)
 
 In the first draw the proved-equivalent mutant holds bit 1 of the shallow
 tap's suppression counter at 0 in its increment. The counter only increments
 below two, when that bit is already 0, so the change never reaches a port.
+In the second draw the proved-equivalent mutant holds bit 0 of one operand
+of ``lower * lower`` at 1 in ``u_bmu.gen_level[11].u_square0``. Only the
+product shifted right by four is kept, and ``(lower | 1) * lower >> 4`` equals
+``lower * lower >> 4`` for every ``lower`` from 0 to 7. The second draw also sets ``u_shadow.target_enable`` stuck at 1
+aside by rule, without proof, and draws another control mutant in its place.
 
 Mutants closed by the cases
-  Three mutants survived the first draw on both kits and four the second
-  draw. Three of them are now caught by better cases. For each, the model has a test-only copy of the mutant
+  The four mutants below survived a draw on at least one kit and are now
+  caught by better cases. For each, the model has a test-only copy of the mutant
   (``vd_model.MUTANTS``, off unless named), and ``model/make_cases.py`` fails if
   the copy does not change the compared lines of the case that is meant to
   catch it.
@@ -336,6 +341,22 @@ Mutants closed by the cases
          the rails make these near-ties often enough that the 8 lost by the
          mutant flips some decisions (11 compared lines change on ASAP7, 30 on
          IHP).
+     * - ``difference[6]`` stuck at 1 in the saturation term
+         ``difference[7:6] != '1`` of ``u_bmu.gen_level[0].u_square0``
+         (``rtl/vd_square_unit.sv``, line 24)
+       - ``extremes``. For a negative difference d the flag then misses
+         -127 to -65, and stage 2 squares the low seven bits, which hold
+         d + 128. The old cases reach that range almost only at taps of -4.0.
+         There level 0 is +16.0, d + 128 equals the sample itself and the
+         wrong square only ties with the levels at 0. ASAP7 caught it by
+         chance and IHP did not (the model copy changes 20 compared lines of
+         the old ASAP7 cases and none on IHP). The case
+         now ends with 300 clocks at taps of -3.0, where level 0 is +12.0.
+         Sample 0 is drawn from -4.0 to -3.0, so d runs from -128 to -120.
+         Apart from -128, which still saturates, the mutant sees an error of
+         at most 4 against level 0 instead of 255. Paths through level 0 then
+         win, so the decided bits and errors change (194 compared lines on
+         both kits).
      * - ``decided[0]`` stuck at 0 in the row multiplexer of state 6, position
          21 (``rtl/vd_survivor.sv``, line 41), so decision 3 takes row 2
        - ``gaps``. In a full stream the survivors of states 2 and 3 have merged
@@ -401,7 +422,8 @@ Survivors that the bench cannot reach within the specification
   ring reset still clears it. The holding register cannot change between a
   load and its switch, because the request stays high until the acknowledge is
   back in the ring domain and no capture is possible while it is high. No
-  functional stimulus shows it, whatever the update spacing.
+  functional stimulus shows it, whatever the update spacing. The current
+  sign-off command sets it aside in the second draw (see above).
 
   ``u_config_reset_sync.sync_second`` stuck at 1 in the reset of
   ``target_acknowledge`` (seed 2, ``rtl/vd_target_shadow.sv``, line 41) keeps
@@ -472,11 +494,95 @@ reports ``UNKNOWN shallow_valid = 0000000x after core edge 3`` and the same for
 the mid and deep taps, and exits with ``RESET XSIM FAIL``. A copy of
 ``rtl/vd_sample_line.sv`` cut short stops it at compile time, and a missing kit
 model stops it before compiling.
+Scan shift simulation
+---------------------
+
+The flows stitch eight scan chains into the design, and
+``scripts/scan_shift.py`` checks at gate level that every one of them shifts.
+It writes the netlist of a placed or routed database with OpenROAD
+(``read_db``, ``write_verilog``) and traces each chain from ``scan_in[i]``
+through the scan data pins (``SI`` on ASAP7, ``SCD`` on IHP) and any buffers
+or inverters to ``scan_out[i]``. The traced order must match the chain list
+that the scan step wrote (``scan_chains.txt`` in the kit's report folder),
+every scan flop must be on a chain, and the scan enable of every chain flop
+and the test enable of every clock gate must come from ``scan_en`` through
+buffers only.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift.py --kit asap7 --odb build/asap7/results/asap7/vd_asap7/base/3_place.odb
+   python3 scripts/scan_shift.py --kit ihp --odb build/ihp/results/ihp-sg13g2/vd_ihp/base/3_place.odb
+
+The database is read in place, so copy it first if a flow may be writing it.
+``--build`` sets the work folder (``build/ver3/scan_KIT`` by default),
+``--report`` another chain list, and ``--netlist`` a netlist to use instead of
+a database.
+
+The shift runs in Icarus Verilog with the kit's cell models read in place.
+ASAP7 ships behavioral models for its R cells only, so the simulated copy of
+the netlist names every L and SL cell after its R twin, which has the same
+function. Cells without pins (tap cells, fillers) are dropped from that copy.
+The generated bench holds ``scan_en`` high, ``rst_n`` and ``ring_rst_n`` high
+and every other input at 0. ``clk`` runs at 10 ns and ``ring_clk`` at 14 ns,
+so a flop on the wrong clock shows up as mismatches. Each chain is given its
+own pseudo-random sequence (a 16-bit LFSR) of its length plus 64 bits,
+shifted in on its own clock (``clk`` for chains 0 to 6, ``ring_clk`` for
+chain 7). After exactly as many shifts as the chain has flops, ``scan_out``
+must repeat the sequence, inverted when the path holds an odd number of
+inversions. Every ASAP7 scan flop (SDFH) has only a ``QN`` output, so its
+chains invert once per flop, while the IHP scan flops have ``Q``. The bench
+also counts the values at ``scan_out`` that are known before the first bit
+arrives. Every flop starts at X in Icarus, so that count is 0, but it is
+reported only.
+
+The script exits non-zero when a chain mismatches, is broken, is missing or
+differs from the chain list, when a scan flop is on no chain, when an enable
+is driven from elsewhere, when the simulation does not reach its end, or when
+Icarus prints anything besides the known "ifnone with an edge-sensitive path"
+message from the kit models.
+
+.. list-table:: Scan shift results on the placed databases (``3_place.odb``)
+   :header-rows: 1
+
+   * - Kit
+     - Chain lengths 0 to 7
+     - Polarity at ``scan_out``
+     - Clock gates
+     - Result
+     - Run time
+   * - ASAP7
+     - 410, 410, 410, 410, 410, 410, 406, 53 (2919 flops)
+     - true on chains 0 to 6, inverted on chain 7
+     - 8
+     - ``SCAN SHIFT PASS``
+     - 54 s
+   * - IHP
+     - 446, 446, 446, 446, 446, 446, 440, 53 (3169 flops)
+     - true
+     - 9
+     - ``SCAN SHIFT PASS``
+     - 31 s
+
+To show that it fails, three bad inputs were run on the IHP netlist.
+
+.. list-table:: Scan shift on bad inputs
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``SCD`` of flop 100 of chain 2 connected to the output of flop 98
+     - ``feeds the scan input of 2 flops``, ``446 scan flops are on no chain``, not simulated, ``SCAN SHIFT FAIL``
+   * - flop 200 of chain 1 clocked by ``ring_clk``
+     - ``chain 1: 11 mismatches in 510 shifts``, ``SCAN SHIFT FAIL``
+   * - chain list with positions 10 and 11 of chain 4 swapped
+     - ``traced order differs from ... at position 10``, ``SCAN SHIFT FAIL``
+
 What the bench does not cover
 -----------------------------
 
 - Scan shift. ``scan_en`` is held low and ``scan_out`` is never compared. The
-  shift simulation through every chain is a separate project script.
+  chains are checked on the netlist by the scan shift simulation above.
+  Capture with ``scan_en`` low after a shift is not simulated.
 - Gate-level timing. The gate-level runs of the sign-off command use cells
   without delay, and timing is judged by static timing analysis.
 - X-propagation. Verilator has two-state values, so an output that would be

@@ -26,6 +26,9 @@ ALTERNATING_TARGET = (31, -32, 31, -32)
 # Levels 2 and 3 are both +95, so sample 0 saturates against them on every pair.
 SATURATING_TARGET = (-32, -32, 31, 0)
 
+# Level 0 is +96, so every sample 0 lies 65 to 128 eighths below it.
+RAISED_TARGET = (-24, -24, -24, -24)
+
 RESET_LINES = 8
 TRANSFER_LINES = 8
 DRAIN_CLOCKS = 60
@@ -505,9 +508,13 @@ def case_extremes(case):
     fourth = case.ring_line_at_core(traffic_start(case, third) + 300)
     case.ring_until(fourth - 24)
     fourth = case.ring_load(SATURATING_TARGET)
-    end = traffic_start(case, fourth) + 300
+    fifth = case.ring_line_at_core(traffic_start(case, fourth) + 300)
+    case.ring_until(fifth - 24)
+    fifth = case.ring_load(RAISED_TARGET)
+    end = traffic_start(case, fifth) + 300
     case.plan(end + 100)
     case.mutants.append("square0_level3_saturates_at_247")
+    case.mutants.append("square0_level0_difference6_stuck_high")
 
     case.core_initial_reset()
     case.core_until(begin)
@@ -516,6 +523,9 @@ def case_extremes(case):
         if case.levels_at(len(case.core)) == vd.target_levels(SATURATING_TARGET):
             # near-ties between candidates that both carry a saturated sample 0 term
             case.core_pair(samples=(case.rng.choice((-32, 31, -31, 30)), case.rng.choice((-32, 31, -31, 30))))
+        elif case.levels_at(len(case.core)) == vd.target_levels(RAISED_TARGET):
+            # A sample 0 near -4.0 is a close match for level 0 once its saturation is lost.
+            case.core_pair(samples=(case.rng.randrange(-32, -23), case.random_sample()))
         elif choice < 0.4:
             case.core_pair(noise=4)
         elif choice < 0.7:
@@ -523,7 +533,8 @@ def case_extremes(case):
         else:
             case.core_pair(samples=(case.random_sample(), case.random_sample()))
     case.finish()
-    case.facts.append("taps all -4.0, all 3.875, alternating, then (-4.0, -4.0, 3.875, 0), samples at -4.0 and 3.875")
+    case.facts.append("taps all -4.0, all 3.875, alternating, (-4.0, -4.0, 3.875, 0), then all -3.0 with sample 0 "
+                      "at -4.0 to -3.0, samples at -4.0 and 3.875")
 
 
 def case_ties_wrap(case):

@@ -341,6 +341,26 @@ def test_square_mutant_changes_only_level3_of_sample0():
     assert vd.branch_metrics(5, -7, clean) == vd.branch_metrics(5, -7, clean, "square0_level3_saturates_at_247")
 
 
+def test_level0_mutant_loses_saturation_between_minus127_and_minus65():
+    table = levels_of((-24, -24, -24, -24))
+    assert table[0] == 96
+    mutant = "square0_level0_difference6_stuck_high"
+    for sample0 in range(-31, 32):
+        normal = vd.branch_metrics(sample0, 5, table)
+        changed = vd.branch_metrics(sample0, 5, table, mutant)
+        differing = {(state, k) for state in range(8) for k in range(4) if normal[state][k] != changed[state][k]}
+        assert differing == {(0, 0), (4, 0)}, (sample0, differing)
+        for state in (0, 4):
+            assert normal[state][0] - changed[state][0] == 255 - square_error(sample0 - 96 + 128)
+
+    # -128 and -64 still saturate, and so does every difference of -129 or less
+    for level0, sample0 in ((96, -32), (128, 0), (128, -31), (64, 0), (128, -1)):
+        table = [level0] + levels_of(CLEAN_TARGET)[1:]
+        assert vd.branch_metrics(sample0, 0, table) == vd.branch_metrics(sample0, 0, table, mutant), level0 - sample0
+    table = [128] + levels_of(CLEAN_TARGET)[1:]
+    assert vd.branch_metrics(1, 0, table) != vd.branch_metrics(1, 0, table, mutant)
+
+
 def test_handshake_mutants_change_request_and_capture():
     core = prologue(800)
     ring = ring_program([(FIRST_UPDATE, CLEAN_TARGET)], 80)

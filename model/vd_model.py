@@ -15,6 +15,7 @@ MUTANTS = (
     "request_ignores_ack_sync",
     "row6_position21_ignores_decision_bit0",
     "square0_level3_saturates_at_247",
+    "square0_level0_difference6_stuck_high",
 )
 
 
@@ -88,6 +89,9 @@ def branch_metrics(sample0, sample1, levels, mutant=None):
     se0 = [squared_error(sample0 - level) for level in levels]
     if mutant == "square0_level3_saturates_at_247" and se0[3] == 255:
         se0[3] = 247
+    if mutant == "square0_level0_difference6_stuck_high" and -127 <= sample0 - levels[0] <= -65:
+        # the unit squares the low seven bits, which hold d + 128
+        se0[0] = squared_error(sample0 - levels[0] + 128)
     se1 = [squared_error(sample1 - level) for level in levels]
     metrics = []
     for state in range(8):

@@ -39,24 +39,31 @@ BALANCED = [
     ("error", r"(^|\.)u_(shallow|mid|deep)\.out_"),
 ]
 
+# A stage's paths start at the registers before it. The core reset reaches
+# every valid bit and output register from one synchronizer, so its fan-out
+# is a distribution net whose delay does not move with the stage cuts; it is
+# kept out of the balance and reported as a group of its own.
+RESET = r"(^|\.)u_\w+_reset_sync\."
+
 # Loops and loads reported on their own, outside the balance
 SEPARATE = [
     ("ACS loop", r"(^|\.)acs_metric", r"(^|\.)acs_metric"),
     ("row load", r"(^|\.)acs_decision", r"(^|\.)survivor_row"),
+    ("reset", RESET, r"."),
 ]
 
 BALANCE_SHARE = 0.15
 
 TCL_HELPERS = r"""
-proc stage_cells {pattern} {
+proc stage_cells {pattern {keep 1}} {
     set found {}
     foreach cell [all_registers -cells] {
-        if {[regexp $pattern [get_full_name $cell]]} { lappend found $cell }
+        if {[regexp $pattern [get_full_name $cell]] == $keep} { lappend found $cell }
     }
     return $found
 }
 
-proc worst_path {from_pattern to_pattern} {
+proc worst_path {from_pattern to_pattern {except_pattern ""}} {
     set to [stage_cells $to_pattern]
     if {![llength $to]} { return "no register matches $to_pattern" }
     set arguments [list -path_delay max -format full -digits 4 -to $to]
@@ -64,6 +71,9 @@ proc worst_path {from_pattern to_pattern} {
         set from [stage_cells $from_pattern]
         if {![llength $from]} { return "no register matches $from_pattern" }
         lappend arguments -from $from
+    } elseif {$except_pattern ne ""} {
+        if {![llength [stage_cells $except_pattern]]} { return "no register matches $except_pattern" }
+        lappend arguments -from [stage_cells $except_pattern 0]
     }
     sta::redirect_string_begin
     report_checks {*}$arguments
@@ -128,7 +138,7 @@ def main():
     rows = []
     delays = {}
     for name, pattern in BALANCED:
-        rows.append((name, evaluate(f"worst_path {{}} {{{pattern}}}")))
+        rows.append((name, evaluate(f"worst_path {{}} {{{pattern}}} {{{RESET}}}")))
     for name, from_pattern, to_pattern in SEPARATE:
         rows.append((name, evaluate(f"worst_path {{{from_pattern}}} {{{to_pattern}}}")))
 
