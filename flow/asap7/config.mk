@@ -36,7 +36,8 @@ export PDN_TCL = $(VD_FLOW)/asap7/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/asap7/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(VD_FLOW)/asap7/guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/asap7/global_place_post.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 15
@@ -45,3 +46,11 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
+
+# Settings read only from the clock tree on are kept apart, so that a change
+# there reruns the flow from the tree and not from synthesis.
+-include $(VD_FLOW)/asap7/backend.mk
+
+# The flow connects supplies only in its final report, so the cells that
+# placement and repair add are connected here for the placed database.
+export POST_DETAIL_PLACE_TCL = $(VD_FLOW)/common/supply_connect.tcl

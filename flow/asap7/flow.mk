@@ -25,7 +25,11 @@ ASAP7_SYNTH_INPUTS = $(ASAP7_RTL) flow/asap7/flow.mk flow/asap7/config.mk \
 	flow/asap7/flow.sdc constraints/asap7/func.sdc
 ASAP7_FLOORPLAN_INPUTS = flow/asap7/outline.mk flow/asap7/pdn.tcl flow/asap7/scan_replace.tcl \
 	flow/common/pins.tcl flow/common/ports.tsv flow/common/scan.tcl
-ASAP7_PLACE_INPUTS = flow/asap7/scan_stitch.tcl flow/common/scan.tcl
+ASAP7_PLACE_INPUTS = flow/asap7/scan_stitch.tcl flow/common/scan.tcl flow/common/supply_connect.tcl flow/asap7/guides.tcl \
+	flow/asap7/global_place_post.tcl flow/common/guides.tcl
+ASAP7_CTS_INPUTS = flow/asap7/backend.mk flow/asap7/cts_post.tcl
+ASAP7_ROUTE_INPUTS = flow/asap7/backend.mk
+ASAP7_FINAL_INPUTS = flow/asap7/backend.mk flow/asap7/final_report_pre.tcl
 
 # A stage runs again when the sha256 of its inputs, chained with the stamp of
 # the stage before it, differs from its own stamp. File dates are not used,
@@ -47,7 +51,8 @@ define asap7_stage
 	fi
 endef
 
-.PHONY: asap7-synth asap7-outline asap7-floorplan asap7-place
+.PHONY: asap7-synth asap7-outline asap7-floorplan asap7-place asap7-cts asap7-route asap7-final \
+	asap7-picture
 
 asap7-synth:
 	$(call asap7_stage,synth,,$(ASAP7_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(ASAP7_RESULTS)/1_synth.odb,DONT_USE_CELLS="$(ASAP7_SYNTH_DONT_USE)")
@@ -74,3 +79,24 @@ asap7-floorplan: asap7-synth flow/asap7/outline.mk
 
 asap7-place: asap7-floorplan
 	$(call asap7_stage,place,floorplan,$(ASAP7_PLACE_INPUTS),do-place,$(ASAP7_RESULTS)/3_place.odb)
+
+asap7-cts: asap7-place
+	$(call asap7_stage,cts,place,$(ASAP7_CTS_INPUTS),do-cts,$(ASAP7_RESULTS)/4_cts.odb)
+
+asap7-route: asap7-cts
+	$(call asap7_stage,route,cts,$(ASAP7_ROUTE_INPUTS),do-route,$(ASAP7_RESULTS)/5_route.odb)
+
+asap7-final: asap7-route
+	$(call asap7_stage,final,route,$(ASAP7_FINAL_INPUTS),do-final do-gds,$(ASAP7_RESULTS)/6_final.gds)
+
+# Units of the placed design in colour, with the guide boxes and the slack
+# after detailed placement.
+ASAP7_PICTURES := $(ASAP7_WORK)/pictures
+
+asap7-picture: asap7-place
+	@mkdir -p $(ASAP7_PICTURES)
+	VD_PICTURE_ODB=$(ASAP7_RESULTS)/3_place.odb VD_PICTURE_DUMP=$(ASAP7_PICTURES)/place.dump \
+	  openroad -no_init -exit flow/asap7/unit_dump.tcl
+	$(PYTHON_EXE) flow/asap7/unit_picture.py $(ASAP7_PICTURES)/place.dump $(ASAP7_PICTURES)/place.png \
+	  --title "RTL $$(git log -1 --format=%h -- rtl), placed" \
+	  --metrics $(ASAP7_WORK)/logs/asap7/vd_asap7/base/3_5_place_dp.json

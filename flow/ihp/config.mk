@@ -42,6 +42,7 @@ export POST_FLOORPLAN_TCL = $(IHP_FLOW)/floorplan_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_TCL = $(IHP_FLOW)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(IHP_FLOW)/place_post.tcl
 
 # Clock tree
@@ -49,9 +50,24 @@ export POST_GLOBAL_PLACE_TCL = $(IHP_FLOW)/place_post.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Repair waits for the hook, which first sets the port budgets against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IHP_FLOW)/cts_post.tcl
+export VD_SDC_FILE = $(SDC_FILE)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(IHP_FLOW)/global_route_pre.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 1
+
+# Fill
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so only plain fill goes in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(IHP_FLOW)/final_post.tcl
+
+# The flow connects supplies only in its final report, so the cells that
+# placement and repair add are connected here for the placed database.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl

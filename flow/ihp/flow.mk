@@ -17,7 +17,11 @@ IHP_SYNTH_INPUTS = rtl/FILES.txt $(subst rtl/asap7/,rtl/ihp/,$(shell cat $(IHP_R
 IHP_FLOORPLAN_INPUTS = flow/ihp/outline.mk flow/ihp/tracks.tcl flow/ihp/fastroute.tcl \
 	flow/ihp/pdn.tcl flow/ihp/floorplan_post.tcl flow/common/pins.tcl flow/common/ports.tsv \
 	flow/common/scan.tcl
-IHP_PLACE_INPUTS = flow/ihp/place_post.tcl flow/common/scan.tcl
+IHP_PLACE_INPUTS = flow/ihp/place_pre.tcl flow/ihp/place_post.tcl flow/common/guides.tcl \
+	flow/common/scan.tcl flow/common/supply_connect.tcl
+IHP_CTS_INPUTS = flow/ihp/cts_post.tcl flow/ihp/clock_report.tcl
+IHP_ROUTE_INPUTS = flow/ihp/global_route_pre.tcl
+IHP_FINAL_INPUTS = flow/ihp/final_post.tcl flow/ihp/clock_report.tcl
 
 # Run command $(3) for stage $(1) unless its inputs $(2) and the stamp of stage $(5) hash to
 # its own stamp and its result $(4) exists
@@ -34,7 +38,7 @@ define ihp-stage
 	fi
 endef
 
-.PHONY: ihp-synth ihp-floorplan ihp-place
+.PHONY: ihp-synth ihp-floorplan ihp-place ihp-cts ihp-route ihp-final
 
 ihp-synth:
 	$(call ihp-stage,synth,$(IHP_SYNTH_INPUTS),$(IHP_ORFS) do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,)
@@ -45,6 +49,16 @@ ihp-floorplan: ihp-synth
 # Placement ends with the flow's timing repair, whose result becomes 3_place.odb
 ihp-place: ihp-floorplan
 	$(call ihp-stage,place,$(IHP_PLACE_INPUTS),$(IHP_ORFS) do-place do-3_6_place_repair_timing && cp $(IHP_RESULTS)/3_6_place_repair_timing.odb $(IHP_RESULTS)/3_place.odb,3_place.odb,floorplan)
+
+ihp-cts: ihp-place
+	$(call ihp-stage,cts,$(IHP_CTS_INPUTS),$(IHP_ORFS) do-cts,4_cts.odb,place)
+
+# Global and detailed routing, antenna repair and fill cells
+ihp-route: ihp-cts
+	$(call ihp-stage,route,$(IHP_ROUTE_INPUTS),$(IHP_ORFS) do-route,5_route.odb,cts)
+
+ihp-final: ihp-route
+	$(call ihp-stage,final,$(IHP_FINAL_INPUTS),$(IHP_ORFS) do-finish do-gds,6_final.gds,route)
 
 # Outline of the L from the first synthesis, counted without ABC's buffers as the floorplan
 # step removes them. It is committed, so it is only rebuilt on request. The core needs a margin,

@@ -1,4 +1,7 @@
-# Scan chains stitched after global placement
+# Guided registers freed, then scan chains stitched by location
+
+source $::env(VD_ROOT)/flow/common/guides.tcl
+guide_release
 
 source $::env(VD_ROOT)/flow/common/scan.tcl
 

@@ -1,0 +1,9 @@
+# ORFS settings for the clock tree, routing and the final report on ASAP7
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VD_FLOW)/asap7/cts_post.tcl
+export VD_FLOW_SDC = $(VD_FLOW)/asap7/flow.sdc
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(VD_FLOW)/asap7/final_report_pre.tcl

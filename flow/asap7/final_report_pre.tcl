@@ -1,0 +1,6 @@
+# M8 and M9 resistance from the extraction rules
+
+# The platform gives the straps on M8 and M9 no resistance, which stops the
+# drop analysis of the final report (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

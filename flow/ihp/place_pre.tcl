@@ -1,0 +1,26 @@
+# Unit guides for global placement
+
+source $::env(VD_ROOT)/flow/common/guides.tcl
+
+guide_start
+lassign [core_box] core_west core_south core_east core_north
+lassign [notch_corner] corner_x corner_y
+
+# West end of the ring pins on the north edge
+set block [ord::get_db_block]
+set ring_west $core_east
+foreach bterm [$block getBTerms] {
+  if {[string match ring_* [$bterm getName]]} {
+    set ring_west [expr {min($ring_west, double([[$bterm getBBox] xMin]) / [$block getDbUnitsPerMicron])}]
+  }
+}
+
+# Ring in a flat box right under its pins, shadow below it
+# A shared box put the ring at its west end, because the registers keep the order of the
+# initial pass there, so the ring has its own box of 50 um height.
+unit_guide ring {u_ring.*} $ring_west $core_north nw 3.0 0.6
+unit_guide shadow {u_shadow.*} $core_west [expr {$core_north - 50.0}] nw 2.0 0.6
+
+# ACS south-west of the notch corner, finder and shallow tap at the corner
+unit_guide acs {u_acs.*} $corner_x $corner_y ne 1.6 0.7
+unit_guide finder_shallow {u_finder.* u_shallow.*} $corner_x $corner_y se 1.0 0.6
