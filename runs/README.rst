@@ -1,0 +1,114 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is setup at the slow corner
+(SS on ASAP7, slow_1p08V_125C on IHP) with 5% derate and the specification's
+uncertainty; before the clock tree it is taken with ideal clocks and
+placement parasitics. ASAP7 figures are in ps, IHP figures in ns. RTL names
+the commit of ``rtl/``; "24" and "32" are the survivor steps. Area is the
+synthesized cell area. A dash means that the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - asap7-synth-1
+     - d4bc9b3 (24)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,218 um2
+     - first_synthesis
+   * - ihp-synth-1
+     - d4bc9b3 (24)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 413,841 um2
+     - first_synthesis
+   * - ihp-place-1
+     - d4bc9b3 (24)
+     - placement
+     - about -16 (false, scan_en)
+     - 
+     - 
+     - 
+     - 
+     - 413,841 um2
+     - ihp_place
+   * - ihp-place-2
+     - d4bc9b3 (24)
+     - placement
+     - +0.160
+     - 0
+     - +0.06 (fast, ideal)
+     - 
+     - 
+     - 413,841 um2
+     - ihp_place
+   * - asap7-place-2
+     - d4bc9b3 (24)
+     - placement, trial global route
+     - +33.7 (+3.1 at global route)
+     - 0
+     - 
+     - 0
+     - 
+     - 3,218 um2
+     - asap7_place
+   * - asap7-place-3
+     - 6f372ce (32)
+     - placement
+     - +82.9
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - asap7_place
+   * - ihp-place-3
+     - 6f372ce (32)
+     - placement
+     - +0.20
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ihp_place
+   * - asap7-place-4
+     - d877262 (32)
+     - placement
+     - +55.8
+     - 0
+     - 
+     - 
+     - 
+     - 3,447 um2
+     - stage_balance
+   * - ihp-place-4
+     - d877262 (32)
+     - placement
+     - 0.00
+     - 0
+     - 
+     - 
+     - 
+     - 434,085 um2
+     - stage_balance
