@@ -105,3 +105,61 @@ balance-asap7: asap7-place
 	openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_PLACED)
 balance-ihp: ihp-place
 	openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_PLACED)
+
+# Sign-off
+
+# Both kits to GDS, then the signoff command and the project's own checks on
+# each routed database. Every step runs, and the summary fails on any miss.
+SIGNOFF_LOG := build/signoff-project
+ASAP7_FINAL = $(ASAP7_RESULTS)/6_final.odb
+IHP_FINAL = $(IHP_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-asap7 signoff-ihp views views-asap7 views-ihp
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp
+	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp signoff-asap7 signoff-ihp \
+		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim
+
+signoff-asap7:
+	$(call ci_step,final-asap7,$(MAKE) --no-print-directory -j1 asap7-final)
+	$(call ci_step,signoff-asap7,signoff run signoff/vd_asap7.toml -j 8 --out build/signoff/vd_asap7)
+	$(call ci_step,floorplan-asap7,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_FINAL))
+	$(call ci_step,balance-asap7,openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_FINAL) --spef $(ASAP7_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-asap7,python3 scripts/scan_shift.py --kit asap7 --odb $(ASAP7_FINAL))
+	$(call ci_step,vt-asap7,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_FINAL))
+	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
+
+signoff-ihp:
+	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)
+	$(call ci_step,signoff-ihp,signoff run signoff/vd_ihp.toml -j 6 --out build/signoff/vd_ihp)
+	$(call ci_step,floorplan-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_FINAL))
+	$(call ci_step,balance-ihp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_FINAL) --spef $(IHP_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-ihp,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_FINAL))
+
+# Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist,
+# SPEF and the SDC of each mode, in build/views/KIT. The Liberty models are
+# written from the func SDC without its driving cells, because a driver on the
+# clock port would be counted into every arc.
+views: views-asap7 views-ihp
+
+define write_views
+	@rm -rf build/views/$(1) && mkdir -p build/views/$(1)
+	grep -v set_driving_cell constraints/$(1)/func.sdc > build/views/$(1)/model.sdc
+	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER= openroad -no_init -exit flow/common/views.tcl
+	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER=slow VIEW_LIBERTY="$(3)" \
+		VIEW_SDC=build/views/$(1)/model.sdc VIEW_SPEF=$(2)/6_final.spef openroad -no_init -exit flow/common/views.tcl
+	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER=fast VIEW_LIBERTY="$(4)" \
+		VIEW_SDC=build/views/$(1)/model.sdc VIEW_SPEF=$(2)/6_final.spef openroad -no_init -exit flow/common/views.tcl
+	cp $(2)/6_final.gds build/views/$(1)/indigobird_vd.gds
+	cp $(2)/6_final.spef build/views/$(1)/indigobird_vd.spef
+	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc build/views/$(1)/
+	rm build/views/$(1)/model.sdc
+endef
+
+views-asap7: asap7-final
+	$(call write_views,asap7,$(ASAP7_RESULTS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_FF_nldm_*.lib*))
+
+views-ihp: ihp-final
+	$(call write_views,ihp,$(IHP_RESULTS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib)
