@@ -126,3 +126,16 @@ Bench runs are named as in the test plan.
 Smaller points now stated in the plan and the interface: the exact clock on
 which each reset ends, both resets applied after a scan test, the sample line
 length of ``SURVIVOR_STEPS`` + 8 stages, and the ASAP7 strap pitch.
+
+Status of the covering runs
+---------------------------
+
+Every bench run named above passes on both kits at 32 survivor steps, with
+every output compared on every clock and the latency of every pair checked.
+The four-state reset simulation finds no unknown output after reset on either
+kit. Finding 3 holds at placement (ACS loop slack +55.8 ps on ASAP7 and
++0.004 ns on IHP, run records asap7-place-4 and ihp-place-4), and finding 9
+does not yet: the feed-forward stages spread 185 ps on ASAP7 and 1.950 ns on
+IHP against 150 ps and 0.893 ns (run record stage_balance), which stands in
+the pending list. Findings 7 and 8 are recorded in the first-synthesis record
+and checked by the floorplan script at every placement.
