@@ -82,4 +82,28 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $out [format "worst clock-pin slew at typical: %.1f ps (%s)" $worst $worst_pin]
 puts $out "registers on $clock: [dict size $latencies], on port paths of any clock: [llength $port_cells]"
+
+# Port registers by group (bus index dropped), each with its offset from
+# the mean at the slow corner, latest first.
+set means {}
+dict for {pin corners} $latencies {
+  lappend means [dict get $corners slow]
+}
+set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+set groups [dict create]
+dict for {pin corners} $latencies {
+  set name [get_full_name [$pin instance]]
+  if {$name in $port_cells} {
+    regsub -all {\[[0-9]+\]} $name {} group
+    dict lappend groups $group [expr {([dict get $corners slow] - $mean) * 1e12}]
+  }
+}
+set rows {}
+dict for {group offsets} $groups {
+  lappend rows [list [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$offsets] [llength $offsets] $group]
+}
+foreach row [lsort -real -decreasing -index 0 $rows] {
+  lassign $row latest earliest count group
+  puts $out [format "  slow %+7.1f to %+7.1f ps  %3d  %s" $earliest $latest $count $group]
+}
 close $out

@@ -66,6 +66,7 @@ export OR_SEED = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Final report
+export PRE_FINAL_REPORT_TCL = $(IHP_FLOW)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(IHP_FLOW)/final_post.tcl
 
 # The flow connects supplies only in its final report, so the cells that

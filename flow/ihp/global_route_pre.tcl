@@ -6,3 +6,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Repair with every drive strength
+# The platform makes repair keep each cell's footprint, and here every drive strength has its
+# own, so the buf_1 fanout buffers on the ACS metric loop could not be sized up at all. They
+# cost 1.2 ns of that path at sign-off.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+
+# Setup target of the repairs at global route
+# On the ACS metric loop, the first routed run came out 0.17 ns below the global-route
+# estimate, and sign-off at maximum RC another 0.28 ns below that. Set here, the margin
+# leaves the floorplan and clock-tree repairs as they were.
+set ::env(SETUP_SLACK_MARGIN) 0.5
+
+# Scan port buffers
+source $::env(VD_ROOT)/flow/ihp/port_buffers.tcl
+detailed_placement

@@ -1,0 +1,151 @@
+ASAP7 first pass to a routed GDS
+================================
+
+``asap7-final`` took RTL d877262 from synthesis through the guided placement,
+the clock tree, routing and the final report. Slacks below are the flow's own,
+at SS for setup and FF for hold, with 5% derate and 30 ps setup uncertainty.
+
+Unit guides
+-----------
+
+The placement without guides (RTL 6f372ce) put the ring and shadow at the west
+edge and spread the ACS east of the notch corner. The global placer could not
+take regions on the L-shaped core: it counted the notch into each region's
+fixed area, reported a utilization of -15.8% for the ring region and diverged
+after 2,040 iterations (GPL-0305). The guides therefore hold each unit's
+registers in a box through global placement only.
+
+.. list-table:: Placement, RTL 6f372ce
+   :header-rows: 1
+
+   * - Figure
+     - Without guides
+     - With guides
+   * - Worst setup slack
+     - +82.9 ps
+     - +70.7 ps
+   * - Worst hold slack (before the tree)
+     - -10.6 ps
+     - -10.6 ps
+   * - Estimated wire length
+     - 89,464 um
+     - 106,723 um
+
+Pictures: ``pictures/vd_asap7_place_unguided.png`` and
+``pictures/vd_asap7_place_guided.png`` (both at 6f372ce) and
+``pictures/vd_asap7_place.png`` (d877262, +55.8 ps).
+
+Clock tree
+----------
+
+The first tree at d877262 left the taps' output registers late, because the
+tree builder padded each clock gate's clock pin with delay buffers to the
+register latency and then added the gate's own subtree on top::
+
+   u_mid.u_out_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)    324.2
+   clkbuf_1_1__f_u_mid.out_clk/Y (BUFx24_ASAP7_75t_R) 403.3
+
+The hook now removes one delay buffer ahead of the mid and the shallow gate
+(FLW-0941), before the SDC is read again.
+
+.. list-table:: Tree of RTL d877262, func mode, estimated parasitics
+   :header-rows: 1
+
+   * - Figure
+     - First tree
+     - Trimmed
+   * - Mean latency SS / TT / FF
+     - 322 / 239 / 193 ps
+     - 321 / 239 / 193 ps
+   * - Skew SS
+     - 81.2 ps
+     - 54.4 ps
+   * - Port registers from the mean, SS
+     - 53.5 ps
+     - 27.1 ps
+   * - Port registers from the mean, TT / FF
+     - 29.2 / 20.9 ps
+     - 23.0 / 20.7 ps
+   * - Clock-pin slew at TT
+     - 27.5 ps
+     - 27.5 ps
+   * - Hold buffers after the tree
+     - 483
+     - 478
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow and repaired one setup endpoint and 11 hold
+endpoints. ``pin_access`` took 220 s of the stage's 6.6 minutes.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              153926         80914           52.57%             0 /  0 /  0
+   M3              215409         87671           40.70%             0 /  0 /  0
+   M5              159037          5469            3.44%             0 /  0 /  0
+   Total           900864        221695           24.61%             0 /  0 /  0
+
+.. list-table:: Flow slack, RTL d877262
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (SS)
+     - Setup TNS
+     - Hold WNS (FF)
+   * - Detailed placement, ideal clocks
+     - +55.8 ps
+     - 0
+     - -10.5 ps
+   * - After the tree and repair
+     - +28.4 ps
+     - 0
+     - +15.1 ps
+   * - Global route and repair
+     - +12.6 ps
+     - 0
+     - +15.2 ps
+
+The detailed router's first pass left 8,734 markers, most of them on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    499      0     58      0     34      0      0
+   Recheck             10   1908      0   1086      0    197      0     20
+   Short                0    777     20    123      1     23      5      6
+   eolKeepOut           0   2892      0    235      0    118      0      3
+
+.. list-table:: Run times on six threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 2.3 min
+   * - Floorplan
+     - 2.0 min
+   * - Placement
+     - 9.4 min
+   * - Clock tree and repair
+     - 3.7 min
+   * - Global route and repair
+     - 6.6 min
+   * - Detailed route
+     - 52 min (8,734, 1,030, 688, 3 and 0 markers after each pass)
+   * - Final report and GDS
+     - 4.7 min
+
+Final
+-----
+
+The first final report stopped at ODB-1111 when it deleted the notch's system
+obstructions; ``final_report_pre.tcl`` now passes over them. The flow's final
+report gave +5.2 ps of setup slack and +8.6 ps of hold slack. With the
+extracted SPEF the deep tap's output registers sit 36.5 ps after the mean at
+SS (signoff's port skew item passes, against 5% of the period).
+
+``signoff --only timing,layout`` failed one item: ``electrical``
+port_buffers, the eight ``scan_out`` ports, which the scan stitching connects
+straight to the last flop of each chain after the flow has buffered the
+ports. Slack, clocks, routing, grid, power and drop passed (setup +5.2 ps,
+hold +7.9 ps, 14.56 mW). drc and lvs were not run.

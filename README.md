@@ -8,7 +8,7 @@ two saturated sample errors that the timing, gain and equalizer loops need.
 One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 (`vd_asap7`) and on IHP SG13G2 at 168 MHz (`vd_ihp`).
 
-![vd_asap7 placed](runs/pictures/vd_asap7_place.png)
+![vd_asap7 routed, M2 to M7](runs/pictures/vd_asap7_routed.png)
 
 The block is **not signed off**. Both kits are placed at their target clocks
 with scan and clock gates in. Clock trees, routing, GDS and the full sign-off
