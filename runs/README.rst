@@ -112,3 +112,33 @@ figure.
      - 
      - 434,085 um2
      - stage_balance
+   * - asap7-final-1
+     - d877262 (32)
+     - GDS, sign-off timing and layout
+     - +5.2 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 router markers
+     - 3,788 um2 placed
+     - asap7_route
+   * - ihp-final-1
+     - d877262 (32)
+     - GDS, sign-off timing and layout
+     - -0.436 (sign-off)
+     - -5.908
+     - +0.041 (sign-off)
+     - 0
+     - 0 router markers
+     - 
+     - ihp_route
+   * - ihp-final-2
+     - d877262 (32)
+     - GDS, sign-off timing, layout, DRC and LVS
+     - +0.156 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 488,019 um2 placed
+     - ihp_route

@@ -149,3 +149,7 @@ port_buffers, the eight ``scan_out`` ports, which the scan stitching connects
 straight to the last flop of each chain after the flow has buffered the
 ports. Slack, clocks, routing, grid, power and drop passed (setup +5.2 ps,
 hold +7.9 ps, 14.56 mW). drc and lvs were not run.
+
+``signoff --only size,structure,crossings`` passed on the same netlist (25,060
+cells against the 90,000 that the limits plan). Gate-level simulation and
+equivalence were not run.

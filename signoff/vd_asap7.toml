@@ -23,12 +23,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each brought into every domain that it resets through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flop takes its scan input, so the reset pins reach no flop's data input"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.ring_request"]
 reason = "request of the four-phase update handshake, from ring_clk into clk"

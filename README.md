@@ -10,15 +10,23 @@ One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 
 ![vd_asap7 routed, M2 to M7](runs/pictures/vd_asap7_routed.png)
 
-The block is **not signed off**. Both kits are placed at their target clocks
-with scan and clock gates in. Clock trees, routing, GDS and the full sign-off
-run are the next work, and the open items stand in `signoff/pending`.
+The block is **not signed off**. Both kits are routed to GDS at their target
+clocks with full scan and clock gates in. On the routed layouts,
+`signoff --only timing,layout` passes every check on IHP and every check but
+the scan-out port buffers on ASAP7, `--only size,structure,crossings` passes
+on both, and IHP's DRC and LVS pass. Gate-level simulation, equivalence and
+ASAP7's decks have not been run on the routed netlists yet, and the stage
+balance is missed on both kits. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Requirement | vd_asap7 | vd_ihp | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 1.0 ns / 5.952 ns | met, WNS +55.8 ps | met, WNS +0.004 ns | asap7-place-4, ihp-place-4 (placed, ideal clocks) |
+| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +5.2 ps | met, +0.156 ns | asap7-final-1, ihp-final-2 (sign-off timing, routed) |
+| Hold at the fast corner | 0 or better | +7.9 ps | +0.051 ns | asap7-final-1, ihp-final-2 |
+| Static IR drop per rail | 2% / 3% | 0.57% | 0.30% | asap7-final-1, ihp-final-2 (fed over every supply pin; the parent's feed points are not modelled yet) |
+| Port registers from the mean clock arrival | 30 ps or 5% / 300 ps | 36.5 ps (within 5%) | 112 ps | asap7-final-1, ihp-final-2 |
+| DRC and LVS | clean | not run | clean | ihp-final-2 |
 | Throughput | 2 bits per clock | 2.0 | 2.0 | bench `workload` |
 | Latency shallow / mid / deep | 13 / 19 / D + 9 | 13 / 19 / 41 | 13 / 19 / 41 | bench `workload` |
 | Survivor steps | 16 to 32 | 32 | 32 | `first_synthesis` |
