@@ -114,12 +114,12 @@ figure.
      - stage_balance
    * - asap7-final-1
      - d877262 (32)
-     - GDS, sign-off timing and layout
+     - GDS, sign-off timing, layout, DRC and LVS
      - +5.2 (sign-off)
      - 0
      - +7.9 (sign-off)
      - 0
-     - 0 router markers
+     - 0 router markers, DRC clean
      - 3,788 um2 placed
      - asap7_route
    * - ihp-final-1

@@ -148,8 +148,11 @@ SS (signoff's port skew item passes, against 5% of the period).
 port_buffers, the eight ``scan_out`` ports, which the scan stitching connects
 straight to the last flop of each chain after the flow has buffered the
 ports. Slack, clocks, routing, grid, power and drop passed (setup +5.2 ps,
-hold +7.9 ps, 14.56 mW). drc and lvs were not run.
+hold +7.9 ps, 14.56 mW).
 
 ``signoff --only size,structure,crossings`` passed on the same netlist (25,060
 cells against the 90,000 that the limits plan). Gate-level simulation and
-equivalence were not run.
+equivalence were not run. ``signoff --only decks`` passed LVS (the GDS's metal
+and vias traced to every cell pin) and DRC on 36 of the die's 91 windows,
+where 22,448 markers fall in the 17 rules that stock ASAP7 blocks break too
+and are not judged.
