@@ -72,3 +72,8 @@ off its subtractor's carry chain.
 
 The script was seen to fail on a database whose register names did not match
 its groups (``no register matches``) and on the spread itself.
+
+On the routed databases (asap7-final-1 and ihp-final-2, with the flow's
+extracted parasitics and the built clock trees) the spread is 191 ps on ASAP7
+(BMU 1 762 ps against select 571 ps) and 1.974 ns on IHP (error 4.226 ns
+against finder 3 2.252 ns), so routing moved neither figure much.

@@ -31,7 +31,7 @@ on both kits. Open items stand in `signoff/pending`.
 | Latency shallow / mid / deep | 13 / 19 / D + 9 | 13 / 19 / 41 | 13 / 19 / 41 | bench `workload` |
 | Survivor steps | 16 to 32 | 32 | 32 | `first_synthesis` |
 | Size | about 45,000 / 30,000 cells | 26,944 at synthesis (missed, see the record) | 32,194 at synthesis, including the buffers of ABC that the floorplan removes | `first_synthesis`, asap7-place-4, ihp-place-4 |
-| Stage balance | within 15% of the period | missed, 185 ps (150) | missed, 1.950 ns (0.893) | `stage_balance` |
+| Stage balance | within 15% of the period | missed, 191 ps (150) | missed, 1.974 ns (0.893) | `stage_balance`, routed |
 | Starting utilization of the L | 58% | 58.0% | 57.7% | outline script |
 | Scan chains | 8, at most 500 flops | 6 x 450, 446, 53 | 6 x 446, 440, 53 | floorplan check and scan shift simulation on the placed databases |
 | SLVT share | at most 28% | 0% (RVT 84%, LVT 16%) | n/a | asap7-place-4 |
