@@ -116,3 +116,11 @@ gate-level simulation and equivalence were not run.
      - 36:53
    * - fill, final report, GDS
      - 0:04, 2:28, 0:10
+
+``scripts/scan_shift.py`` on the routed netlist passes chains 2 to 7 and fails
+chains 0 and 1 (34 and 25 mismatches in 510 shifts), with values at
+``scan_out`` before the first bit could have arrived. The placed netlist
+passed on every chain, and so does the routed ASAP7 netlist. Sign-off hold
+passes in shift mode, which points at a race of the zero-delay cell models
+behind the clock tree rather than a broken chain, but that is not yet shown,
+and the item stands in the pending list.
