@@ -99,7 +99,8 @@ synthesis rather than reproducing these files step for step.
 ``--only decks`` passed DRC (main and extra rules) and LVS in 17.5 minutes.
 The density rules were not run. ``--only size,structure,crossings`` passed
 on this netlist (26,150 cells against the 60,000 that the limits plan), and
-gate-level simulation and equivalence were not run.
+``--only gatesim`` passed all 22 items. Equivalence was not completed in this
+session.
 
 .. list-table:: Run times on five threads
    :header-rows: 1

@@ -13,10 +13,11 @@ One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 The block is **not signed off**. Both kits are routed to GDS at their target
 clocks with full scan and clock gates in. On the routed layouts,
 `signoff --only timing,layout` passes every check on IHP and every check but
-the scan-out port buffers on ASAP7, `--only size,structure,crossings` passes
-on both, and DRC and LVS pass on both. Gate-level simulation and equivalence
-have not been run on the routed netlists yet, and the stage balance is missed
-on both kits. Open items stand in `signoff/pending`.
+the scan-out port buffers on ASAP7, `--only gatesim,size,structure,crossings`
+passes on both, and DRC and LVS pass on both. Equivalence and a whole
+`signoff run` have not been completed yet, the stage balance is missed on both
+kits, and the scan shift simulation of the routed IHP netlist fails on two
+chains. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
