@@ -153,7 +153,8 @@ hold +7.9 ps, 14.56 mW).
 ``signoff --only size,structure,crossings`` passed on the same netlist (25,060
 cells against the 90,000 that the limits plan), and ``--only gatesim`` passed
 all 22 items (the eleven bench runs on the synthesized and the final netlist).
-Equivalence was not completed in this session. ``signoff --only decks`` passed LVS (the GDS's metal
+``--only equiv,rtl`` then passed as well (rtl compared with scan_en at 0, the
+scan outputs left out as listed under ``[[inserted]]``). ``signoff --only decks`` passed LVS (the GDS's metal
 and vias traced to every cell pin) and DRC on 36 of the die's 91 windows,
 where 22,448 markers fall in the 17 rules that stock ASAP7 blocks break too
 and are not judged.

@@ -99,8 +99,9 @@ synthesis rather than reproducing these files step for step.
 ``--only decks`` passed DRC (main and extra rules) and LVS in 17.5 minutes.
 The density rules were not run. ``--only size,structure,crossings`` passed
 on this netlist (26,150 cells against the 60,000 that the limits plan), and
-``--only gatesim`` passed all 22 items. Equivalence was not completed in this
-session.
+``--only gatesim`` passed all 22 items, and ``--only equiv,rtl`` passed (rtl
+compared with scan_en at 0, the scan outputs left out as listed under
+``[[inserted]]``).
 
 .. list-table:: Run times on five threads
    :header-rows: 1
