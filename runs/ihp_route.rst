@@ -126,3 +126,14 @@ passed on every chain, and so does the routed ASAP7 netlist. Sign-off hold
 passes in shift mode, which points at a race of the zero-delay cell models
 behind the clock tree rather than a broken chain, but that is not yet shown,
 and the item stands in the pending list.
+
+Whole run
+---------
+
+A whole ``signoff run signoff/vd_ihp.toml --record`` on ihp-final-2 passed, in
+order: lock, design, size, bench, placement, coverage, structure, antenna,
+grid, crossings, equiv, parasitics, electrical, corners, slack (30 of 30, both
+modes at every corner), gatesim, constrained, clocks, exceptions, sdc, power,
+mutants, routing, rtl, ir and lvs. DRC, goals and record had not finished when
+the session ended, so the run gave no verdict and wrote no
+``runs/signoff.csv``.
