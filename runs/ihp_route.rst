@@ -130,10 +130,11 @@ and the item stands in the pending list.
 Whole run
 ---------
 
-A whole ``signoff run signoff/vd_ihp.toml --record`` on ihp-final-2 passed, in
-order: lock, design, size, bench, placement, coverage, structure, antenna,
-grid, crossings, equiv, parasitics, electrical, corners, slack (30 of 30, both
-modes at every corner), gatesim, constrained, clocks, exceptions, sdc, power,
-mutants, routing, rtl, ir and lvs. DRC, goals and record had not finished when
-the session ended, so the run gave no verdict and wrote no
-``runs/signoff.csv``.
+``signoff run signoff/vd_ihp.toml --record`` on ihp-final-2 gave SIGNOFF PASS
+for the level vd_ihp: 28 checks passed, among them slack (30 of 30 items, both
+modes at every corner), gatesim, equiv, rtl, crossings, drc (main and extra
+rules), lvs, ir (0.30%) and the goals (2 bits per clock, latencies 13, 19 and
+41, deep latency minus depth 9). frozen, macros, rebuilt, levels, faults and
+record had nothing to judge. The run's figures are in ``runs/signoff.csv``.
+The project's own stage balance and the routed scan shift simulation still
+miss, so the block is not signed off.

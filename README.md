@@ -15,8 +15,8 @@ clocks with full scan and clock gates in. On the routed layouts,
 `signoff --only timing,layout` passes every check on IHP and every check but
 the scan-out port buffers on ASAP7, `--only gatesim,size,structure,crossings`
 passes on both, so do `equiv` and `rtl`, and DRC and LVS pass on both. A whole
-`signoff run` of vd_ihp passed every check up to LVS but did not finish, and
-none of vd_asap7 was made. The stage balance is missed on both kits, and the
+`signoff run` of vd_ihp gave SIGNOFF PASS (run ihp-final-2), and none of
+vd_asap7 has been made yet. The stage balance is missed on both kits, and the
 scan shift simulation of the routed IHP netlist fails on two chains. Open
 items stand in `signoff/pending`.
 
