@@ -10,7 +10,7 @@ KITS := asap7 ihp
 SIGNOFF_JOBS ?= 4
 CI_LOG := build/ci
 # A variable, because commas inside $(call) would split its arguments
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 comma := ,
 
 include flow/asap7/flow.mk

@@ -57,6 +57,26 @@ def model_files(kit):
     return files
 
 
+def delayed_flop_models(files, build):
+    # The IHP flop models have no clock-to-output delay, so behind a tree of
+    # zero-delay clock buffers a flop late in the tree takes its neighbour's new
+    # value in the same time step. A build copy gives every flop output 0.1 ns.
+    source = files[0]
+    modules = re.split(r"(?m)^(?=module\s)", source.read_text())
+    delayed = 0
+    for number, module in enumerate(modules):
+        if re.search(r"^\s*ihp_dff", module, flags=re.M):
+            module, count = re.subn(r"(?m)^(\s*)buf \((Q|Q_N), ", r"\1buf #0.1 (\2, ", module)
+            delayed += count
+            modules[number] = module
+    if not delayed:
+        raise Failure(f"no flop output found to delay in {source}")
+    copy = build / "models" / source.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text("".join(modules))
+    return [copy] + files[1:], delayed
+
+
 def cell_type(kit, name):
     # ASAP7 ships behavioral models for the R cells only. The L and SL cells have
     # the same function, so they are simulated as their R twins.
@@ -391,13 +411,17 @@ def main():
     text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*$", "", text, flags=re.M)
     simulation_netlist.write_text(text)
     image = build / "scan_shift.vvp"
+    simulation_models = files
+    if args.kit == "ihp":
+        simulation_models, delayed = delayed_flop_models(files, build)
+        print(f"ihp: flop outputs delayed by 0.1 ns ({delayed} outputs in the models of {simulation_models[0]})")
     compile_command = ["iverilog", "-g2012", "-o", str(image), "-s", "vd_scan_shift_tb", str(bench),
-                       str(simulation_netlist)] + [str(path) for path in files]
+                       str(simulation_netlist)] + [str(path) for path in simulation_models]
     result = subprocess.run(compile_command, capture_output=True, text=True, timeout=args.timeout)
     (build / "iverilog.log").write_text(result.stdout + result.stderr)
     # The kit models give one known message for specify paths that hold timing
     # only. Anything else from the compiler fails the run.
-    accepted = re.compile(r"(" + "|".join(re.escape(str(path)) for path in files) + r"):\d+: sorry: "
+    accepted = re.compile(r"(" + "|".join(re.escape(str(path)) for path in simulation_models) + r"):\d+: sorry: "
                           r"ifnone with an edge-sensitive path is not supported\.")
     unexpected = [line for line in (result.stdout + result.stderr).splitlines() if line and not accepted.fullmatch(line)]
     for line in unexpected[:10]:

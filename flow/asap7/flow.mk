@@ -28,7 +28,7 @@ ASAP7_FLOORPLAN_INPUTS = flow/asap7/outline.mk flow/asap7/pdn.tcl flow/asap7/sca
 ASAP7_PLACE_INPUTS = flow/asap7/scan_stitch.tcl flow/common/scan.tcl flow/common/supply_connect.tcl flow/asap7/guides.tcl \
 	flow/asap7/global_place_post.tcl flow/common/guides.tcl
 ASAP7_CTS_INPUTS = flow/asap7/backend.mk flow/asap7/cts_post.tcl
-ASAP7_ROUTE_INPUTS = flow/asap7/backend.mk
+ASAP7_ROUTE_INPUTS = flow/asap7/backend.mk flow/asap7/global_route_pre.tcl flow/common/port_buffers.tcl
 ASAP7_FINAL_INPUTS = flow/asap7/backend.mk flow/asap7/final_report_pre.tcl
 
 # A stage runs again when the sha256 of its inputs, chained with the stamp of

@@ -20,7 +20,7 @@ IHP_FLOORPLAN_INPUTS = flow/ihp/outline.mk flow/ihp/tracks.tcl flow/ihp/fastrout
 IHP_PLACE_INPUTS = flow/ihp/place_pre.tcl flow/ihp/place_post.tcl flow/common/guides.tcl \
 	flow/common/scan.tcl flow/common/supply_connect.tcl
 IHP_CTS_INPUTS = flow/ihp/cts_post.tcl flow/ihp/clock_report.tcl
-IHP_ROUTE_INPUTS = flow/ihp/global_route_pre.tcl flow/ihp/port_buffers.tcl
+IHP_ROUTE_INPUTS = flow/ihp/global_route_pre.tcl flow/common/port_buffers.tcl
 IHP_FINAL_INPUTS = flow/ihp/final_pre.tcl flow/ihp/final_post.tcl flow/ihp/clock_report.tcl
 
 # Run command $(3) for stage $(1) unless its inputs $(2) and the stamp of stage $(5) hash to

@@ -20,5 +20,7 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.5
 
 # Scan port buffers
-source $::env(VD_ROOT)/flow/ihp/port_buffers.tcl
+set ::env(VD_PORT_BUFFER_CELL) sg13g2_buf_2
+set ::env(VD_PORT_BUFFER_MATCH) sg13g2_buf_*
+source $::env(VD_ROOT)/flow/common/port_buffers.tcl
 detailed_placement

@@ -38,7 +38,7 @@ items stand in `signoff/pending`.
 | Scan chains | 8, at most 500 flops | 6 x 450, 446, 53 | 6 x 446, 440, 53 | floorplan check and scan shift simulation on the placed databases |
 | SLVT share | at most 28% | 0% (RVT 84%, LVT 16%) | n/a | asap7-place-4 |
 | Mutants caught | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | CI, test plan |
-| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | `make coverage` |
+| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | CI, `make coverage` |
 
 Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 
@@ -52,7 +52,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is installed.
 ## Testing
 
 `make test` is the test command that CI runs (`.ci/run`). On both kits it runs
-`signoff run --only lock,design,bench,mutants`, the reference model's
+`signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
 check. It took 14 to 19 minutes on this machine in a clean clone, most of it the
