@@ -49,7 +49,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/asap7"
+      "tests/cases/asap7",
+      "tests/cases/asap7_ratio4"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -64,7 +65,8 @@
       "+test=extremes +cases=tests/cases/asap7",
       "+test=ties_wrap +cases=tests/cases/asap7",
       "+test=ring_shift +cases=tests/cases/asap7",
-      "+test=ring_reset_min +cases=tests/cases/asap7"
+      "+test=ring_reset_min +cases=tests/cases/asap7",
+      "+test=min_ratio +cases=tests/cases/asap7_ratio4"
     ]
   },
   "spec": "doc/interface.rst",

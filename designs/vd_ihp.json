@@ -49,7 +49,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/ihp"
+      "tests/cases/ihp",
+      "tests/cases/ihp_ratio4"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -64,7 +65,8 @@
       "+test=extremes +cases=tests/cases/ihp",
       "+test=ties_wrap +cases=tests/cases/ihp",
       "+test=ring_shift +cases=tests/cases/ihp",
-      "+test=ring_reset_min +cases=tests/cases/ihp"
+      "+test=ring_reset_min +cases=tests/cases/ihp",
+      "+test=min_ratio +cases=tests/cases/ihp_ratio4"
     ]
   },
   "spec": "doc/interface.rst",

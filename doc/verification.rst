@@ -35,10 +35,37 @@ start low at time 0. ``scan_en`` and ``scan_in`` stay at 0.
      - ``j*Tr + 3Tr/4 + T/4``
 
 The ring times are shifted by ``T/4`` so that no ring event falls on a core
-edge on either kit. The periods come from ``clocks.hex`` in the case folder
-(ASAP7: 1000 ps and 10000 ps, IHP: 5952 ps and 40000 ps), and the run stops
-with a failure if ``+period_ns`` differs from the core period by more than
-1 ps.
+edge on either kit. The periods come from ``clocks.hex`` in the case folder,
+and the run stops with a failure if ``+period_ns`` differs from the core
+period by more than 1 ps.
+
+.. list-table:: Clock periods of the case folders
+   :header-rows: 1
+
+   * - Folder
+     - ``T`` (ps)
+     - ``Tr`` (ps)
+     - Ratio
+   * - ``asap7``
+     - 1000
+     - 10000
+     - 10
+   * - ``ihp``
+     - 5952
+     - 40000
+     - 6.72
+   * - ``asap7_ratio4``
+     - 1000
+     - 4000
+     - 4
+   * - ``ihp_ratio4``
+     - 5952
+     - 23808
+     - 4
+
+The IHP ring period at the minimum ratio is exactly four core periods. The
+model needs ``T`` to be a multiple of 4 ps and ``Tr`` a multiple of 2 ps, and
+23808 ps meets both.
 
 .. list-table:: Case files (plain ``$readmemh`` text, one hex word per line)
    :header-rows: 1
@@ -116,10 +143,14 @@ model's expected values, because predicting them needs the model itself.
 Runs
 ----
 
-There is one case for each run, with the same name in ``tests/cases/asap7``
-and ``tests/cases/ihp``. Every case starts with both resets low for at least
-six ring clocks and keeps the run short. The eleven runs together take about
-half a second in Verilator on either kit, against the 40 s budget.
+The first eleven runs play one case each, with the same name in
+``tests/cases/asap7`` and ``tests/cases/ihp``, at the kit's nominal clocks.
+The twelfth, ``min_ratio``, plays the handshake cases again with the ring
+clock at exactly a quarter of the core clock, the lowest ratio that the
+interface allows. Every case starts with both resets low for at least six ring
+clocks and keeps the run short. The twelve runs together take 0.81 s in
+Verilator on ASAP7 and 0.67 s on IHP, against the 40 s budget, so the budget
+was left as it is.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -160,6 +191,33 @@ half a second in Verilator on either kit, against the 40 s budget.
    * - ``ring_reset_min``
      - Ring resets of exactly 4 ring clocks hit a transfer with the request just raised, with request and acknowledge high, and with the request low and the acknowledge still high. After each, the target and all levels must be zero and the old target is never reloaded. A normal update follows.
      - 2
+   * - ``min_ratio``
+     - The cases ``workload``, ``update_traffic``, ``update_spacing``, ``update_in_reset``, ``ring_reset``, ``ring_reset_min``, ``core_reset`` and ``ring_shift`` one after another, each generated again at a clock ratio of exactly four (folders ``asap7_ratio4`` and ``ihp_ratio4``).
+     - 2, 5, 6, 10, 11
+
+Minimum clock ratio
+  The sign-off command allows twelve runs at most, so the eight handshake
+  cases at the minimum ratio share one run. Each segment of ``min_ratio`` is
+  made by the same generator and seed as the case of its name, with the core
+  lines padded to the end of its last ring line. Since ``Tr`` is exactly 4T,
+  every segment then starts at the same clock phase, with both resets low. The
+  generator checks each segment as it checks the case of its name, and it
+  stops unless every segment, from its own edge 3 on, gives exactly the outputs
+  that it gives alone. The first line of each segment is listed in
+  ``tests/cases/README.rst``, so a mismatch can be traced to one segment.
+  The two folders hold the same lines and differ only in ``clocks.hex``.
+
+  At this ratio the drain wait still never holds up a load. In
+  ``update_spacing`` the core loads on the first edge at which it sees each
+  request, and the drain counter (D + 8 = 40 clocks from the switch) expires
+  41 core clocks after the load, about 10 ring clocks. The next load, 16 ring
+  clocks (64 core clocks) after the last, finds the counter at zero for 23
+  clocks already. The request and the synchronized acknowledge keep the ring
+  side busy for 5 ring clocks per transfer at every ratio, and every load
+  follows its ``ring_update`` within 10 ring clocks, which the generator
+  asserts. Note that a ring period of exactly 4T puts every ring edge at the
+  same phase against the core clock (0.75T after a core edge), so only that
+  phase is run at the minimum ratio.
 
 The design review, finding 10 (survivor position 1, the error sign and the
 ring bit order), is covered by every run, since each of them fails if any of
@@ -242,7 +300,7 @@ Showing that the bench fails
 ----------------------------
 
 Each check was made to fail once on a bad input. The faults were planted in
-copies under ``build/tb/`` (ASAP7, RTL), and none of them is committed.
+copies under ``build/`` (ASAP7, RTL), and none of them is committed.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -263,12 +321,16 @@ copies under ``build/tb/`` (ASAP7, RTL), and none of them is committed.
      - 120 ring model failures, ``BENCH FAIL``
    * - watchdog set to half the run time
      - ``BENCH FAIL: watchdog expired``
+   * - one expected ``deep_error0`` changed in a copy of the ``min_ratio`` case, in its ``update_spacing`` segment
+     - ``MISMATCH at 3300.750 ns, core cycle 3300: deep_error0 expected 1 got 0``, ``BENCH FAIL``
+   * - a copy of ``model/make_cases.py`` that leaves ``ring_rst_n`` high at the start of the second ``min_ratio`` segment
+     - ``AssertionError: asap7_ratio4 update_traffic: ring outputs differ once chained``
 
 Mutants
 -------
 
 The sign-off command plants one fault at a time in the RTL and reruns the
-eleven cases. It draws 30 mutants over all modules and 20 more in control
+twelve runs. It draws 30 mutants over all modules and 20 more in control
 logic, and at least 26 and 14 of them must make some run fail. We run the draw
 on both kits and with a second seed on ASAP7:
 
@@ -298,6 +360,10 @@ on both kits and with a second seed on ASAP7:
      - 29 of 30, 19 of 20, 1
      - holding gate test pin and the acknowledge reset (listed below)
 
+The counts under "Now" are from draws with all twelve runs. Adding
+``min_ratio`` changed no verdict on either kit or seed (each draw took 2.5 to
+4 minutes at ``-j 2``).
+
 In the first draw the proved-equivalent mutant holds bit 1 of the shallow
 tap's suppression counter at 0 in its increment. The counter only increments
 below two, when that bit is already 0, so the change never reaches a port.
@@ -320,7 +386,7 @@ Mutants closed by the cases
      * - Mutant
        - Case and stimulus
      * - ``u_ring.u_ack_sync.sync_second`` stuck at 0 in the capture term
-         ``~acknowledge_sync`` (``rtl/vd_target_ring.sv``, line 55)
+         ``~acknowledge_sync`` (``rtl/vd_target_ring.sv``, line 54)
        - ``update_spacing``. After the last spaced update the generator finds
          the ring edges at which the request has already fallen but the
          synchronized acknowledge is still high, from the model's handshake
@@ -375,9 +441,10 @@ Survivors that the bench cannot reach within the specification
   scan.
 
   ``u_ring.acknowledge_sync`` stuck at 1 in ``ring_request & acknowledge_sync``
-  (``rtl/vd_target_ring.sv``, line 62) makes the request fall one ring clock
-  after it rises, without waiting for the acknowledge. It is caught on ASAP7
-  and survives on IHP.
+  (``rtl/vd_target_ring.sv``, line 61, number 105 in the IHP draw) makes the
+  request fall one ring clock after it rises, without waiting for the
+  acknowledge. It is caught on ASAP7 and survives on IHP, also with the
+  ``min_ratio`` run.
 
   No stimulus within the specification shows this mutant at the ports. Every
   update finds the handshake idle in both designs, so it is
@@ -403,6 +470,23 @@ Survivors that the bench cannot reach within the specification
   catches the mutant on IHP at 16, 20, 24 and 28 survivor steps, and only 32
   steps hide it.
 
+  A lower clock ratio hides the mutant better, because the drain counter
+  counts core clocks while the transfer takes ring clocks. ASAP7 at a ratio
+  of 10 only just catches it, with the late update reaching the core a few
+  clocks after the drain counter expires. At the minimum ratio of four the
+  drain lasts about 10 ring clocks, twice the transfer, on both kits. In the
+  ``update_spacing`` segment of ``min_ratio`` the mutant's one-clock request
+  for the late update reaches the core about 20 clocks before the drain
+  counter expires and is dropped, so the outputs match the design. The model
+  copy gives the same outputs as the design in both minimum-ratio folders,
+  and the mutant (number 105) passes ``min_ratio`` on IHP in the sign-off
+  run. With the model copy at a ratio of four, an update 6 or 8 ring clocks
+  after the previous one shows the mutant, and one 10 to 16 ring clocks after
+  does not. The design then holds its request until the drain counter
+  expires, and the mutant drops it. The specification leaves the outcome of
+  updates closer than 16 ring clocks free, so no run uses them and the mutant
+  stays a survivor.
+
   The SE pin of ``u_ring.u_ring_holding_gate`` stuck at 1 (seed 2,
   ``rtl/asap7/vd_clock_gate.sv``, line 10) makes the holding register copy the
   ring register on every ring clock instead of only at a capture. The core
@@ -412,6 +496,8 @@ Survivors that the bench cannot reach within the specification
   next ring edge and the holding register still has the captured value. A
   later load needs an update issued while the drain counter is still running,
   which takes updates closer than 16 ring clocks and a clock ratio near four.
+  It passes ``min_ratio`` as well, whose spaced updates are 16 ring clocks
+  apart.
   Note that this mutant shows only with the test pin of a clock gate raised.
   The sign-off command sets such mutants aside once the sign-off
   configuration holds ``scan_en`` at 0 (an ``[[inserted]]`` entry).
@@ -426,7 +512,7 @@ Survivors that the bench cannot reach within the specification
   sign-off command sets it aside in the second draw (see above).
 
   ``u_config_reset_sync.sync_second`` stuck at 1 in the reset of
-  ``target_acknowledge`` (seed 2, ``rtl/vd_target_shadow.sv``, line 41) keeps
+  ``target_acknowledge`` (seed 2, ``rtl/vd_target_shadow.sv``, line 43) keeps
   the ring reset from clearing the acknowledge, and lets it rise during the
   reset. The target, switch, drain counter and tables are still cleared, so
   nothing reaches the datapath. The ring half of the reset clears the request
@@ -591,4 +677,6 @@ What the bench does not cover
 - The handshake and the level tables are not observed directly. Their effect
   on the errors is compared with the model, but the bench has no own check of
   when an update takes effect.
-- Clock ratios other than the two kits' nominal periods are not run.
+- Clock ratios other than the nominal ones and exactly four are not run.
+  At a ratio of exactly four the ring edges keep one phase against the core
+  clock, so other phases at that ratio are not run either.

@@ -14,6 +14,9 @@ import vd_model as vd  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 KITS = {"asap7": (1000, 10000), "ihp": (5952, 40000)}
 
+# Ring clock at exactly a quarter of the core clock, the slowest core clock that the interface allows
+MINIMUM_RATIO_KITS = {"asap7_ratio4": (1000, 4000), "ihp_ratio4": (5952, 23808)}
+
 # Targets in eighths, g0 first
 MAIN_TARGET = (10, 7, 4, 2)
 SECOND_TARGET = (8, 11, 3, -2)
@@ -55,7 +58,7 @@ class Case:
         self.name = name
         self.kit = kit
         self.steps = steps
-        self.core_period, self.ring_period = KITS[kit]
+        self.core_period, self.ring_period = {**KITS, **MINIMUM_RATIO_KITS}[kit]
         self.rng = random.Random(seed)
         self.channel = Channel(self.rng)
         self.core = []
@@ -477,7 +480,8 @@ def case_update_spacing(case):
     case.late_update = late
     case.mutants.append("capture_ignores_ack_sync")
 
-    # On IHP the drain counter outlasts this window, so the short request of this mutant is lost there.
+    # On IHP and at the minimum ratio the drain counter outlasts this window, so the short request of this
+    # mutant is lost there.
     case.watched_mutants.append("request_ignores_ack_sync")
 
     last = updates[-1] + 20
@@ -685,7 +689,54 @@ def check_case(case):
             print(f"       note: mutant {mutant} gives the same outputs on {case.kit}")
 
 
-def readme(kits, summaries, steps):
+# Handshake cases at the minimum clock ratio
+
+CHAINED = ("workload", "update_traffic", "update_spacing", "update_in_reset", "ring_reset", "ring_reset_min",
+           "core_reset", "ring_shift")
+
+
+def chain_cases(kit, steps):
+    """Generate each case of CHAINED at the kit's periods and play them one after another as one case."""
+    core_period, ring_period = MINIMUM_RATIO_KITS[kit]
+    assert ring_period % core_period == 0, f"{kit}: the ring period is not a whole number of core periods"
+    ratio = ring_period // core_period
+    chained = Case("min_ratio", kit, steps, seed=0)
+    chained.segments = []
+    for name in CHAINED:
+        case = Case(name, kit, steps, seed=1000 + list(CASES).index(name))
+        CASES[name](case)
+
+        # Idle core lines up to the end of the last ring line, so the next segment starts at the same phase.
+        case.core += [vd.core_line(1, 0, 0, 0)] * (ratio * len(case.ring) - len(case.core))
+        case.run()
+        check_case(case)
+        chained.segments.append((case, len(chained.core), len(chained.ring)))
+        chained.core += case.core
+        chained.ring += case.ring
+    chained.run()
+
+    # Each segment starts with both resets low, so from its edge 3 on it must give what it gives alone.
+    for case, core_start, ring_start in chained.segments:
+        core_words = chained.core_words[core_start + 3:core_start + len(case.core)]
+        ring_words = chained.ring_words[ring_start + 3:ring_start + len(case.ring)]
+        assert core_words == case.core_words[3:], f"{kit} {case.name}: core outputs differ once chained"
+        assert ring_words == case.ring_words[3:], f"{kit} {case.name}: ring outputs differ once chained"
+    return chained
+
+
+def summary_line(kit, case):
+    stats = case.stats
+    latency = "/".join(str(min(stats["latency"][tap])) for tap in vd.TAP_NAMES)
+    line = (f"{kit:6s} {case.name:16s} core {len(case.core):5d} ring {len(case.ring):4d} "
+            f"accepted {stats['accepted']:5d} deep {stats['outputs']['deep']:5d} latency {latency} "
+            f"switches {len(stats['switch_edges'])} wraps {stats['metric_wraps']}")
+    if case.name == "workload":
+        first, last = case.window
+        line += f" bits_per_clock {2 * stats['accepted'] / (last - first):.3f}"
+    return line
+
+
+def readme(kits, summaries, steps, chains):
     lines = [
         "Generated test cases",
         "====================",
@@ -700,6 +751,12 @@ def readme(kits, summaries, steps):
         "Each kit folder (``asap7``, ``ihp``) holds ``clocks.hex`` with the core period T and the ring",
         "period Tr in ps, one 8-digit word each, and four ``$readmemh`` files per case. The first line",
         "of each input file is its line count (8 digits).",
+        "",
+        "The folders ``asap7_ratio4`` and ``ihp_ratio4`` hold the same files for the single case",
+        "``min_ratio``, in which the ring clock runs at exactly a quarter of the core clock, the lowest",
+        "ratio that the interface allows. The core period is the kit's own (1000 ps and 5952 ps), and the",
+        "ring period is four times that (4000 ps and 23808 ps), which the model's edge times represent",
+        "exactly in whole picoseconds.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -763,26 +820,82 @@ def readme(kits, summaries, steps):
                 f"     - {summary['deep']}",
                 f"     - {'; '.join(summary['facts'])}",
             ]
+
+    lines += [
+        "",
+        "Minimum clock ratio",
+        "-------------------",
+        "",
+        "The bench may have twelve runs at most, so the handshake cases are played one after another as one",
+        "case, ``min_ratio``. Each segment is generated by the same code and seed as the case of its",
+        "name, at the periods above, and its core lines are padded with idle lines to the end of its",
+        "last ring line, so every segment starts at the same clock phase with both resets low. The",
+        "generator checks each segment as it checks the case of its name, and it stops with an error",
+        "unless every segment, from its own edge 3 on, gives exactly the outputs that it gives alone.",
+        "A mismatch in ``min_ratio`` can therefore be traced to one segment with the first lines below.",
+        "Line numbers in the last column count from the start of the segment.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Segment",
+        "     - Kit",
+        "     - First core line",
+        "     - First ring line",
+        "     - Core cycles",
+        "     - Ring cycles",
+        "     - Accepted pairs",
+        "     - What it exercises",
+    ]
+    for kit, chained in chains.items():
+        for case, core_start, ring_start in chained.segments:
+            lines += [
+                f"   * - {case.name}",
+                f"     - {kit}",
+                f"     - {core_start}",
+                f"     - {ring_start}",
+                f"     - {len(case.core)}",
+                f"     - {len(case.ring)}",
+                f"     - {case.stats['accepted']}",
+                f"     - {'; '.join(case.facts)}",
+            ]
+    lines.append("")
+    for kit, chained in chains.items():
+        lines.append(f"On {kit}, ``min_ratio`` has {len(chained.core)} core cycles, {len(chained.ring)} ring cycles, "
+                     f"{chained.stats['accepted']} accepted pairs and {chained.stats['outputs']['deep']} deep outputs.")
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--steps", type=int, default=None, help="SURVIVOR_STEPS (default: rtl/vd_pkg.sv or 24)")
-    parser.add_argument("--kit", choices=sorted(KITS), action="append")
+    parser.add_argument("--kit", choices=sorted(KITS) + sorted(MINIMUM_RATIO_KITS), action="append")
     parser.add_argument("--case", choices=sorted(CASES), action="append")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
     steps = args.steps or vd.survivor_steps(ROOT)
-    kits = args.kit or ["asap7", "ihp"]
+    kits = args.kit or list(KITS) + list(MINIMUM_RATIO_KITS)
     names = args.case or list(CASES)
 
     summaries = {}
+    chains = {}
     for kit in kits:
         folder = args.out / kit
         folder.mkdir(parents=True, exist_ok=True)
-        core_period, ring_period = KITS[kit]
+        core_period, ring_period = {**KITS, **MINIMUM_RATIO_KITS}[kit]
         (folder / "clocks.hex").write_text(f"{core_period:08x}\n{ring_period:08x}\n")
+
+        if kit in MINIMUM_RATIO_KITS:
+            chained = chain_cases(kit, steps)
+            for case, core_start, ring_start in chained.segments:
+                print(f"{summary_line(kit, case)} from core {core_start} ring {ring_start}", flush=True)
+                for fact in case.facts:
+                    print(f"       {fact}")
+            chained.write(folder)
+            print(summary_line(kit, chained), flush=True)
+            chains[kit] = chained
+            continue
+
         for index, name in enumerate(CASES):
             if name not in names:
                 continue
@@ -791,23 +904,15 @@ def main():
             stats = case.run()
             check_case(case)
             case.write(folder)
-            latency = "/".join(str(min(stats["latency"][tap])) for tap in vd.TAP_NAMES)
-            line = (f"{kit:6s} {name:16s} core {len(case.core):5d} ring {len(case.ring):4d} "
-                    f"accepted {stats['accepted']:5d} deep {stats['outputs']['deep']:5d} latency {latency} "
-                    f"switches {len(stats['switch_edges'])} wraps {stats['metric_wraps']}")
-            if name == "workload":
-                first, last = case.window
-                line += f" bits_per_clock {2 * stats['accepted'] / (last - first):.3f}"
-            print(line, flush=True)
+            print(summary_line(kit, case), flush=True)
             for fact in case.facts:
                 print(f"       {fact}")
             summaries[(kit, name)] = {"core": len(case.core), "ring": len(case.ring),
                                       "accepted": stats["accepted"], "deep": stats["outputs"]["deep"],
                                       "facts": case.facts}
 
-    if set(names) == set(CASES):
-        (args.out / "README.rst").write_text(readme(kits, summaries, steps))
-
+    if set(names) == set(CASES) and set(kits) == set(KITS) | set(MINIMUM_RATIO_KITS):
+        (args.out / "README.rst").write_text(readme(list(KITS), summaries, steps, chains))
 
 if __name__ == "__main__":
     main()
