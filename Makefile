@@ -70,15 +70,15 @@ cases:
 	python3 model/make_cases.py
 
 bench: $(addprefix bench-,$(KITS))
-bench-%:
+$(addprefix bench-,$(KITS)): bench-%:
 	signoff run signoff/vd_$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_$*
 
 mutants: $(addprefix mutants-,$(KITS))
-mutants-%:
+$(addprefix mutants-,$(KITS)): mutants-%:
 	signoff run signoff/vd_$*.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_$*
 
 coverage: $(addprefix coverage-,$(KITS))
-coverage-%:
+$(addprefix coverage-,$(KITS)): coverage-%:
 	signoff run signoff/vd_$*.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage_$*
 
 reset-xsim:

@@ -56,7 +56,8 @@ Data path
      - 8 rows of ``SURVIVOR_STEPS`` pairs, loaded one clock after the metrics,
        with shared slot-valid and epoch lines
    * - Best-state finder
-     - pipelined 8-to-1 modulo minimum in three stages
+     - 8-to-1 modulo minimum over a delayed copy of the metrics, in two
+       stages and a last compare that each tap finishes in its select stage
    * - Decision taps
      - shallow (depth 4), mid (10) and deep (``SURVIVOR_STEPS``): select the
        pair, rebuild both ideal samples, form the saturated errors
@@ -126,13 +127,14 @@ Pipeline and latency
      - rows loaded, the pair at position 1
    * - 4 + d
      - 
-     - the pair at position d, tap bits then delayed 2 clocks
-   * - 4 + d to 6 + d
-     - finder 1 to 3
-     - 8 to 4 to 2 over the metrics of edge 3 + d, then the last comparison
+     - the pair at position d, tap bits then delayed 2 clocks, and the
+       finder's copy of the metrics of edge 3 + d
+   * - 5 + d, 6 + d
+     - finder 1 and 2
+     - 8 to 4 to 2 over the copied metrics, one stage 2 copy for each tap
    * - 7 + d
      - select
-     - best state from the last comparison, its decision pair, and the
+     - the last comparison, the decision pair of the best state, and the
        table that the rebuild will read
    * - 8 + d
      - rebuild
@@ -149,20 +151,34 @@ works on the metrics of the clock before the rows reach position d, which
 belong to the same trellis step. One finder serves all three taps because each
 tap only reads a different position of the same rows.
 
-The cuts were moved once after the first placements, which put BMU 1 and
+The cuts were moved after the first placements, which put BMU 1 and
 finder 1 at the top and BMU 2 and select at the bottom (506 ps apart on
-ASAP7). The magnitude moved from BMU 1 to BMU 2, finder 3 now registers the
-last comparison and both indices and leaves the choice to select, and select
-also registers which level table the rebuild reads. The branch-metric unit
-reads its own copy of the level table and the finder its own copy of the
-metrics, so neither loads the registers that the taps and the loop use.
+ASAP7). The magnitude moved from BMU 1 to BMU 2, a third finder stage
+registered the last comparison and both indices and left the choice to
+select, and select also registers which level table the rebuild reads. The
+branch-metric unit reads its own copy of the level table, so it does not load
+the registers that the taps use.
 
-The feed-forward stages (BMU 1 to 3, finder 1 to 3, select, rebuild and error)
+The routed timing then showed the third finder stage, a bare 12-bit compare,
+as the shortest stage on both kits (595 ps on ASAP7, 2.25 ns on IHP), and the
+finder's metric copy as the worst path of the loop, because it was loaded from
+the loop's select like the loop register itself. The copy now loads from the
+loop register, so it only delays the metrics by one clock and the loop no
+longer drives it. Finder 1 and 2 follow one clock later, at 5 + d and 6 + d,
+and the third stage is gone. Each tap's select stage reads its own stage 2
+copy and runs the last compare while it picks the best pair of each half with
+the two indices, and the compare then chooses between the two pairs. For
+example, with indices 2 and 1 the select takes the pairs of states 2 and 5
+and keeps state 5 only if its metric is strictly less. The outputs are the
+same on every clock, because the copy is one clock late and the finder is one
+stage shorter.
+
+The feed-forward stages (BMU 1 to 3, finder 1 and 2, select, rebuild and error)
 must have worst setup paths within 15% of the period of one another at the slow
 corner, 150 ps on ASAP7 and 893 ps on IHP. Work is therefore moved across the
 cut points when one stage is long, rather than adding a stage. The
-add-compare-select loop, the row load and registers that only delay data are
-not feed-forward stages for this rule.
+add-compare-select loop, the row load and registers that only delay data,
+such as the finder's metric copy, are not feed-forward stages for this rule.
 
 Critical loops
 ~~~~~~~~~~~~~~

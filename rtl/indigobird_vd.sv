@@ -146,7 +146,8 @@ module indigobird_vd
     .bmu3_epoch(branch_epoch)
   );
 
-  // Add-compare-select
+  // Add-compare-select. The metrics out of it are the finder's copy, one clock
+  // behind the loop.
   logic [STATES-1:0][METRIC_WIDTH-1:0]                       metric;
   logic [STATES-1:0][SEGMENTS-1:0][1:0]                      decision;
   logic [STATES-1:0][SEGMENTS-1:0]                           decision_valid;
@@ -183,7 +184,8 @@ module indigobird_vd
     .survivor_epoch(slot_epoch)
   );
 
-  // Best state, one copy of the last compare for each tap
+  // Best state. Each tap gets its own copy of the last compare, which it
+  // finishes in its select stage.
   logic [2:0]      upper_wins;
   logic [2:0][1:0] lower_index;
   logic [2:0][1:0] upper_index;
@@ -191,9 +193,9 @@ module indigobird_vd
   vd_best_state u_finder (
     .clk(clk),
     .metric(metric),
-    .finder3_upper_wins(upper_wins),
-    .finder3_lower_index(lower_index),
-    .finder3_upper_index(upper_index)
+    .upper_wins(upper_wins),
+    .finder2_lower_index(lower_index),
+    .finder2_upper_index(upper_index)
   );
 
   // Sample line

@@ -2,8 +2,8 @@
 // with the six pairwise compares, which take the sign of M_i + B_i - M_j - B_j
 // from a carry-save form so that no compare waits for a candidate sum. The
 // select is an AND-OR of the one-hot winner with a hold term, and we fold the
-// reset in by turning every select off, which leaves zero. The new metric also
-// loads a copy that only the best-state finder reads, and decisions go to
+// reset in by turning every select off, which leaves zero. The best-state
+// finder reads a copy of the metric delayed by one clock, and decisions go to
 // registered copies, one for each segment of the state's survivor row.
 
 module vd_acs_state
@@ -106,16 +106,15 @@ module vd_acs_state
     end
   end
 
-  // The loop register and the finder copy are both kept, so that the loop
-  // register drives only the four states that read it.
-  (* keep *)
   always_ff @(posedge clk) begin
     acs_metric <= metric_next;
   end
 
-  (* keep *)
+  // The finder copy loads from the loop register and not from metric_next, so
+  // it sits outside the loop and is one clock behind it. It needs no reset,
+  // because it is zero one clock after the loop register clears.
   always_ff @(posedge clk) begin
-    acs_metric_finder <= metric_next;
+    acs_metric_finder <= acs_metric;
   end
 
   // Decision copies, one per row segment

@@ -1,16 +1,16 @@
-// Best-state finder, a three-stage tree of modular compares. Stages 1 and 2
-// register the winning metric and index of each pair and each half. Stage 3
-// registers only the result of the last compare and the indices of both halves,
-// one copy for each tap, and each tap's select stage resolves the best state.
+// Best-state finder, a tree of modular compares. Stage 1 registers the winning
+// metric and index of each pair and stage 2 those of each half, one copy for
+// each tap. The last compare is left unregistered, so that it runs in each
+// tap's select stage beside the choice of the two candidate pairs.
 
 module vd_best_state
   import vd_pkg::*;
 (
   input  logic                               clk,
   input  logic [STATES-1:0][METRIC_WIDTH-1:0] metric,
-  output logic [2:0]                         finder3_upper_wins,
-  output logic [2:0][1:0]                    finder3_lower_index,
-  output logic [2:0][1:0]                    finder3_upper_index
+  output logic [2:0]                         upper_wins,
+  output logic [2:0][1:0]                    finder2_lower_index,
+  output logic [2:0][1:0]                    finder2_upper_index
 );
 
   // The right operand wins only when it is strictly less, so ties go to the lower state.
@@ -40,34 +40,32 @@ module vd_best_state
     end
   end
 
-  // Stage 2: halves
-  logic [1:0][METRIC_WIDTH-1:0] finder2_metric;
-  logic [1:0][1:0]              finder2_index;
+  // Stage 2: halves, one copy for each tap
+  logic [1:0][METRIC_WIDTH-1:0] half_metric;
+  logic [1:0][1:0]              half_index;
 
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (right_wins(finder1_metric[2 * half], finder1_metric[2 * half + 1])) begin
-        finder2_metric[half] <= finder1_metric[2 * half + 1];
-        finder2_index[half] <= {1'b1, finder1_index[2 * half + 1]};
-      end else begin
-        finder2_metric[half] <= finder1_metric[2 * half];
-        finder2_index[half] <= {1'b0, finder1_index[2 * half]};
-      end
-    end
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    logic upper;
+
+    assign upper = right_wins(finder1_metric[2 * half], finder1_metric[2 * half + 1]);
+    assign half_metric[half] = upper ? finder1_metric[2 * half + 1] : finder1_metric[2 * half];
+    assign half_index[half] = {upper, upper ? finder1_index[2 * half + 1] : finder1_index[2 * half]};
   end
 
-  // Stage 3: one copy for each tap
-  logic last_right_wins;
-
-  assign last_right_wins = right_wins(finder2_metric[0], finder2_metric[1]);
+  // The copies are kept so that synthesis cannot merge the three last
+  // compares that they feed.
+  logic [2:0][1:0][METRIC_WIDTH-1:0] finder2_metric;
 
   for (genvar copy = 0; copy < 3; copy++) begin : gen_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      finder3_upper_wins[copy] <= last_right_wins;
-      finder3_lower_index[copy] <= finder2_index[0];
-      finder3_upper_index[copy] <= finder2_index[1];
+      finder2_metric[copy] <= half_metric;
+      finder2_lower_index[copy] <= half_index[0];
+      finder2_upper_index[copy] <= half_index[1];
     end
+
+    // Last compare, read by the select stage
+    assign upper_wins[copy] = right_wins(finder2_metric[copy][0], finder2_metric[copy][1]);
   end
 
 endmodule

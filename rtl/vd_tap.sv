@@ -1,7 +1,8 @@
 // Decision tap at one survivor depth. The tap delays position DEPTH of all rows
-// by two clocks to meet the best-state finder, then resolves the best state and
-// selects its pair, registering with it which level table belongs to the pair's
-// epoch. The rebuild forms the two ideal levels from the pair and its three
+// by two clocks to meet the best-state finder. The select stage picks the pair
+// of the best state in each half with the finder's two indices while the last
+// compare runs, then takes one of the two, registering with it which level
+// table belongs to the pair's epoch. The rebuild forms the two ideal levels from the pair and its three
 // context bits, and the output registers take the saturated errors. The first
 // two valid slots after a core reset only load the context.
 
@@ -67,13 +68,15 @@ module vd_tap
   end
 
   // Select
-  logic [2:0] best_state;
+  logic [1:0] lower_pair;
+  logic [1:0] upper_pair;
   logic       next_epoch;
   logic [1:0] select_bits;
   logic       select_valid;
   logic       select_current;
 
-  assign best_state = upper_wins ? {1'b1, upper_index} : {1'b0, lower_index};
+  assign lower_pair = tap_delay2_pair[{1'b0, lower_index}];
+  assign upper_pair = tap_delay2_pair[{1'b1, upper_index}];
 
   // A switch on the select edge inverts the epoch and shifts the tables before
   // the rebuild reads them, so the pair's epoch is compared with the epoch
@@ -81,7 +84,7 @@ module vd_tap
   assign next_epoch = epoch ^ target_switch;
 
   always_ff @(posedge clk) begin
-    select_bits <= tap_delay2_pair[best_state];
+    select_bits <= upper_wins ? upper_pair : lower_pair;
     select_current <= (tap_delay2_epoch == next_epoch);
   end
 

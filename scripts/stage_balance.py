@@ -33,7 +33,7 @@ BALANCED = [
     ("BMU 3", r"(^|\.)bmu3_"),
     ("finder 1", r"(^|\.)finder1_"),
     ("finder 2", r"(^|\.)finder2_"),
-    ("finder 3", r"(^|\.)finder3_"),
+    # the finder's last compare ends here, at select_bits
     ("select", r"(^|\.)select_"),
     ("rebuild", r"(^|\.)rebuild_"),
     ("error", r"(^|\.)u_(shallow|mid|deep)\.out_"),
@@ -45,9 +45,14 @@ BALANCED = [
 # kept out of the balance and reported as a group of its own.
 RESET = r"(^|\.)u_\w+_reset_sync\."
 
-# Loops and loads reported on their own, outside the balance
+# The loop register and not the finder's copy of it
+LOOP_METRIC = r"(^|\.)acs_metric([^_]|$)"
+
+# Loops, loads and delay-only registers reported on their own, outside the
+# balance. The finder's metric copy only delays the loop register by a clock.
 SEPARATE = [
-    ("ACS loop", r"(^|\.)acs_metric", r"(^|\.)acs_metric"),
+    ("ACS loop", LOOP_METRIC, LOOP_METRIC),
+    ("metric copy", LOOP_METRIC, r"(^|\.)acs_metric_finder"),
     ("row load", r"(^|\.)acs_decision", r"(^|\.)survivor_row"),
     ("reset", RESET, r"."),
 ]
@@ -142,22 +147,22 @@ def main():
     for name, from_pattern, to_pattern in SEPARATE:
         rows.append((name, evaluate(f"worst_path {{{from_pattern}}} {{{to_pattern}}}")))
 
-    print(f"{'group':<10} {'registers':>9} {'delay':>8} {'slack':>8}  worst path (clk period {period:g})")
+    print(f"{'group':<11} {'registers':>9} {'delay':>8} {'slack':>8}  worst path (clk period {period:g})")
     for name, text in rows:
         if text.startswith("no register"):
             failures.append(f"{name}: {text}")
-            print(f"{name:<10} {'-':>9} {'-':>8} {'-':>8}  {text}")
+            print(f"{name:<11} {'-':>9} {'-':>8} {'-':>8}  {text}")
             continue
         count, report = text.split("\n", 1)
         parsed = parse_path(report)
         if parsed is None:
             failures.append(f"{name}: the timing report could not be read")
-            print(f"{name:<10} {count.split()[0]:>9} {'-':>8} {'-':>8}  no constrained path found")
+            print(f"{name:<11} {count.split()[0]:>9} {'-':>8} {'-':>8}  no constrained path found")
             continue
         start, end, delay, slack = parsed
         if any(name == group for group, _ in BALANCED):
             delays[name] = delay
-        print(f"{name:<10} {count.split()[0]:>9} {delay:8.3f} {slack:8.3f}  {start} -> {end}")
+        print(f"{name:<11} {count.split()[0]:>9} {delay:8.3f} {slack:8.3f}  {start} -> {end}")
 
     if delays:
         spread = max(delays.values()) - min(delays.values())
