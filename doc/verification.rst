@@ -364,6 +364,14 @@ The counts under "Now" are from draws with all twelve runs. Adding
 ``min_ratio`` changed no verdict on either kit or seed (each draw took 2.5 to
 4 minutes at ``-j 2``).
 
+The finder change of RTL a68bfc1 (metric copy one clock behind the loop, last
+compare in the select stage) changes the modules that the draws pick from, so
+the three draws were run again on it. They gave the same counts and the same
+survivors: ASAP7 seed 1 30 of 30 and 20 of 20, IHP 30 of 30 and 19 of 20
+(survivor 105, ``acknowledge_sync``), ASAP7 seed 2 29 of 30 and 19 of 20
+(survivors 12 and 104). The mutants described below come from the draws before
+that change; the bench cases that they led to are all still in the runs.
+
 In the first draw the proved-equivalent mutant holds bit 1 of the shallow
 tap's suppression counter at 0 in its increment. The counter only increments
 below two, when that bit is already 0, so the change never reaches a port.
@@ -397,7 +405,8 @@ Mutants closed by the cases
          rebuilt with the wrong target (182 compared lines change on ASAP7,
          121 on IHP).
      * - bit 3 of the saturated square inverted (255 becomes 247) in
-         ``u_bmu.gen_level[3].u_square0`` (``rtl/vd_square_unit.sv``, line 52)
+         ``u_bmu.gen_level[3].u_square0`` (``rtl/vd_square_unit.sv``, line 59,
+         where a saturated square is forced to 255)
        - ``extremes``. Level 3 is ``-g0 - g1 + g2 + g3``, which is 0 for all
          three of the old targets, so that unit never saturated. The case now
          ends with 300 clocks at target (-4.0, -4.0, 3.875, 0), where levels 2
@@ -424,7 +433,7 @@ Mutants closed by the cases
          win, so the decided bits and errors change (194 compared lines on
          both kits).
      * - ``decided[0]`` stuck at 0 in the row multiplexer of state 6, position
-         21 (``rtl/vd_survivor.sv``, line 41), so decision 3 takes row 2
+         21 (``rtl/vd_survivor.sv``, line 42), so decision 3 takes row 2
        - ``gaps``. In a full stream the survivors of states 2 and 3 have merged
          long before position 20, so rows 2 and 3 agree there. The case now
          ends with 400 pairs of random samples, one every 5 clocks. Empty slots
@@ -499,8 +508,12 @@ Survivors that the bench cannot reach within the specification
   It passes ``min_ratio`` as well, whose spaced updates are 16 ring clocks
   apart.
   Note that this mutant shows only with the test pin of a clock gate raised.
-  The sign-off command sets such mutants aside once the sign-off
-  configuration holds ``scan_en`` at 0 (an ``[[inserted]]`` entry).
+  The sign-off command's rules set such a mutant aside when an
+  ``[[inserted]]`` entry holds ``scan_en`` at 0, as ours does, and in the seed 2
+  draw on RTL a68bfc1 they set aside control mutant 93 (scan mode). This one
+  was not set aside and stays a survivor of the draw over all modules
+  (number 12, before and after a68bfc1); the report does not say why, and the
+  command notes that its analysis may not finish on a large design.
 
   ``u_shadow.target_enable`` stuck at 1 (seed 2, ``rtl/vd_target_shadow.sv``,
   line 74) makes the target register reload the holding register on every core
