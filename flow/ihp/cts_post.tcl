@@ -4,6 +4,7 @@
 # SDC_FILE is unset in this stage, so config.mk passes the path again as VD_SDC_FILE.
 set ::clock_tree_built 1
 read_sdc $::env(VD_SDC_FILE)
+source $::env(VD_ROOT)/flow/ihp/stage_targets.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -19,7 +19,7 @@ IHP_FLOORPLAN_INPUTS = flow/ihp/outline.mk flow/ihp/tracks.tcl flow/ihp/fastrout
 	flow/common/scan.tcl
 IHP_PLACE_INPUTS = flow/ihp/place_pre.tcl flow/ihp/place_post.tcl flow/common/guides.tcl \
 	flow/common/scan.tcl flow/common/supply_connect.tcl
-IHP_CTS_INPUTS = flow/ihp/cts_post.tcl flow/ihp/clock_report.tcl
+IHP_CTS_INPUTS = flow/ihp/cts_post.tcl flow/ihp/clock_report.tcl flow/ihp/stage_targets.tcl
 IHP_ROUTE_INPUTS = flow/ihp/global_route_pre.tcl flow/common/port_buffers.tcl
 IHP_FINAL_INPUTS = flow/ihp/final_pre.tcl flow/ihp/final_post.tcl flow/ihp/clock_report.tcl
 
