@@ -1,4 +1,23 @@
 name,figure,value
+vd_asap7,bench_bits_per_clock,2
+vd_asap7,bench_latency_deep,41
+vd_asap7,bench_latency_mid,19
+vd_asap7,bench_latency_shallow,13
+vd_asap7,bench_survivor_steps,32
+vd_asap7,cell_area_um2,3778.79
+vd_asap7,core_area_um2,7847.54
+vd_asap7,deep_latency_over_depth,9
+vd_asap7,die_area_um2,8258.11
+vd_asap7,excepted_endpoints,120
+vd_asap7,exceptions,14
+vd_asap7,hold_slack_ns,0.011226
+vd_asap7,max_delays_ns,1
+vd_asap7,period_ns,1
+vd_asap7,power_mw,14.5826
+vd_asap7,setup_slack_ns,0.005576
+vd_asap7,synth_cells,26802
+vd_asap7,timed_endpoints,13110
+vd_asap7,wire_length_um,130694
 vd_ihp,bench_bits_per_clock,2
 vd_ihp,bench_latency_deep,41
 vd_ihp,bench_latency_mid,19

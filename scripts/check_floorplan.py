@@ -1,4 +1,4 @@
-"""Floorplan and scan targets on a placed database: openroad -python -exit scripts/check_floorplan.py --kit KIT --odb DB"""
+"""Floorplan, layer and scan targets on a placed or routed database: openroad -python -exit scripts/check_floorplan.py --kit KIT --odb DB"""
 
 import argparse
 import re
@@ -275,6 +275,12 @@ def check_pins(block, table, signal_layers, tech, report):
     report.item("pins", not wrong and not missing_in_table and not unused and counted > 0, figure)
 
 
+# Decoder steps that carry a layer
+WIRE_OPERATIONS = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                   odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT,
+                   odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.RECT)
+
+
 def check_layers(block, tech, kit, settings, report):
     low, high = kit["signal_layers"]
     configured = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
@@ -287,13 +293,17 @@ def check_layers(block, tech, kit, settings, report):
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
             continue
-        decoder = odb.dbWireShapeItr()
+        # Each decoded path, point and via sets the layer that the wire is on
+        # after it, so every layer that the net's wire reaches is seen.
+        decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
         while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
+            operation = decoder.next()
+            if operation == odb.dbWireDecoder.END_DECODE:
                 break
-            layer = shape.getTechLayer()
+            if operation not in WIRE_OPERATIONS:
+                continue
+            layer = decoder.getLayer()
             if layer is not None and routing_level.get(layer.getName(), 0) > routing_level[high]:
                 too_high.add(layer.getName())
     report.item("signal wires", not too_high,
@@ -482,11 +492,14 @@ def main():
                         help="allowed cell utilization of the L core once placed")
     parser.add_argument("--start", type=float, default=0.58, help="starting utilization of the outline")
     parser.add_argument("--synchronizer", default=r"sync", help="names of flops that may not end a chain")
+    parser.add_argument("--signal-top", help="highest signal routing layer allowed; default the plan's")
     parser.add_argument("--unstitched", action="store_true",
                         help="report the chains as skipped when no scan input is connected yet")
     arguments = parser.parse_args()
 
-    kit = KITS[arguments.kit]
+    kit = dict(KITS[arguments.kit])
+    if arguments.signal_top:
+        kit["signal_layers"] = (kit["signal_layers"][0], arguments.signal_top)
     config = arguments.config or arguments.root / kit["config"]
     ports = arguments.ports or arguments.root / "flow/common/ports.tsv"
     if not arguments.odb.exists() or not config.exists():
