@@ -662,6 +662,31 @@ message from the kit models.
      - ``SCAN SHIFT PASS``
      - 31 s
 
+On the routed IHP netlist of the first passes, chains 0 and 1 mismatched
+(run ihp-final-2), with values at ``scan_out`` before the first bit could
+have arrived, while sign-off hold passed in shift mode. The kit's flop models
+switch ``Q`` with no delay, so in Icarus a flop behind a deeper branch of the
+clock tree, whose clock edge comes later in the same time step, could take
+the new value of the flop before it. The script therefore gives the IHP flop
+models a clock-to-output delay of 0.1 ns in its own copy of the model file.
+The delay only puts the flop outputs after every clock edge of the same time
+step; the simulation has no other delays, and timing is left to sign-off.
+Why only the IHP netlist showed this race is not known.
+
+.. list-table:: Scan shift on the routed netlists, RTL a68bfc1
+   :header-rows: 1
+
+   * - Kit (run)
+     - Chain lengths
+     - Result
+   * - ASAP7 (asap7-final-2)
+     - 456 x 6, 451, 53 (3,240 flops)
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain
+   * - IHP (ihp-final-4)
+     - 451 x 7, 53 (3,210 flops)
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain, flop models with
+       0.1 ns clock-to-output
+
 To show that it fails, three bad inputs were run on the IHP netlist.
 
 .. list-table:: Scan shift on bad inputs

@@ -142,3 +142,88 @@ figure.
      - 0 router markers, DRC clean
      - 488,019 um2 placed
      - ihp_route
+   * - asap7-place-5
+     - a68bfc1 (32)
+     - placement
+     - +66 (ACS loop, stage balance script)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stage_balance
+   * - ihp-place-5
+     - a68bfc1 (32)
+     - placement
+     - +0.186 (ACS loop, stage balance script)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stage_balance
+   * - asap7-final-2
+     - a68bfc1 (32)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +5.6 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,779 um2 placed
+     - asap7_route
+   * - ihp-final-3
+     - a68bfc1 (32)
+     - GDS, flow only (superseded by ihp-final-4)
+     - +0.253 (flow)
+     - 0
+     - +0.037 (flow)
+     - 0
+     - 0 router markers
+     - 
+     - ihp_route
+   * - ihp-stage-1
+     - a68bfc1 (32)
+     - global route, stage targets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stage_balance
+   * - ihp-stage-2
+     - a68bfc1 (32)
+     - global route repair, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stage_balance
+   * - ihp-stage-3
+     - a68bfc1 (32)
+     - global route, stage targets and finder copy guide
+     - +0.329 (ACS loop, placement parasitics)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - stage_balance
+   * - ihp-final-4
+     - a68bfc1 (32)
+     - GDS from ihp-stage-3, whole sign-off: SIGNOFF PASS
+     - +0.057 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 500,972 um2 placed
+     - ihp_route
+
+The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
+balance, scan shift, SLVT share, reset simulation) are in the record
+``project_checks``, and the whole sign-off figures of both in
+``signoff.csv``.

@@ -158,3 +158,57 @@ scan outputs left out as listed under ``[[inserted]]``). ``signoff --only decks`
 and vias traced to every cell pin) and DRC on 36 of the die's 91 windows,
 where 22,448 markers fall in the 17 rules that stock ASAP7 blocks break too
 and are not judged.
+
+Second pass (RTL a68bfc1)
+-------------------------
+
+``asap7-final`` took RTL a68bfc1 (the finder's metric copy one clock behind
+the loop, finder 3 folded into select) from synthesis to GDS on six threads,
+with the scan port buffers that ``global_route_pre.tcl`` now adds (run
+asap7-final-2). An earlier rerun of d877262 with the port buffers was stopped
+in detailed routing when this RTL change was adopted, and decided nothing.
+
+.. list-table:: asap7-final-2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS after the tree (SS, flow)
+     - +38.8 ps
+   * - Hold WNS after the tree (FF, flow)
+     - +15.1 ps
+   * - Global route
+     - no overflow (M2 52.6%, M3 41.1%, total 24.7%), 10 hold endpoints
+       repaired, no setup repair needed
+   * - Detailed route markers after each pass
+     - 9,056, 1,069, 766, 17, 0
+   * - Sign-off setup, SS
+     - +5.6 ps (ACS loop, ``acs_metric[6]`` to ``acs_metric[0]`` of state 0)
+   * - Sign-off hold, FF
+     - +11.2 ps (a scan shift path into ``tap_delay1_pair``)
+   * - Port registers from the mean, SS
+     - 16.7 ps (at most 50)
+   * - Clock-pin slew, TT
+     - 23.9 ps (at most 60)
+   * - Static drop, VSS / VDD
+     - 0.55% / 0.53%
+   * - Power, workload at TT
+     - 14.58 mW
+   * - Cells placed, cell area, utilization of the L core
+     - 26,781, 3,779 um2, 64.2%
+   * - Stage balance (flow SPEF)
+     - 89 ps (limit 150)
+   * - Run time, synthesis to GDS
+     - 70 min, 45 of them in detailed routing
+
+``signoff run signoff/vd_asap7.toml -j 8 --record`` first failed one item,
+``pending/port_buffers``: the port buffers now pass, so the pending row had to
+go. With the row removed, the whole run gave SIGNOFF PASS for vd_asap7 in 11
+minutes at eight jobs: 27 checks passed, both modes at SS, TT and FF, and frozen, macros,
+antenna (the kit has no antenna rules), rebuilt, levels, faults and record had
+nothing to judge. DRC ran on 36 of the die's 91 windows, where 22,694 markers
+fall in the 17 rules that stock ASAP7 blocks break too and are not judged.
+The layer check of ``scripts/check_floorplan.py`` stopped on this database
+the first time (see the record *Project checks on the routed databases*).
+Picture: ``pictures/vd_asap7_routed.png``, M2 to M7, drawn by
+``scripts/layout_picture.py`` from the GDS.

@@ -138,3 +138,74 @@ rules), lvs, ir (0.30%) and the goals (2 bits per clock, latencies 13, 19 and
 record had nothing to judge. The run's figures are in ``runs/signoff.csv``.
 The project's own stage balance and the routed scan shift simulation still
 miss, so the block is not signed off.
+
+Third pass (RTL a68bfc1)
+------------------------
+
+ihp-final-3 took RTL a68bfc1 (the finder's metric copy one clock behind the
+loop, finder 3 folded into select) from synthesis to GDS with the flow of
+ihp-final-2 and the common scan port buffers. The flow's own report gave
++0.253 ns of setup slack (slow) and +0.037 ns of hold (fast), detailed
+routing ended at zero markers after 31 minutes, and the stage spread on its
+SPEF was 1.111 ns (rebuild 4.463 ns against BMU 3 3.353 ns, limit 0.893). It
+was not signed off, because the stage targets below replaced it.
+
+The trials ihp-stage-1 to 3 (record *Stage balance*) ran from the same
+synthesis with flow-only maximum delays of 4.0 ns into the stage registers
+(``stage_targets.tcl``, sourced by ``cts_post.tcl``). ihp-stage-3 also
+guides the finder's metric copy into the finder's box, and ihp-final-4 is
+that run carried on to GDS: ``make ihp-final`` on the committed flow found
+every stage up to routing current and ran only the final report and the GDS.
+
+.. list-table:: ihp-final-4
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - After the tree (flow, slow)
+     - -0.571 ns against the 4.0 ns stage targets (TNS -2.97 ns); hold
+       +0.053 ns (fast)
+   * - Global route
+     - no overflow (Metal2 64.6%, Metal3 57.0%, total 33.2%); repair at the
+       0.5 ns target left the error stage 0.63 ns short of its 3.5 ns aim
+       (397 endpoints), 3 hold endpoints repaired
+   * - Detailed route markers after each pass
+     - 6,228, 1,660, 1,462, 19, 0, then 28, 1, 4, 0 in the antenna rounds
+   * - Flow report, slow corner
+     - -0.318 ns setup (TNS -1.64 ns): the 4.0 ns stage targets, which the
+       final SDC still holds; against the period alone the worst path is the
+       ACS loop at +0.334 ns
+   * - Sign-off setup, slow at maximum RC
+     - +0.057 ns (ACS loop, ``acs_metric[9]`` to ``acs_metric[1]`` of state 0)
+   * - Sign-off hold, fast
+     - +0.064 ns (``out_error1[5]`` of the mid tap to a survivor scan input)
+   * - Port registers from the mean, slow
+     - 100 ps (at most 300); clock-pin slew 69 ps at typical (at most 150)
+   * - Static drop, VDD / VSS
+     - 0.31% / 0.27%
+   * - Power, workload at typical
+     - 64.2 mW
+   * - Cells placed, cell area
+     - 33,332, 500,972 um2 (57.9% of the core box, 77.1% of the L core)
+   * - Stage balance (flow SPEF)
+     - 0.701 ns (error 3.822 ns against BMU 3 3.121 ns, limit 0.893)
+   * - Run time
+     - placement 6 min, tree 2.5 min, global route 12 min, detailed route
+       35 min, final report and GDS 2 min
+
+``signoff run signoff/vd_ihp.toml -j 6 --record`` gave SIGNOFF PASS for
+vd_ihp in 16.5 minutes: 28 checks passed, among them slack (both modes at the
+slow, typical and fast corners), gatesim, equiv, rtl, crossings, antenna, drc
+(862 rules, density not checked), lvs (78,789 instances, 33,329 nets),
+ir and the goals; frozen, macros, rebuilt, levels, faults and record had
+nothing to judge. The routed scan shift simulation passes on all eight chains
+with the flop models' 0.1 ns clock-to-output delay. Sign-off's setup slack is
+0.28 ns below the flow's on the same path, as in ihp-final-2, because it
+extracts at maximum RC.
+
+Sign-off setup is +0.057 ns here against +0.156 ns in ihp-final-2 (RTL
+d877262). The two runs differ in RTL, placement and repair targets, and what
+took the 0.1 ns from the loop is not separated; ihp-final-3 was not signed
+off. The stage targets grew the cell area from 491,637 um2 (ihp-final-3) to
+500,787 um2 (both counted by the floorplan check). Picture: ``pictures/vd_ihp_routed.png``, Metal2
+to Metal5, drawn by ``scripts/layout_picture.py`` from the GDS.

@@ -23,17 +23,17 @@ vd_ihp,bench_latency_deep,41
 vd_ihp,bench_latency_mid,19
 vd_ihp,bench_latency_shallow,13
 vd_ihp,bench_survivor_steps,32
-vd_ihp,cell_area_um2,488019
+vd_ihp,cell_area_um2,500972
 vd_ihp,core_area_um2,865665
 vd_ihp,deep_latency_over_depth,9
 vd_ihp,die_area_um2,988703
 vd_ihp,excepted_endpoints,116
 vd_ihp,exceptions,14
-vd_ihp,hold_slack_ns,0.051374
+vd_ihp,hold_slack_ns,0.064149
 vd_ihp,max_delays_ns,5.952
 vd_ihp,period_ns,5.952
-vd_ihp,power_mw,63.17
-vd_ihp,setup_slack_ns,0.15577
-vd_ihp,synth_cells,32194
-vd_ihp,timed_endpoints,12826
-vd_ihp,wire_length_um,1.33749e+06
+vd_ihp,power_mw,64.1809
+vd_ihp,setup_slack_ns,0.057121
+vd_ihp,synth_cells,32460
+vd_ihp,timed_endpoints,12990
+vd_ihp,wire_length_um,1.37567e+06

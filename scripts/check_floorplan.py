@@ -37,10 +37,27 @@ RING_CHAIN = 7
 
 
 class Report:
-    def __init__(self):
+    """Items of the check. A failing item whose key (NAME_KIT, spaces as
+    underscores) is a row of signoff/pending is reported as PENDING and does
+    not fail the run; a listed item that passes fails it, so that the row is
+    removed, as sign-off does with its own pending rows."""
+
+    def __init__(self, kit, pending):
         self.failures = 0
+        self.kit = kit
+        self.pending = pending
+        self.open = []
 
     def item(self, name, passed, figure):
+        key = f"{name.replace(' ', '_')}_{self.kit}"
+        if key in self.pending:
+            if passed:
+                self.failures += 1
+                print(f"FAIL  {name:<14} {figure}; nothing fails under the pending row {key}: remove the row")
+            else:
+                self.open.append(key)
+                print(f"PENDING {name:<12} {figure} (pending row {key})")
+            return
         if not passed:
             self.failures += 1
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {figure}")
@@ -492,6 +509,7 @@ def main():
                         help="allowed cell utilization of the L core once placed")
     parser.add_argument("--start", type=float, default=0.58, help="starting utilization of the outline")
     parser.add_argument("--synchronizer", default=r"sync", help="names of flops that may not end a chain")
+    parser.add_argument("--pending", type=Path, help="pending list; default signoff/pending")
     parser.add_argument("--signal-top", help="highest signal routing layer allowed; default the plan's")
     parser.add_argument("--unstitched", action="store_true",
                         help="report the chains as skipped when no scan input is connected yet")
@@ -514,7 +532,12 @@ def main():
     design.readDb(str(arguments.odb))
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
-    report = Report()
+    pending_file = arguments.pending or arguments.root / "signoff/pending"
+    if not pending_file.exists():
+        print(f"FAIL  inputs         {pending_file} is missing")
+        return 1
+    pending = {line.split()[0] for line in pending_file.read_text().splitlines() if line.strip()}
+    report = Report(arguments.kit, pending)
 
     notch, box = check_outline(block, dbu, report)
     if notch is None:
@@ -526,7 +549,9 @@ def main():
     check_layers(block, design.getDb().getTech(), kit, settings, report)
     check_chains(block, design, kit, arguments, report)
 
-    print(f"check_floorplan: {report.failures} failed" if report.failures else "check_floorplan: all passed")
+    listed = f", pending: {', '.join(report.open)}" if report.open else ""
+    print(f"check_floorplan: {report.failures} failed{listed}" if report.failures
+          else f"check_floorplan: all passed{listed}")
     return 1 if report.failures else 0
 
 

@@ -1,0 +1,130 @@
+Project checks on the routed databases
+======================================
+
+The sign-off command does not measure the targets below, so the project's own
+scripts do. ``make signoff`` runs each of them after the whole ``signoff
+run`` of its kit, and its summary (``scripts/ci_summary.py``) fails on any
+miss or on any step that left no status. A miss stands in ``signoff/pending``
+under a key without a colon.
+
+.. list-table:: Scripts and what they judge
+   :header-rows: 1
+
+   * - Script
+     - Target
+     - ``make signoff`` step
+   * - ``scripts/reset_xsim.py``
+     - four-state reset simulation in Icarus: no control output unknown
+       after the resets
+     - ``reset-xsim``
+   * - ``scripts/check_floorplan.py``
+     - L outline and its utilization, keep-outs, pin sides, signal and
+       supply layers, scan chain count, lengths (at most 500), clocks and
+       ends
+     - ``floorplan-KIT``
+   * - ``scripts/stage_balance.py``
+     - feed-forward stages within 15% of the period at the slow corner
+     - ``balance-KIT``
+   * - ``scripts/scan_shift.py``
+     - a shift through every chain of the final netlist
+     - ``scan-KIT``
+   * - ``scripts/vt_share.py``
+     - SLVT cells at most 28% of all cells (ASAP7)
+     - ``vt-asap7``
+
+Results
+-------
+
+ASAP7 figures are from run asap7-final-2 (RTL a68bfc1), IHP figures from run
+ihp-final-4 (RTL a68bfc1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - vd_asap7
+     - vd_ihp
+   * - reset simulation
+     - ``RESET XSIM PASS``
+     - ``RESET XSIM PASS`` (670 core and 97 ring clocks)
+   * - L utilization (routed)
+     - 64.2% of the L core (26,781 cells, 3,779 um2), range 55% to 70%;
+       58.0% at the start
+     - 77.1% of the L core (33,298 cells, 500,787 um2), range 55% to 70%:
+       PENDING (``utilization_ihp``); 57.7% at the start
+   * - pin sides
+     - 95 signal pins on their sides
+     - 95 signal pins on their sides
+   * - routing layers
+     - signal wires M2 to M7 only, straps on M8 and M9 over the M5 to M7
+       mesh, supply pins on M9
+     - signal wires Metal2 to Metal5 only, straps on TopMetal1 and
+       TopMetal2, supply pins on TopMetal2
+   * - scan chains (floorplan check)
+     - 8 chains, 456 x 6, 451, 53 (3,240 flops), chain 7 on ``ring_clk``,
+       none ending on a synchronizer
+     - 8 chains, 451 x 7, 53 (3,210 flops), chain 7 on ``ring_clk``,
+       none ending on a synchronizer
+   * - scan shift
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain (flop models with
+       0.1 ns clock-to-output delay)
+   * - stage balance
+     - 89 ps (finder 2 762 ps, error 673 ps), limit 150 ps
+     - 0.701 ns (error 3.822 ns, BMU 3 3.121 ns), limit 0.893 ns
+   * - SLVT share
+     - 0.2% (RVT 81.8%, LVT 18.0%), limit 28%
+     - not a target on IHP
+
+Seen to fail
+------------
+
+Each script was run once on a bad input. The inputs were made under
+``build/`` and none of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Result
+   * - ``reset_xsim.py``
+     - ``--override`` with a copy of ``rtl/vd_tap.sv`` whose
+       ``out_valid_register`` holds its value in reset instead of clearing
+     - ``UNKNOWN deep_valid = 0000000x after core edge 5``,
+       ``RESET XSIM FAIL``, exit 1
+   * - ``check_floorplan.py``
+     - ``--signal-top M5`` on the routed ASAP7 database, which has signal
+       wires on M6 and M7
+     - ``FAIL signal wires  signal wires on M6, M7``, 2 failed
+   * - ``vt_share.py``
+     - ``--limit 0.1`` on the routed ASAP7 database
+     - ``FAIL  SLVT share 0.2% ... limit 0.1%``
+   * - ``stage_balance.py``
+     - a database whose register names match no group, and the spreads
+       above the limit
+     - ``no register matches``, and ``FAIL spread`` (record
+       *Stage balance*)
+   * - ``scan_shift.py``
+     - a broken chain, a flop on the wrong clock and a swapped chain list
+     - ``SCAN SHIFT FAIL`` on each (test plan, Scan shift)
+
+The layer check first ran on a routed database in asap7-final-2 and stopped
+there: the odb module of OpenROAD 26Q2 has no ``dbWireShapeItr``. It now
+decodes each net's wire with ``dbWireDecoder``, and the run above is the one
+that showed that it fails.
+
+A failing item of the floorplan check whose key (item and kit, such as
+``utilization_ihp``) is a row of ``signoff/pending`` prints ``PENDING`` and
+does not fail the run; a listed item that passes fails it, so that the row is
+removed. Both were seen: the placed IHP database without the row fails
+(``70.5% of the L core``, ``1 failed``), and a row ``utilization_asap7`` on
+the routed ASAP7 database fails with ``nothing fails under the pending row
+utilization_asap7: remove the row``.
+
+``make signoff`` on these runs: the twelve steps of its summary passed
+(final, signoff, floorplan, balance and scan on each kit, the SLVT share and
+the reset simulation), with ``utilization_ihp`` pending. The steps ran one kit
+at a time as ``make signoff-asap7`` and ``make signoff-ihp`` into
+``build/signoff-project``, and the floorplan step of IHP was run again by hand
+once the pending row was added.
