@@ -176,7 +176,10 @@ stage shorter.
 The feed-forward stages (BMU 1 to 3, finder 1 and 2, select, rebuild and error)
 must have worst setup paths within 15% of the period of one another at the slow
 corner, 150 ps on ASAP7 and 893 ps on IHP. Work is therefore moved across the
-cut points when one stage is long, rather than adding a stage. The
+cut points when one stage is long, rather than adding a stage. On IHP the
+flow also aims its repairs at 4.0 ns for each feed-forward stage, since repair
+otherwise leaves a stage with slack as synthesis made it (IHP flow notes,
+Stage targets). The
 add-compare-select loop, the row load and registers that only delay data,
 such as the finder's metric copy, are not feed-forward stages for this rule.
 
