@@ -42,7 +42,7 @@ failing test, named in its commit.
 | Survivor steps | 16 to 32 | 32 | 32 | `first_synthesis` |
 | Size | about 45,000 / 30,000 cells | 26,802 at synthesis, 24,996 without buffers and ties (missed, see the record) | 32,460 at synthesis, 26,294 without buffers and ties | asap7-final-2, ihp-final-4 |
 | Stage balance | within 15% of the period | met, 89 ps (150) | met, 0.701 ns (0.893) | `stage_balance`, routed |
-| Starting utilization of the L | 58% | 58.0% | 57.7% | floorplan check |
+| Starting utilization of the L | 58% | 58.0% of the first synthesis; 62.4% at the floorplan of RTL a68bfc1 | 57.7% of the first synthesis; 67.7% at the floorplan of RTL a68bfc1 | outline script (sized from the first synthesis, at 24 survivor steps, as the plan says), floorplan check |
 | Utilization of the L core, routed | (project band 55% to 70%) | 64.2% | 77.1% (pending) | floorplan check, routed |
 | Outline | L, box about 2:1, north-east quarter notched | 127.44 x 64.80 um box, die 8,258 um2 | 1,376.64 x 718.20 um box, die 988,703 um2 | floorplan check, sign-off |
 | Scan chains | 8, at most 500 flops | 6 x 456, 451, 53 | 7 x 451, 53 | floorplan check and scan shift simulation, routed |
@@ -65,9 +65,10 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is installed.
 `signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
-check. It took 14 to 19 minutes on this machine in a clean clone, most of it the
-ASAP7 placement (13 to 17.5 minutes), which runs beside the IHP placement and
-the benches.
+check. It took 19 minutes on this machine in a clean clone (commit 3969a5d),
+most of it the ASAP7 placement (17.5 minutes), which runs beside the IHP
+placement and the benches. The placed databases that it built were
+bit-identical to those of runs asap7-final-2 and ihp-final-4.
 
 | Command | What it does |
 |---|---|
