@@ -204,10 +204,12 @@ in detailed routing when this RTL change was adopted, and decided nothing.
 ``signoff run signoff/vd_asap7.toml -j 8 --record`` first failed one item,
 ``pending/port_buffers``: the port buffers now pass, so the pending row had to
 go. With the row removed, the whole run gave SIGNOFF PASS for vd_asap7 in 11
-minutes at eight jobs: 27 checks passed, both modes at SS, TT and FF, and frozen, macros,
-antenna (the kit has no antenna rules), rebuilt, levels, faults and record had
-nothing to judge. DRC ran on 36 of the die's 91 windows, where 22,694 markers
-fall in the 17 rules that stock ASAP7 blocks break too and are not judged.
+minutes at eight jobs: 27 checks passed, both modes at SS, TT and FF, and
+frozen, macros, antenna (the kit has no antenna rules), rebuilt, levels,
+faults and record had nothing to judge. DRC ran on 36 of the die's 91 windows,
+where 22,694 markers fall in the 17 rules that stock ASAP7 blocks break too
+and are not judged.
+
 The layer check of ``scripts/check_floorplan.py`` stopped on this database
 the first time (see the record *Project checks on the routed databases*).
 Picture: ``pictures/vd_asap7_routed.png``, M2 to M7, drawn by

@@ -206,6 +206,7 @@ extracts at maximum RC.
 Sign-off setup is +0.057 ns here against +0.156 ns in ihp-final-2 (RTL
 d877262). The two runs differ in RTL, placement and repair targets, and what
 took the 0.1 ns from the loop is not separated; ihp-final-3 was not signed
-off. The stage targets grew the cell area from 491,637 um2 (ihp-final-3) to
-500,787 um2 (both counted by the floorplan check). Picture: ``pictures/vd_ihp_routed.png``, Metal2
+off. The cell area grew from 491,637 um2 in ihp-final-3 to 500,787 um2 in
+ihp-final-4 (both counted by the floorplan check), with the stage targets and
+the guide of the metric copy. Picture: ``pictures/vd_ihp_routed.png``, Metal2
 to Metal5, drawn by ``scripts/layout_picture.py`` from the GDS.
