@@ -128,3 +128,19 @@ the reset simulation), with ``utilization_ihp`` pending. The steps ran one kit
 at a time as ``make signoff-asap7`` and ``make signoff-ihp`` into
 ``build/signoff-project``, and the floorplan step of IHP was run again by hand
 once the pending row was added.
+
+Whole ``make signoff`` in a clean clone
+---------------------------------------
+
+``make -j2 signoff SIGNOFF_RECORD=`` ran in a fresh clone of commit 93988c1
+with an empty build folder, both kits side by side (six and five flow
+threads, sign-off at eight and six jobs). Without ``--record`` the sign-off's
+record check compares the run's figures with ``runs/signoff.csv``. It took
+1 hour 48 minutes (ASAP7 to GDS 89 minutes, IHP 70, with both flows sharing
+the machine), and all twelve steps passed: SIGNOFF PASS for vd_asap7 (28
+checks, record 21 of 21 within 2%) and vd_ihp (29 checks, record 21 of 21),
+then the floorplan checks (``utilization_ihp`` pending), stage balance, scan
+shift, SLVT share and reset simulation. The routed databases of both kits
+(``5_route.odb`` and ``6_final.odb``) were bit-identical (sha1) to those of
+runs asap7-final-2 and ihp-final-4, so those runs are what the committed
+files build.

@@ -19,7 +19,9 @@ shift simulation of the final netlists, SLVT share and the four-state reset
 simulation) pass on both kits but one: the IHP cells take 77.1% of the L core
 once routed, above the floorplan check's band of 55% to 70%, and that item
 stands in `signoff/pending` (`utilization_ihp`) with the limits' planned
-size. The IHP layout is in `runs/pictures/vd_ihp_routed.png`.
+size. The IHP layout is in `runs/pictures/vd_ihp_routed.png`. `make signoff`
+in a fresh clone rebuilt both routed databases bit for bit and passed all
+twelve of its steps (record *Project checks on the routed databases*).
 
 ## RTL freeze
 
