@@ -1,7 +1,9 @@
 # Indigobird-VD on asap7: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 90000
+# twice the planned 27,000 cells at 32 survivor steps, since synthesis
+# settings alone move the count by half
+cells = 54000
 
 [limits]
 ir_drop_pct = 2
@@ -126,3 +128,10 @@ max = 9
 figure = "bench_survivor_steps"
 min = 16
 max = 32
+
+# Outline at the RTL freeze: an L core at 58% starting utilization of the
+# 3,673 um2 of cells at the floorplan of the frozen RTL, a box of 8,869 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 8600
+max = 9150

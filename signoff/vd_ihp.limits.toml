@@ -1,6 +1,8 @@
 # Indigobird-VD on ihp-sg13g2: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
+# twice the planned 30,000 cells, since synthesis settings alone move the
+# count by half
 cells = 60000
 
 [limits]
@@ -126,3 +128,10 @@ max = 9
 figure = "bench_survivor_steps"
 min = 16
 max = 32
+
+# Outline at the RTL freeze: an L core at 58% starting utilization of the
+# 439,751 um2 of cells at the floorplan of the frozen RTL, a box of 1,143,600 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 1110000
+max = 1180000

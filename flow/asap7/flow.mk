@@ -29,6 +29,7 @@ ASAP7_PLACE_INPUTS = flow/asap7/scan_stitch.tcl flow/common/scan.tcl flow/common
 	flow/asap7/global_place_post.tcl flow/common/guides.tcl
 ASAP7_CTS_INPUTS = flow/asap7/backend.mk flow/asap7/cts_post.tcl
 ASAP7_ROUTE_INPUTS = flow/asap7/backend.mk flow/asap7/global_route_pre.tcl flow/common/port_buffers.tcl
+ASAP7_ECO_INPUTS = flow/asap7/eco.mk flow/common/eco.tcl
 ASAP7_FINAL_INPUTS = flow/asap7/backend.mk flow/asap7/final_report_pre.tcl
 
 # A stage runs again when the sha256 of its inputs, chained with the stamp of
@@ -51,14 +52,14 @@ define asap7_stage
 	fi
 endef
 
-.PHONY: asap7-synth asap7-outline asap7-floorplan asap7-place asap7-cts asap7-route asap7-final \
+.PHONY: asap7-synth asap7-outline asap7-floorplan asap7-place asap7-cts asap7-route asap7-eco asap7-final \
 	asap7-picture
 
 asap7-synth:
 	$(call asap7_stage,synth,,$(ASAP7_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(ASAP7_RESULTS)/1_synth.odb,DONT_USE_CELLS="$(ASAP7_SYNTH_DONT_USE)")
 
-# The outline is committed once it is sized from the first synthesis, and is
-# only written again on request.
+# The outline is committed, and is only written again on request (make
+# asap7-outline). It was last sized from the synthesis of the frozen RTL.
 ASAP7_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
 
 ASAP7_OUTLINE = python3 flow/common/outline.py --kit asap7 \
@@ -66,6 +67,7 @@ ASAP7_OUTLINE = python3 flow/common/outline.py --kit asap7 \
 	--liberty $(ASAP7_LIBERTY) \
 	--scan-twin 'DFFHQNx([123])_ASAP7_75t_(R|L|SL)=SDFHx\1_ASAP7_75t_\2' \
 	--site 0.054 0.270 --margin 1.08 --utilization 0.58 \
+	--note "made by make asap7-outline, RTL $$(git log -1 --format=%h -- rtl)" \
 	--output flow/asap7/outline.mk
 
 asap7-outline: asap7-synth
@@ -86,8 +88,21 @@ asap7-cts: asap7-place
 asap7-route: asap7-cts
 	$(call asap7_stage,route,cts,$(ASAP7_ROUTE_INPUTS),do-route,$(ASAP7_RESULTS)/5_route.odb)
 
-asap7-final: asap7-route
-	$(call asap7_stage,final,route,$(ASAP7_FINAL_INPUTS),do-final do-gds,$(ASAP7_RESULTS)/6_final.gds)
+include flow/asap7/eco.mk
+
+# The ECO round repairs what routing left on the filled database and writes
+# 5_route.odb, which the final stage reads (flow/common/eco.tcl).
+ASAP7_REPORTS := $(ASAP7_WORK)/reports/asap7/vd_asap7/base
+ASAP7_ECO = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	VD_ECO_IN=$(CURDIR)/$(ASAP7_RESULTS)/5_3_fillcell.odb VD_ECO_SDC=$(CURDIR)/$(ASAP7_RESULTS)/5_route.sdc \
+	VD_ECO_OUT=$(CURDIR)/$(ASAP7_RESULTS)/5_route.odb VD_ECO_REPORT=$(CURDIR)/$(ASAP7_REPORTS)/5_4_eco.txt \
+	VD_ECO_SETUP_MARGIN=$(ASAP7_ECO_SETUP_MARGIN) VD_ECO_HOLD_MARGIN=$(ASAP7_ECO_HOLD_MARGIN)
+
+asap7-eco: asap7-route
+	$(call asap7_stage,eco,route,$(ASAP7_ECO_INPUTS),$(ASAP7_ECO) && test -s $(ASAP7_REPORTS)/5_4_eco.txt,$(ASAP7_REPORTS)/5_4_eco.txt)
+
+asap7-final: asap7-eco
+	$(call asap7_stage,final,eco,$(ASAP7_FINAL_INPUTS),do-final do-gds,$(ASAP7_RESULTS)/6_final.gds)
 
 # Units of the placed design in colour, with the guide boxes and the slack
 # after detailed placement.

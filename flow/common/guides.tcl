@@ -137,6 +137,24 @@ proc core_box {} {
 
 # Run the placer's initial pass once, so that each unit's registers keep
 # their relative order when they are spread over their box.
+# West end of the pins of the ports whose names match the glob pattern, in um
+proc pins_west {pattern} {
+  set block [ord::get_db_block]
+  set west ""
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set x [expr {double([[$bterm getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
+      if {$west eq "" || $x < $west} {
+        set west $x
+      }
+    }
+  }
+  if {$west eq ""} {
+    utl::error FLW 931 "No placed pin matches $pattern."
+  }
+  return $west
+}
+
 proc guide_start {} {
   global guide_pinned
   set guide_pinned {}

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(VD_SDC_FILE)
 source $::env(VD_ROOT)/flow/ihp/stage_targets.tcl
+vd_stage_targets_set
 estimate_parasitics -placement
 
 repair_timing_helper

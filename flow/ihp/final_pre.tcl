@@ -11,3 +11,11 @@ if {[info commands ::odb::dbObstruction_destroy_any] eq ""} {
     }
   }
 }
+
+# Sign-off constraints for the report and the final SDC
+# The stage targets were for the repairs only. Without them the final slack is
+# the sign-off slack, and 6_final.sdc, which the flow copied from the route
+# stage, is written again.
+source $::env(VD_ROOT)/flow/ihp/stage_targets.tcl
+vd_stage_targets_unset
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

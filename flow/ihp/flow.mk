@@ -21,7 +21,8 @@ IHP_PLACE_INPUTS = flow/ihp/place_pre.tcl flow/ihp/place_post.tcl flow/common/gu
 	flow/common/scan.tcl flow/common/supply_connect.tcl
 IHP_CTS_INPUTS = flow/ihp/cts_post.tcl flow/ihp/clock_report.tcl flow/ihp/stage_targets.tcl
 IHP_ROUTE_INPUTS = flow/ihp/global_route_pre.tcl flow/common/port_buffers.tcl
-IHP_FINAL_INPUTS = flow/ihp/final_pre.tcl flow/ihp/final_post.tcl flow/ihp/clock_report.tcl
+IHP_ECO_INPUTS = flow/ihp/eco.mk flow/common/eco.tcl flow/ihp/eco_pre.tcl flow/ihp/stage_targets.tcl
+IHP_FINAL_INPUTS = flow/ihp/final_pre.tcl flow/ihp/final_post.tcl flow/ihp/clock_report.tcl flow/ihp/stage_targets.tcl
 
 # Run command $(3) for stage $(1) unless its inputs $(2) and the stamp of stage $(5) hash to
 # its own stamp and its result $(4) exists
@@ -38,7 +39,7 @@ define ihp-stage
 	fi
 endef
 
-.PHONY: ihp-synth ihp-floorplan ihp-place ihp-cts ihp-route ihp-final
+.PHONY: ihp-synth ihp-floorplan ihp-place ihp-cts ihp-route ihp-eco ihp-final
 
 ihp-synth:
 	$(call ihp-stage,synth,$(IHP_SYNTH_INPUTS),$(IHP_ORFS) do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,)
@@ -57,11 +58,24 @@ ihp-cts: ihp-place
 ihp-route: ihp-cts
 	$(call ihp-stage,route,$(IHP_ROUTE_INPUTS),$(IHP_ORFS) do-route,5_route.odb,cts)
 
-ihp-final: ihp-route
-	$(call ihp-stage,final,$(IHP_FINAL_INPUTS),$(IHP_ORFS) do-finish do-gds,6_final.gds,route)
+# The ECO round repairs what routing left on the filled database and writes 5_route.odb,
+# which the final stage reads (flow/common/eco.tcl).
+include $(IHP_ROOT)/flow/ihp/eco.mk
+IHP_REPORTS = $(IHP_WORK)/reports/ihp-sg13g2/vd_ihp/base
+IHP_ECO = $(IHP_ORFS) run RUN_SCRIPT=$(IHP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	VD_ECO_IN=$(IHP_RESULTS)/5_3_fillcell.odb VD_ECO_SDC=$(IHP_RESULTS)/5_route.sdc \
+	VD_ECO_OUT=$(IHP_RESULTS)/5_route.odb VD_ECO_REPORT=$(IHP_REPORTS)/5_4_eco.txt \
+	VD_ECO_PRE_TCL=$(IHP_ROOT)/flow/ihp/eco_pre.tcl \
+	VD_ECO_SETUP_MARGIN=$(IHP_ECO_SETUP_MARGIN) VD_ECO_HOLD_MARGIN=$(IHP_ECO_HOLD_MARGIN)
 
-# Outline of the L from the first synthesis, counted without ABC's buffers as the floorplan
-# step removes them. It is committed, so it is only rebuilt on request. The core needs a margin,
+ihp-eco: ihp-route
+	$(call ihp-stage,eco,$(IHP_ECO_INPUTS),$(IHP_ECO) && test -s $(IHP_REPORTS)/5_4_eco.txt,5_route.odb,route)
+
+ihp-final: ihp-eco
+	$(call ihp-stage,final,$(IHP_FINAL_INPUTS),$(IHP_ORFS) do-finish do-gds,6_final.gds,eco)
+
+# Outline of the L from the synthesis of the frozen RTL, counted without ABC's buffers as the
+# floorplan step removes them. It is committed, so it is only rebuilt on request (make ihp-outline). The core needs a margin,
 # because the outer Metal1 rails would stick out of a die drawn on the core edge, and the margin
 # must sit on both the 0.48 um site and the 3.78 um row grid, so 30.24 um is the smallest.
 IHP_LIBERTY_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -74,4 +88,5 @@ ihp-outline: ihp-synth
 	cd $(IHP_ROOT) && python3 flow/common/outline.py --kit ihp-sg13g2 \
 		--netlist $(IHP_WORK)/outline_netlist.v --liberty $(IHP_LIBERTY_SLOW) \
 		--scan-twin 'sg13g2_dfrbpq_(\d)=sg13g2_sdfrbpq_\1' --scan-twin 'sg13g2_dfrbp_(\d)=sg13g2_sdfrbp_\1' \
-		--site 0.48 3.78 --margin 30.24 --output flow/ihp/outline.mk
+		--site 0.48 3.78 --margin 30.24 --utilization 0.58 \
+		--note "made by make ihp-outline, RTL $$(git log -1 --format=%h -- rtl)" --output flow/ihp/outline.mk

@@ -7,19 +7,14 @@ lassign [core_box] core_west core_south core_east core_north
 lassign [notch_corner] corner_x corner_y
 
 # West end of the ring pins on the north edge
-set block [ord::get_db_block]
-set ring_west $core_east
-foreach bterm [$block getBTerms] {
-  if {[string match ring_* [$bterm getName]]} {
-    set ring_west [expr {min($ring_west, double([[$bterm getBBox] xMin]) / [$block getDbUnitsPerMicron])}]
-  }
-}
+set ring_west [pins_west ring_*]
 
 # Ring in a flat box right under its pins, shadow below it
 # A shared box put the ring at its west end, because the registers keep the order of the
-# initial pass there, so the ring has its own box of 50 um height.
+# initial pass there, so the ring has its own box, and the shadow starts 7.6% of the core's
+# height below the north edge (50 um on the first outline).
 unit_guide ring {u_ring.*} $ring_west $core_north nw 3.0 0.6
-unit_guide shadow {u_shadow.*} $core_west [expr {$core_north - 50.0}] nw 2.0 0.6
+unit_guide shadow {u_shadow.*} $core_west [expr {$core_north - 0.076 * ($core_north - $core_south)}] nw 2.0 0.6
 
 # ACS south-west of the notch corner, finder and shallow tap at the corner
 # The finder's copy of the metrics only delays the loop register by a clock, so it goes with
