@@ -148,8 +148,8 @@ The first eleven runs play one case each, with the same name in
 The twelfth, ``min_ratio``, plays the handshake cases again with the ring
 clock at exactly a quarter of the core clock, the lowest ratio that the
 interface allows. Every case starts with both resets low for at least six ring
-clocks and keeps the run short. The twelve runs together take 0.81 s in
-Verilator on ASAP7 and 0.67 s on IHP, against the 40 s budget, so the budget
+clocks and keeps the run short. The twelve runs together take 0.83 s in
+Verilator on ASAP7 and 0.77 s on IHP, against the 40 s budget, so the budget
 was left as it is.
 
 .. list-table:: Runs
@@ -162,7 +162,7 @@ was left as it is.
      - A target is loaded through the ring (24 shifts and ``ring_update``), followed by 1600 pairs on consecutive clocks and an idle tail until the deep tap is empty. This run gives the figures and the activity for power.
      - 1
    * - ``gaps``
-     - Random one-clock gaps, gaps of 40 to 70 clocks (longer than the deep latency), a single pair and a stream that stops, then 400 pairs of random samples with one pair every 5 clocks.
+     - Random one-clock gaps, gaps of 40 to 70 clocks (longer than the deep latency), a single pair and a stream that stops, then about 4000 clocks of noiseless pairs at gaps of 0 to 30 clocks, chosen from the model so that a stuck decision bit 0 in any survivor row multiplexer changes the outputs (see "Survivor row multiplexers" below).
      - 1
    * - ``core_reset``
      - Core resets of 4, 5 and 6 clocks in traffic keep the target, with a pair at the first accepting edge ``k+2`` and none at ``k+1``. Around one reset the target is (1.0, 1.0, 0, 0) with all bits 1 and samples at 2.0, so the third pair after the reset is the first output and its errors are 0.
@@ -177,7 +177,7 @@ was left as it is.
      - Two updates with a pair on every clock. Every error is checked against the target that its own pair used.
      - 5
    * - ``update_spacing``
-     - Updates 16 ring clocks apart are all applied. Two more are issued during a transfer and must be ignored, one while the request is high and one on the last ring edge at which the request is low but the synchronized acknowledge is still high.
+     - Updates 16 ring clocks apart are all applied. Two more are issued during a transfer and must be ignored, one while the request is high and one on the last ring edge at which the request is low but the synchronized acknowledge is still high. The last update comes 16 ring clocks after that one.
      - 6
    * - ``extremes``
      - Squared-error and error saturation both ways, levels of +16.0 and -16.0, taps of 3.875, samples at -4.0 and 3.875. The target (-4.0, -4.0, 3.875, 0) saturates sample 0 against levels 2 and 3 on every pair. The last target has all taps at -3.0, so level 0 is +12.0 and sample 0 (drawn from -4.0 to -3.0) lies 120 to 128 eighths below it.
@@ -192,18 +192,19 @@ was left as it is.
      - Ring resets of exactly 4 ring clocks hit a transfer with the request just raised, with request and acknowledge high, and with the request low and the acknowledge still high. After each, the target and all levels must be zero and the old target is never reloaded. A normal update follows.
      - 2
    * - ``min_ratio``
-     - The cases ``workload``, ``update_traffic``, ``update_spacing``, ``update_in_reset``, ``ring_reset``, ``ring_reset_min``, ``core_reset`` and ``ring_shift`` one after another, each generated again at a clock ratio of exactly four (folders ``asap7_ratio4`` and ``ihp_ratio4``).
+     - The cases ``workload``, ``update_traffic``, ``update_spacing``, ``update_in_reset``, ``ring_reset``, ``ring_reset_min``, ``core_reset`` and ``ring_shift`` one after another, each generated again at a clock ratio of exactly four (folders ``asap7_ratio4`` and ``ihp_ratio4``), then three segments that place a ``ring_update``, an ``rst_n`` reset and a ``ring_rst_n`` reset in every phase of a transfer.
      - 2, 5, 6, 10, 11
 
 Minimum clock ratio
-  The sign-off command allows twelve runs at most, so the eight handshake
-  cases at the minimum ratio share one run. Each segment of ``min_ratio`` is
-  made by the same generator and seed as the case of its name, with the core
-  lines padded to the end of its last ring line. Since ``Tr`` is exactly 4T,
-  every segment then starts at the same clock phase, with both resets low. The
-  generator checks each segment as it checks the case of its name, and it
-  stops unless every segment, from its own edge 3 on, gives exactly the outputs
-  that it gives alone. The first line of each segment is listed in
+  The sign-off command allows twelve runs at most, so the handshake cases at
+  the minimum ratio share one run. The first eight segments of ``min_ratio``
+  are made by the same generator and seed as the case of their name, and the
+  last three exist only here. Every segment's core lines are padded to the end
+  of its last ring line. Since ``Tr`` is exactly 4T, every segment then starts
+  at the same clock phase, with both resets low. The generator checks each
+  segment as it checks the case of its name, and it stops unless every
+  segment, from its own edge 3 on, gives exactly the outputs that it gives
+  alone. The first line of each segment is listed in
   ``tests/cases/README.rst``, so a mismatch can be traced to one segment.
   The two folders hold the same lines and differ only in ``clocks.hex``.
 
@@ -218,6 +219,86 @@ Minimum clock ratio
   asserts. Note that a ring period of exactly 4T puts every ring edge at the
   same phase against the core clock (0.75T after a core edge), so only that
   phase is run at the minimum ratio.
+
+Transfer phases
+  A transfer passes through four phases, each named after the edge that
+  starts it and ending at the next one. Request rising ends when the
+  acknowledge rises, acknowledge rising when the request falls, request
+  falling when the acknowledge falls, and acknowledge falling when the low
+  acknowledge has passed the ring's synchronizer. Outside them the handshake
+  is idle. The last three segments of ``min_ratio`` place each kind of event
+  in every phase, with a pair on every core clock:
+
+  - ``update_phases`` issues five updates 16 ring clocks or more apart, all in
+    idle, and after each of the first four one more ``ring_update`` on the
+    last ring edge of one phase. These four are ignored, and each finds a ring
+    register that differs from the word in flight, so a capture would change
+    the target. The ring shifts on every ring clock.
+  - ``core_reset_phases`` holds ``rst_n`` low for 5 clocks from the first core
+    edge of each phase, after four spaced updates, and once between transfers.
+    Pairs are offered during each reset, none at ``k+1`` and one at ``k+2``,
+    the first edge out of reset. The handshake goes on through every reset,
+    so each of the four updates is loaded.
+  - ``ring_reset_phases`` holds ``ring_rst_n`` low for 4 ring clocks, the
+    minimum, from the first offset after an update at which its core half
+    first acts in the phase, and once between transfers. The first ring edge
+    out of each reset shifts and the edge before does nothing. After the last
+    reset that edge also issues an update.
+
+  A reset is placed by the state of the whole handshake at the first core edge
+  at which it acts. For ``ring_rst_n`` that edge comes before the first ring
+  edge at which it acts. A ``ring_update`` is placed by what the ring logic
+  sees on the edge that samples it, that is its own request and the two flops
+  of its acknowledge synchronizer. At a ratio of exactly four the whole
+  handshake is in request rising and in request falling for under three core
+  clocks each, and no ring edge falls in either, so an update can only meet
+  those phases as the ring logic sees them. The table gives both views and
+  the edges of one transfer, for an update captured at ring edge ``i``.
+
+  .. list-table:: Phases of a transfer at the minimum ratio
+     :header-rows: 1
+
+     * - Phase
+       - Whole handshake (resets)
+       - Ring logic (``ring_update``)
+       - Core edges
+       - Ring edges
+     * - request rising
+       - request high, acknowledge low
+       - request high, no synchronizer flop high
+       - ``4i+2`` to ``4i+4``
+       - ``i+1``
+     * - acknowledge rising
+       - request and acknowledge high
+       - request high, first flop high
+       - ``4i+5`` to ``4i+13``
+       - ``i+2``, ``i+3``
+     * - request falling
+       - request low, acknowledge high
+       - request low, both flops high
+       - ``4i+14`` to ``4i+16``
+       - ``i+4``
+     * - acknowledge falling
+       - both low, a ring synchronizer flop still high
+       - request low, second flop high only
+       - ``4i+17`` to ``4i+21``
+       - ``i+5``
+     * - idle
+       - both low, all synchronizer flops low
+       - request and both flops low
+       - from ``4i+22``
+       - from ``i+6``
+
+  The generator reads these states from the model's run of the final lines
+  and stops with an error if an event misses the phase that
+  ``tests/cases/README.rst`` names for it. It also checks that the first core
+  edge out of each ``rst_n`` reset accepts a pair and the first ring edge out
+  of each ``ring_rst_n`` reset shifts. For every case it checks that each reset
+  lasts at least four clocks, and that a ``ring_update`` less than 16 ring
+  clocks after the one before meets a high request, a high synchronized
+  acknowledge or the ring reset, which the interface says make it ignored. The last update of
+  ``update_spacing`` came 15 ring clocks after its late update before this
+  check was added, and now comes 16 after.
 
 The design review, finding 10 (survivor position 1, the error sign and the
 ring bit order), is covered by every run, since each of them fails if any of
@@ -261,6 +342,13 @@ on consecutive clocks.
 
 The workload case must give at least 1500 deep outputs in the sustained
 window, or the run fails rather than print a figure from too short a stream.
+
+The sign-off power check runs the ``workload`` run on the final netlist, with
+no ``[power]`` settings, so over the whole run, and needs the activity of at
+least 95% of the pins, clock pins included. The workload case was not changed
+with the row probes and phase segments. With it, the power check on the
+previous routed layout of each kit annotated 100% of the pins (97,502 on
+ASAP7 and 103,345 on IHP), for 14.58 mW and 64.18 mW at the typical corner.
 
 Running the bench
 -----------------
@@ -325,6 +413,20 @@ copies under ``build/`` (ASAP7, RTL), and none of them is committed.
      - ``MISMATCH at 3300.750 ns, core cycle 3300: deep_error0 expected 1 got 0``, ``BENCH FAIL``
    * - a copy of ``model/make_cases.py`` that leaves ``ring_rst_n`` high at the start of the second ``min_ratio`` segment
      - ``AssertionError: asap7_ratio4 update_traffic: ring outputs differ once chained``
+   * - a copy of ``model/make_cases.py`` that starts each reset of ``core_reset_phases`` 3 core clocks late
+     - ``AssertionError: asap7_ratio4 core_reset_phases: rst_n at line 251 meets acknowledge rising, not request rising``
+   * - a copy that issues each extra update of ``update_phases`` one ring edge late
+     - ``AssertionError: asap7_ratio4 update_phases: ring_update at line 64 meets acknowledge rising, not request rising``
+   * - a copy that starts each ring reset of ``ring_reset_phases`` one ring line late
+     - ``AssertionError: asap7_ratio4 ring_reset_phases: ring_rst_n at line 62 meets acknowledge rising, not request rising``
+   * - a copy with the last update of ``update_spacing`` back at 20 ring clocks after the fourth spaced one
+     - ``AssertionError: asap7 update_spacing: ring_update at line 130 is 15 ring clocks after line 115``
+   * - a copy that drops the last 40 probe pairs of ``gaps``
+     - ``AssertionError: asap7 gaps: the probes miss 39 row faults, first [(0, 31, 0, 'stuck_at_0'), ...]``
+   * - a copy whose row replay takes every wrong predecessor row as different
+     - ``AssertionError: asap7: row3_position15_decision_bit1_stuck_at_1 changes 0 lines, the row replay says True``
+   * - ``model/test_model.py`` with a model copy whose row faults also invert the copied pair
+     - ``FAIL test_row_decision_bit0_at_position2_never_shows``
 
 Mutants
 -------
@@ -336,11 +438,44 @@ on both kits and with a second seed on ASAP7:
 
 .. code-block:: sh
 
-   signoff run signoff/vd_asap7.toml --only mutants -j 4
-   signoff run signoff/vd_ihp.toml --only mutants -j 4
-   signoff run signoff/vd_asap7.toml --only mutants --seed 2 -j 4
+   signoff run signoff/vd_asap7.toml --only mutants -j 2
+   signoff run signoff/vd_ihp.toml --only mutants -j 2
+   signoff run signoff/vd_asap7.toml --only mutants --seed 2 -j 2
 
-.. list-table:: Mutant runs at 32 survivor steps (caught of all, caught of control, proved equivalent)
+The installed command (1.6d) no longer draws the same seed 1 mutants as the
+earlier draws in the second table, so we ran each draw on the committed cases
+and again with the row probes and the phase segments described above. Each
+draw took 3 to 4 minutes at ``-j 2``.
+
+.. list-table:: Mutant draws of the installed command at 32 survivor steps (caught of all, caught of control)
+   :header-rows: 1
+
+   * - Draw
+     - Committed cases
+     - With row probes and phase segments
+     - Survivors now
+   * - ASAP7, seed 1
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 23 and 95, both in the drain counter (listed below)
+   * - IHP, seed 1
+     - 26 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 9, the request falling without the acknowledge (as number 105 below), 23 and 95
+   * - ASAP7, seed 2
+     - 29 of 30, 19 of 20, 1 proved equivalent, 1 set aside
+     - 29 of 30, 19 of 20, 1 proved equivalent, 1 set aside
+     - 12 and 104 (listed below)
+
+The row probes catch two mutants that survived the committed cases. Number 0
+holds the valid copy ``acs_decision_valid[2]`` of state 5 at 0 in the
+condition of a row register (``rtl/vd_survivor.sv``, line 46), so row 5 takes
+its own row there on accepted steps (both kits). Number 22 holds bit 0 of the decision copy
+``acs_decision[4]`` of state 4 at 1 (IHP; ASAP7 caught it with the committed
+cases too). The phase segments changed no verdict, and seed 2 gave the same
+verdicts on both sets of cases.
+
+.. list-table:: Earlier mutant runs at 32 survivor steps (caught of all, caught of control, proved equivalent)
    :header-rows: 1
 
    * - Draw
@@ -383,10 +518,10 @@ aside by rule, without proof, and draws another control mutant in its place.
 
 Mutants closed by the cases
   The four mutants below survived a draw on at least one kit and are now
-  caught by better cases. For each, the model has a test-only copy of the mutant
-  (``vd_model.MUTANTS``, off unless named), and ``model/make_cases.py`` fails if
-  the copy does not change the compared lines of the case that is meant to
-  catch it.
+  caught by better cases. For each, the model has a test-only copy of the
+  mutant, off unless named (``vd_model.MUTANTS``, and ``vd_model.ROW_MUTANT``
+  for the survivor rows). ``model/make_cases.py`` fails if the copy does not
+  change the compared lines of the case that is meant to catch it.
 
   .. list-table::
      :header-rows: 1
@@ -433,16 +568,61 @@ Mutants closed by the cases
          win, so the decided bits and errors change (194 compared lines on
          both kits).
      * - ``decided[0]`` stuck at 0 in the row multiplexer of state 6, position
-         21 (``rtl/vd_survivor.sv``, line 42), so decision 3 takes row 2
-       - ``gaps``. In a full stream the survivors of states 2 and 3 have merged
-         long before position 20, so rows 2 and 3 agree there. The case now
-         ends with 400 pairs of random samples, one every 5 clocks. Empty slots
-         shift every row onto itself, so position 20 then holds a pair only
-         four accepted steps old, where the two rows still differ. A decision
-         along such a path reaches the deep tap only now and then, so the
-         generator redraws the segment (at most 16 times) until the model's
-         copy of the mutant changes the outputs (15 compared lines on both
-         kits).
+         21 (``rtl/vd_survivor.sv``, line 42), so decisions 1 and 3 take rows 0
+         and 2
+       - ``gaps``. The case now ends with probe pairs that make a stuck
+         decision bit 0 show in every row multiplexer at every position where
+         it can show, as described below. The model's copy of this mutant
+         changes 40 compared lines on ASAP7 and 39 on IHP. The earlier copy
+         moved decision 3 to row 2 only and left decision 1 alone.
+
+Survivor row multiplexers
+  On an accepted step, the multiplexer of row ``s`` at position ``p`` copies
+  position ``p - 1`` of the predecessor row that the decision of ``s`` names.
+  A stuck decision bit makes it copy another predecessor's row. This reaches
+  a tap only if ``s`` is on the decided path at that step and the two
+  predecessor rows hold different pairs at position ``p - 1``. In a full
+  stream the paths into the predecessors have merged long before the deeper
+  positions, so the rows agree there. The earlier case ended with random
+  pairs every 5 clocks and was redrawn until the model's copy of one mutant
+  (row 6, position 21) changed the outputs, so it depended on that one
+  position.
+
+  The case now ends with noiseless pairs, so the decided path is the path
+  that was sent. Gaps move a slot along the rows without merging any paths.
+  If exactly one pair was accepted between the slot's own pair and the step,
+  the two predecessors that differ in decision bit 0 hold pairs that differ
+  in their bit 1 at that slot, because their own predecessors differ in the
+  lowest state bit. So a step ``p - 1`` clocks after the pair before last
+  shows bit 0 at position ``p`` for the state on the path, whatever the
+  metrics. The generator keeps a copy of the trellis after the pairs so far
+  (metrics, rows and slot-valid bits, advanced with the model's functions)
+  and picks each next pair's gap (0 to 30 clocks) and bits for the most new
+  faults per clock, until every fault is placed. This takes 3955 clocks
+  (481 pairs) on ASAP7 and 3956 clocks (482 pairs) on IHP.
+
+  The generator then checks the result on the reference run. A fault changes
+  only the rows, so for each one it follows the cells in which the faulty rows
+  differ from the recorded rows, edge by edge, and looks for one that a tap
+  selects for a valid output. Every stuck-at fault of decision bit 0 or 1, in
+  every row and at every position from 2 to D, is followed (976 faults at 32
+  steps). Each of the 480 faults of bit 0 at positions 3 to 32 must change an
+  output pair of a tap in the probe pairs, or the generator stops. Of the 496
+  faults of bit 1, 219 change one on ASAP7 and 218 on IHP. Bit 1 shows for
+  certain only when no pair was accepted between the slot and the step, which
+  takes a gap as long as the position. Placing all of them took more than
+  8000 clocks in a trial (15 faults of bit 1 were still missing), so the
+  generator requires bit 0 only. Bit 0 at position 2 can never show, because
+  position 1 holds each row's own pair and the two predecessors that differ in
+  bit 0 have the same one. ``model/test_model.py`` checks this for every
+  state.
+
+  The replay is checked against the model's own copies of a sample of faults
+  (``vd_model.ROW_MUTANT``), which must change compared lines of the probe
+  pairs exactly when the replay says so. The sample holds one fault for each
+  state, at positions 3, 7, 11, 15, 19, 23, 27 and 32, with bit 0 for the even
+  states and bit 1 for the odd ones and both stuck values, the mutant of the
+  table above, and bit 0 stuck at 1 at position 2 of row 3.
 
 Survivors that the bench cannot reach within the specification
   By "within the specification" we mean updates at least 16 ring clocks apart,
@@ -453,7 +633,9 @@ Survivors that the bench cannot reach within the specification
   (``rtl/vd_target_ring.sv``, line 61, number 105 in the IHP draw) makes the
   request fall one ring clock after it rises, without waiting for the
   acknowledge. It is caught on ASAP7 and survives on IHP, also with the
-  ``min_ratio`` run.
+  ``min_ratio`` run. The current IHP draw has the same fault as number 9, the
+  value that holds the request stuck at 0 (``rtl/vd_target_ring.sv``, line
+  60), and it survives the phase segments too.
 
   No stimulus within the specification shows this mutant at the ports. Every
   update finds the handshake idle in both designs, so it is
@@ -514,6 +696,24 @@ Survivors that the bench cannot reach within the specification
   was not set aside and stays a survivor of the draw over all modules
   (number 12, before and after a68bfc1); the report does not say why, and the
   command notes that its analysis may not finish on a large design.
+
+  ``target_drain[5]`` stuck at 0 in ``target_drain - 1'b1`` (number 23,
+  ``rtl/vd_target_shadow.sv``, line 65) makes the drain counter jump from
+  D + 8 = 40 to 7, so it expires 8 clocks after a switch instead of 40. A load
+  only waits for the drain counter if its request arrives within 40 core
+  clocks of the previous switch. With updates 16 ring clocks apart at a ratio
+  of at least four, the next load comes at least 63 core clocks after the
+  switch, and a ring reset clears the counter. The drain counter therefore
+  never holds up a load within the specification, as the plan says, and
+  neither does this mutant. An update 6 to 10 ring clocks after the previous
+  one at the minimum ratio would show it.
+
+  Bit 0 of ``'0`` inverted in the ring reset of the drain counter (number 95,
+  control, line 61) leaves the counter at 1 during a ring reset, so it
+  blocks loads for one core clock after the core half of the reset ends. The
+  ring half leaves its reset at least two ring clocks later, and its first
+  request needs two more core clocks to pass the synchronizer, so no load can
+  fall on that clock.
 
   ``u_shadow.target_enable`` stuck at 1 (seed 2, ``rtl/vd_target_shadow.sv``,
   line 74) makes the target register reload the holding register on every core
@@ -715,6 +915,9 @@ What the bench does not cover
 - The handshake and the level tables are not observed directly. Their effect
   on the errors is compared with the model, but the bench has no own check of
   when an update takes effect.
+- The probe pairs are chosen for decision bit 0 of the survivor row
+  multiplexers. A stuck bit 1 shows in 219 of its 496 faults on ASAP7 and 218
+  on IHP. The others are spread over positions 3 to 32, about half of each.
 - Clock ratios other than the nominal ones and exactly four are not run.
   At a ratio of exactly four the ring edges keep one phase against the core
   clock, so other phases at that ratio are not run either.

@@ -35,6 +35,7 @@ RAISED_TARGET = (-24, -24, -24, -24)
 RESET_LINES = 8
 TRANSFER_LINES = 8
 DRAIN_CLOCKS = 60
+SPACING = 16
 
 
 class Channel:
@@ -168,15 +169,6 @@ class Case:
         needed = math.ceil(len(self.core) * self.core_period / self.ring_period) + 1
         self.ring_add(max(0, needed - len(self.ring)))
 
-    def shows(self, mutant):
-        """Whether the stimulus so far, with an idle tail, gives different outputs with the mutant."""
-        core = self.core + [vd.core_line(1, 0, 0, 0)] * DRAIN_CLOCKS
-        needed = math.ceil(len(core) * self.core_period / self.ring_period) + 1
-        ring = self.ring + [vd.ring_line(1, 0, 0, 0)] * max(0, needed - len(self.ring))
-        normal = vd.simulate(core, ring, self.core_period, self.ring_period, self.steps)
-        changed = vd.simulate(core, ring, self.core_period, self.ring_period, self.steps, mutant=mutant)
-        return normal != changed
-
     # Reference run
 
     def run(self):
@@ -296,6 +288,325 @@ PHASES = {
 }
 
 
+# Transfer phases
+#
+# Each phase starts with the edge of the request or acknowledge that names it
+# and ends with the next one. Acknowledge falling lasts until the low
+# acknowledge has passed the ring's synchronizer.
+
+TRANSFER_PHASES = ("idle", "request rising", "acknowledge rising", "request falling", "acknowledge falling")
+
+
+def transfer_phase(state):
+    """Phase of the whole handshake, from the request and the acknowledge as they are."""
+    if state["req"]:
+        return "acknowledge rising" if state["ack"] else "request rising"
+    if state["ack"]:
+        return "request falling"
+    if any(state["ack_sync"]):
+        return "acknowledge falling"
+    return None if any(state["req_sync"]) else "idle"
+
+
+def ring_phase(state):
+    """Phase as the ring logic sees it: its own request, and the acknowledge in its synchronizer.
+
+    A ring edge at the minimum ratio never falls in request rising or request
+    falling of the whole handshake, which last under three core clocks each.
+    The ring logic meets them as the edges before its synchronizer has taken
+    the acknowledge's change.
+    """
+    newer, older = state["ack_sync"]
+    if state["req"]:
+        if newer:
+            return "acknowledge rising"
+        return None if older else "request rising"
+    if newer:
+        return "request falling" if older else None
+    return "acknowledge falling" if older else "idle"
+
+
+def handshake_states(case, core_lines, ring_lines):
+    """Handshake state before every edge, keyed ("core", k) or ("ring", j), and the edges at which each reset acts."""
+    states = {}
+    acting = {"rst_n": set(), "ring_rst_n core": set(), "ring_rst_n ring": set()}
+    last = {"req": 0, "ack": 0, "req_sync": (0, 0), "ack_sync": (0, 0), "ring": 0, "hold": 0, "target": (0, 0, 0, 0),
+            "loads": 0}
+
+    def observe(kind, index, detector, reset):
+        states[(kind, index)] = last.copy()
+        if kind == "core":
+            if reset[0]:
+                acting["rst_n"].add(index)
+            if reset[1]:
+                acting["ring_rst_n core"].add(index)
+        elif reset:
+            acting["ring_rst_n ring"].add(index)
+        last.update(req=detector.req, ack=detector.ack, req_sync=tuple(detector.req_sync),
+                    ack_sync=tuple(detector.ack_sync), ring=detector.ring, hold=detector.hold,
+                    target=detector.target, loads=detector.loads)
+
+    vd.simulate(core_lines, ring_lines, case.core_period, case.ring_period, case.steps, observer=observe,
+                datapath=False)
+    return states, acting
+
+
+def idle_core(case, ring_lines):
+    return [vd.core_line(1, 0, 0, 0)] * (math.ceil(len(ring_lines) * case.ring_period / case.core_period) - 1)
+
+
+def first_acting(acting, earliest):
+    return min(edge for edge in acting if edge >= earliest)
+
+
+def first_released(acting, edge):
+    while edge in acting:
+        edge += 1
+    return edge
+
+
+def check_phases(case):
+    """Every named event of a segment must meet its phase in the model's run of the final stimulus."""
+    states, acting = handshake_states(case, case.core, case.ring)
+    for event, line, phase in case.phase_events:
+        if event == "ring_update":
+            seen = ring_phase(states[("ring", line)])
+        elif event == "rst_n":
+            edge = first_acting(acting["rst_n"], line + 2)
+            seen = transfer_phase(states[("core", edge)])
+            released = first_released(acting["rst_n"], edge)
+            assert vd.split_core_line(case.core[released])[1], \
+                f"{case.kit} {case.name}: no pair at core edge {released}, the first out of the reset from line {line}"
+        else:
+            edge = first_acting(acting["ring_rst_n core"], case.core_after_ring(line - 1))
+            assert edge <= case.core_after_ring(line + 1), f"{case.kit} {case.name}: ring reset at {line} acts late"
+            seen = transfer_phase(states[("core", edge)])
+            released = first_released(acting["ring_rst_n ring"], first_acting(acting["ring_rst_n ring"], line + 2))
+            assert vd.split_ring_line(case.ring[released])[3], \
+                f"{case.kit} {case.name}: no ring_shift at ring edge {released}, the first out of the reset from line {line}"
+        assert seen == phase, f"{case.kit} {case.name}: {event} at line {line} meets {seen}, not {phase}"
+
+    # an update that can meet a transfer must also differ from the target in flight
+    for event, line, phase in case.phase_events:
+        if event == "ring_update" and phase != "idle":
+            state = states[("ring", line)]
+            assert state["ring"] != state["hold"], f"{case.kit} {case.name}: ring_update at {line} holds the same word"
+
+
+# Survivor row probes
+#
+# A stuck decision bit in the multiplexer of row s at position p copies the
+# wrong predecessor row at one step. It reaches a tap only if s is on the
+# decided path at that step and the two predecessor rows still differ at
+# position p - 1. With noiseless pairs the decided path is the sent one, and
+# the rows differ for certain when few pairs were accepted between the slot
+# and the step, so the probes place pairs at chosen gaps.
+
+ROW_FAULT_KINDS = ("stuck_at_0", "stuck_at_1")
+
+
+def row_faults(steps, bits=(0, 1)):
+    """Stuck decision bits of every row multiplexer.
+
+    Bit 0 is left out at position 2, where it chooses between two rows that
+    both hold their constant own pair at position 1, and the two pairs are equal.
+    """
+    return {(state, position, bit, kind) for state in range(8) for position in range(2, steps + 1)
+            for bit in bits for kind in ROW_FAULT_KINDS if not (position == 2 and bit == 0)}
+
+
+def row_fault_name(fault):
+    return "row{}_position{}_decision_bit{}_{}".format(*fault)
+
+
+class TrellisCopy:
+    """Metrics, survivor rows and slot-valid bits after the last probe, advanced with the model's functions."""
+
+    def __init__(self, rows, valid, metrics, history, pending, steps):
+        self.rows = rows
+        self.valid = valid
+        self.metrics = metrics
+        self.history = history
+        self.pending = pending
+        self.steps = steps
+
+    def options(self, levels):
+        a1, a2, a3 = self.history
+        result = []
+        for bits in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            b0, b1 = bits
+            samples = (max(-32, min(31, levels[8 * b0 + 4 * a1 + 2 * a2 + a3])),
+                       max(-32, min(31, levels[8 * b1 + 4 * b0 + 2 * a1 + a2])))
+            metrics, decisions = vd.add_compare_select(self.metrics, vd.branch_metrics(*samples, levels))
+            result.append((bits, samples, metrics, decisions, 4 * b1 + 2 * b0 + a1))
+        return result
+
+    def shown(self, option, interval, wanted):
+        """Faults that a pair after this interval shows, if its state stays on the decided path."""
+        _, _, _, decisions, state = option
+        gaps = self.pending + interval - 1
+        decision = decisions[state]
+        found = []
+        for position in range(max(2, gaps + 2), self.steps + 1):
+            index = position - 2 - gaps
+            if not self.valid[index]:
+                continue
+            for bit in (0, 1):
+                for kind in ROW_FAULT_KINDS:
+                    fault = (state, position, bit, kind)
+                    if fault not in wanted:
+                        continue
+                    faulty = vd.faulty_decision(decision, bit, kind)
+                    right = self.rows[4 * (state & 1) + decision][index]
+                    wrong = self.rows[4 * (state & 1) + faulty][index]
+                    if faulty != decision and right != wrong:
+                        found.append(fault)
+        return found
+
+    def best(self, levels, wanted):
+        best = (0, None, 1, [])
+        for option in self.options(levels):
+            for interval in range(1, self.steps):
+                found = self.shown(option, interval, wanted)
+                if len(found) / interval > best[0]:
+                    best = (len(found) / interval, option, interval, found)
+        return best
+
+    def advance(self, option, interval):
+        bits, _, metrics, decisions, _ = option
+        steps = self.steps
+        rows = self.rows
+        valid = self.valid
+        for _ in range(self.pending + interval - 1):
+            rows = [[vd.own_pair(state)] + rows[state][:steps - 1] for state in range(8)]
+            valid = [0] + valid[:steps - 1]
+        rows = [[vd.own_pair(state)] + rows[4 * (state & 1) + decisions[state]][:steps - 1] for state in range(8)]
+        valid = [1] + valid[:steps - 1]
+        b0, b1 = bits
+        return TrellisCopy(rows, valid, metrics, (b1, b0, self.history[0]), 0, self.steps)
+
+
+def trellis_after(case):
+    """The model's trellis after the last core line so far, which must leave the pipeline empty."""
+    core = case.core
+    needed = math.ceil(len(core) * case.core_period / case.ring_period) + 1
+    ring = case.ring + [vd.ring_line(1, 0, 0, 0)] * max(0, needed - len(case.ring))
+    after = {}
+
+    def observe(kind, index, detector, reset):
+        if kind == "core" and index == len(core) - 1:
+            after.update(rows=[list(row) for row in detector.rows], valid=list(detector.slot_valid),
+                         metrics=list(detector.metrics))
+
+    vd.simulate(core, ring, case.core_period, case.ring_period, case.steps, observer=observe)
+    return TrellisCopy(after["rows"], after["valid"], after["metrics"], case.channel.history, 5, case.steps)
+
+
+def plan_row_probes(case, levels, wanted, limit=8000):
+    """Intervals and samples of probe pairs, chosen step by step for the most faults shown per clock."""
+    trellis = trellis_after(case)
+    wanted = set(wanted)
+    chosen = []
+    while wanted:
+        assert sum(interval for interval, _ in chosen) < limit, \
+            f"{case.kit}: {len(wanted)} row faults still unshown after {limit} clocks of probes"
+        score, option, interval, found = trellis.best(levels, wanted)
+        if not found:
+            # Nothing shows from here, so take the short step that leads to the best next one.
+            option = max(trellis.options(levels), key=lambda o: trellis.advance(o, 1).best(levels, wanted)[0])
+            interval = 1
+        trellis = trellis.advance(option, interval)
+        case.channel.pair(levels, option[0], 0)
+        wanted -= set(found)
+        chosen.append((interval, option[1]))
+    return chosen
+
+
+def survivor_record(case):
+    """Rows, decisions, best state and tap valids after every core edge of the reference run."""
+    record = {"rows": [], "decisions": [], "acs_valid": [], "best": [], "valid": []}
+
+    def observe(kind, index, detector, reset):
+        if kind == "core":
+            record["rows"].append(tuple(tuple(row) for row in detector.rows))
+            record["decisions"].append(tuple(detector.decisions))
+            record["acs_valid"].append(detector.acs_valid)
+            record["best"].append(detector.finder[2][0])
+            record["valid"].append(tuple(tap.valid for tap in detector.taps))
+
+    vd.simulate(case.core, case.ring, case.core_period, case.ring_period, case.steps, observer=observe)
+    return record
+
+
+def row_fault_shows(record, steps, fault, first):
+    """Whether the fault changes a tap's output pair at core edge first or later.
+
+    The fault changes only survivor rows, so we follow the cells in which the
+    faulty rows differ from the recorded ones, from edge to edge, and look for
+    one at the position and best state that a tap selects. A tap selects at
+    edge z the rows after edge z - 3, at the best state after edge z - 1, and
+    outputs the pair at edge z + 2.
+    """
+    state, position, bit, kind = fault
+    rows = record["rows"]
+    depths = vd.tap_depths(steps)
+    differing = {}
+    for edge in range(1, len(rows) - 5):
+        accepted = record["acs_valid"][edge - 1]
+        decisions = record["decisions"][edge - 1]
+        moved = {}
+        for (row, place), value in differing.items():
+            if place == steps:
+                continue
+            if not accepted:
+                moved[(row, place + 1)] = value
+                continue
+            for target in range(8):
+                if target & 1 == row >> 2 and decisions[target] == row & 3:
+                    moved[(target, place + 1)] = value
+        if accepted:
+            faulty = vd.faulty_decision(decisions[state], bit, kind)
+            if faulty != decisions[state]:
+                source = 4 * (state & 1) + faulty
+                value = differing.get((source, position - 1), rows[edge - 1][source][position - 2])
+                if value != rows[edge][state][position - 1]:
+                    moved[(state, position)] = value
+                else:
+                    moved.pop((state, position), None)
+        differing = moved
+        if differing and edge + 5 >= first:
+            best = record["best"][edge + 2]
+            for tap, depth in enumerate(depths):
+                if record["valid"][edge + 5][tap] and (best, depth) in differing:
+                    return True
+    return False
+
+
+def check_row_probes(case):
+    record = survivor_record(case)
+    first = case.probe_start
+    shown = {fault for fault in row_faults(case.steps) if row_fault_shows(record, case.steps, fault, first)}
+    required = row_faults(case.steps, bits=(0,))
+    missing = sorted(required - shown)
+    assert not missing, f"{case.kit} {case.name}: the probes miss {len(missing)} row faults, first {missing[:4]}"
+
+    # The model's own copies of a sample of the faults must agree: one per state, at spread positions,
+    # and bit 0 at position 2, which can never show.
+    sample = [(state, 3 + state * (case.steps - 3) // 7, state % 2, ROW_FAULT_KINDS[state // 2 % 2])
+              for state in range(8)]
+    for fault in sample + [(6, 21, 0, "stuck_at_0"), (3, 2, 0, "stuck_at_1")]:
+        core_words, _ = vd.simulate(case.core, case.ring, case.core_period, case.ring_period, case.steps,
+                                    mutant=row_fault_name(fault))
+        changed = sum(a != b for a, b in zip(core_words[first:], case.core_words[first:]) if a >> 59)
+        replayed = row_fault_shows(record, case.steps, fault, first)
+        assert bool(changed) == replayed, \
+            f"{case.kit}: {row_fault_name(fault)} changes {changed} lines, the row replay says {replayed}"
+    bit1 = row_faults(case.steps, bits=(1,))
+    case.facts.append(f"every decision bit 0 stuck at 0 or 1 in rows 0 to 7 at positions 3 to {case.steps} "
+                      f"({len(required)} faults) changes the outputs of the noiseless pairs, and so do "
+                      f"{len(bit1 & shown)} of the {len(bit1)} faults of bit 1")
+
+
 # The cases
 
 def traffic_start(case, update_line):
@@ -332,24 +643,16 @@ def case_gaps(case):
     case.core_idle(40)
     case.core_stream(300)
 
-    # Sparse pairs of random samples keep the survivors of states 2 and 3 apart
-    # for more than 20 positions. A decision through them reaches the deep tap
-    # only rarely, so the segment is redrawn until the model's mutant copy shows.
-    mutant = "row6_position21_ignores_decision_bit0"
-    start = len(case.core)
-    for attempt in range(16):
-        del case.core[start:]
-        segment = random.Random(attempt)
-        for _ in range(400):
-            case.core_pair(samples=(segment.randrange(-32, 32), segment.randrange(-32, 32)))
-            case.core_idle(4)
-        if case.steps < 21 or case.shows(mutant):
-            break
-    if case.steps >= 21:
-        case.mutants.append(mutant)
+    # survivor row probes
+    case.core_idle(6)
+    case.probe_start = len(case.core)
+    levels = vd.target_levels(MAIN_TARGET)
+    for interval, samples in plan_row_probes(case, levels, row_faults(case.steps, bits=(0,))):
+        case.core_idle(interval - 1)
+        case.core_pair(samples=samples)
     case.finish()
     case.facts.append("random one-clock gaps, gaps of 40 to 70 clocks, a single pair and a stream that stops, "
-                      "then random samples with a pair every 5 clocks")
+                      "then noiseless pairs at gaps of 0 to 30 clocks chosen from the model")
 
 
 def case_core_reset(case):
@@ -484,7 +787,7 @@ def case_update_spacing(case):
     # mutant is lost there.
     case.watched_mutants.append("request_ignores_ack_sync")
 
-    last = updates[-1] + 20
+    last = max(updates[-1] + 20, late + SPACING)
     while len(case.ring) <= last:
         case.ring_add(update=int(len(case.ring) == last), data=case.rng.randrange(2), shift=1)
     end = traffic_start(case, last) + 200
@@ -629,6 +932,157 @@ def case_ring_reset_min(case):
         case.facts.append(f"{name}: update at ring line {line}, ring_rst_n low from line {line + offset} for 4 lines")
 
 
+# Segments of min_ratio alone, one for each event that can meet a transfer
+
+def ring_shift_until(case, line, update_at=()):
+    while len(case.ring) < line:
+        case.ring_add(update=int(len(case.ring) in update_at), data=case.rng.randrange(2), shift=1)
+
+
+def ring_view(case, extra=20):
+    ring = case.ring + [vd.ring_line(1, 0, 0, 0)] * extra
+    states, _ = handshake_states(case, idle_core(case, ring), ring)
+    return states
+
+
+def traffic_to_end(case, begin, last_update):
+    end = traffic_start(case, last_update) + 200
+    case.plan(end + 100)
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.core_stream(end - begin)
+    case.finish()
+
+
+def case_update_phases(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    case.ring_add(4)
+    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+
+    # a spaced update, then one more at the last ring edge of the phase
+    case.phase_events = []
+    for phase in TRANSFER_PHASES[1:]:
+        spaced = len(case.ring)
+        ring_shift_until(case, spaced + 1, update_at=(spaced,))
+        states = ring_view(case)
+        window = [j for j in range(spaced + 1, spaced + SPACING) if ring_phase(states[("ring", j)]) == phase]
+        assert window, f"{case.kit}: no ring edge in {phase} after the update at {spaced}"
+        late = window[-1]
+        ring_shift_until(case, late + 1, update_at=(late,))
+        ring_shift_until(case, late + SPACING)
+        case.phase_events += [("ring_update", spaced, "idle"), ("ring_update", late, phase)]
+    last = len(case.ring)
+    ring_shift_until(case, last + 1, update_at=(last,))
+    case.phase_events.append(("ring_update", last, "idle"))
+    case.expected_loads = 2 + len(TRANSFER_PHASES) - 1
+    traffic_to_end(case, begin, last)
+    spaced = [line for _, line, phase in case.phase_events if phase == "idle"]
+    case.facts.append(f"updates in idle at ring lines {spaced}, each 16 or more ring clocks after any before it")
+    for _, line, phase in case.phase_events:
+        if phase != "idle":
+            case.facts.append(f"ring_update at line {line} in {phase}")
+    case.facts.append("ring_shift on every ring clock")
+
+
+def case_core_reset_phases(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    case.ring_add(4)
+    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+    updates = [len(case.ring) + 24 * n for n in range(len(TRANSFER_PHASES) - 1)]
+    ring_shift_until(case, updates[-1] + 24, update_at=updates)
+
+    # first acting edge of each core reset, from the handshake alone
+    states = ring_view(case)
+    starts = []
+    for phase, spaced in zip(TRANSFER_PHASES[1:], updates):
+        edges = [k for k in range(case.core_after_ring(spaced - 1), case.core_after_ring(spaced + 12))
+                 if transfer_phase(states[("core", k)]) == phase]
+        assert edges, f"{case.kit}: no core edge in {phase} after the update at {spaced}"
+        starts.append((edges[0] - 2, phase))
+    quiet = case.core_after_ring(updates[-1] + 12)
+    assert transfer_phase(states[("core", quiet)]) == "idle"
+    starts.append((quiet - 2, "idle"))
+
+    last = len(case.ring)
+    ring_shift_until(case, last + 1, update_at=(last,))
+    end = traffic_start(case, last) + 200
+    case.plan(end + 100)
+    case.core_initial_reset()
+    case.core_until(begin)
+    case.phase_events = []
+    for line, phase in starts:
+        case.core_stream(line - len(case.core))
+        case.core_reset(5)
+        case.phase_events.append(("rst_n", line, phase))
+    case.core_stream(end - len(case.core))
+    case.finish()
+    case.expected_loads = 2 + len(updates)
+    for _, line, phase in case.phase_events:
+        case.facts.append(f"rst_n low from line {line} for 5 clocks, acting in {phase}")
+    case.facts.append("pairs offered during each reset, none at k + 1 and one at k + 2")
+
+
+def update_and_ring_reset(case, offset):
+    """A spaced update, and ring_rst_n low for 4 lines from offset lines after it, then 2 idle lines."""
+    spaced = len(case.ring)
+    if offset == 0:
+        case.ring_add(rst_n=0, update=1)
+        case.ring_add(3, rst_n=0)
+    else:
+        ring_shift_until(case, spaced + offset, update_at=(spaced,))
+        case.ring_add(4, rst_n=0)
+    case.ring_add(2)
+    return spaced + offset
+
+
+def case_ring_reset_phases(case):
+    case.start()
+    update = case.ring_load(MAIN_TARGET)
+    begin = traffic_start(case, update)
+    case.ring_add(4)
+    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+
+    # the first offset at which the core half of the reset first acts in the phase
+    case.phase_events = []
+    for phase in TRANSFER_PHASES[1:]:
+        spaced = len(case.ring)
+        saved = list(case.ring)
+        for offset in range(8):
+            reset_line = update_and_ring_reset(case, offset)
+            trial = case.ring + [vd.ring_line(1, 0, 0, 0)] * 6
+            case.ring = list(saved)
+            states, acting = handshake_states(case, idle_core(case, trial), trial)
+            edge = first_acting(acting["ring_rst_n core"], case.core_after_ring(reset_line - 1))
+            if transfer_phase(states[("core", edge)]) == phase:
+                break
+        else:
+            raise AssertionError(f"{case.kit}: no ring reset after the update at {spaced} acts in {phase}")
+        update_and_ring_reset(case, offset)
+        case.phase_events.append(("ring_rst_n", reset_line, phase))
+        ring_shift_until(case, spaced + SPACING + 8)
+
+    # one between transfers, with an update as well on the first edge out of reset
+    reset_line = len(case.ring)
+    case.ring_add(4, rst_n=0)
+    case.ring_add(2)
+    quiet_update = len(case.ring)
+    ring_shift_until(case, quiet_update + SPACING, update_at=(quiet_update,))
+    case.phase_events.append(("ring_rst_n", reset_line, "idle"))
+    last = case.ring_load(SECOND_TARGET)
+
+    # A reset while the request is rising clears it before the core loads, so that update never loads.
+    case.expected_loads = 1 + (len(TRANSFER_PHASES) - 2) + 2
+    traffic_to_end(case, begin, last)
+    for _, line, phase in case.phase_events:
+        case.facts.append(f"ring_rst_n low from line {line} for 4 lines, acting in {phase}")
+    case.facts.append("a shift on the first ring edge out of each reset, with an update after the last, "
+                      f"new target (8, 11, 3, -2) updated at line {last}")
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -644,6 +1098,24 @@ CASES = {
 }
 
 
+def check_specification_limits(case):
+    """Resets of at least four clocks, and an update closer than 16 ring clocks only where the interface ignores it."""
+    for lines, split in ((case.core, vd.split_core_line), (case.ring, vd.split_ring_line)):
+        levels = [split(line)[0] for line in lines] + [1]
+        lows = [j for j in range(len(levels)) if levels[j] == 0 and (j == 0 or levels[j - 1])]
+        for low in lows:
+            width = levels.index(1, low) - low
+            assert width >= 4, f"{case.kit} {case.name}: reset of {width} clocks from line {low}"
+
+    states, acting = handshake_states(case, case.core, case.ring)
+    updates = [j for j, line in enumerate(case.ring) if vd.split_ring_line(line)[1]]
+    for previous, line in zip(updates, updates[1:]):
+        state = states[("ring", line)]
+        ignored = state["req"] or state["ack_sync"][1] or line in acting["ring_rst_n ring"]
+        assert line - previous >= SPACING or ignored, \
+            f"{case.kit} {case.name}: ring_update at line {line} is {line - previous} ring clocks after line {previous}"
+
+
 def check_case(case):
     """Properties that the generated stimulus must have, checked on the model run."""
     stats = case.stats
@@ -657,8 +1129,12 @@ def check_case(case):
         inside = [edge for edge in stats["switch_edges"] if case.reset_window[0] <= edge <= case.reset_window[1]]
         assert len(inside) == 1 and len(stats["switch_edges"]) == 2, stats["switch_edges"]
         assert stats["final_target"] == SECOND_TARGET
+    if getattr(case, "phase_events", None):
+        check_phases(case)
+    check_specification_limits(case)
+    if getattr(case, "expected_loads", None) is not None:
+        assert len(stats["load_edges"]) == case.expected_loads, f"{case.name}: loads at {stats['load_edges']}"
     if case.name == "update_spacing":
-        assert len(stats["load_edges"]) == case.expected_loads, stats["load_edges"]
         before = ring_states(case, case.ring)[case.late_update]
         assert not before["req"] and before["ack_sync"], f"{case.kit}: late update outside the window, {before}"
         assert vd.ring_target(before["ring"]) != before["target"], f"{case.kit}: late update holds the target"
@@ -671,6 +1147,8 @@ def check_case(case):
     for edge in stats["load_edges"]:
         assert any(case.core_after_ring(j) <= edge <= case.core_after_ring(j + 10) for j in update_lines), \
             f"{case.name}: load at core edge {edge} follows no ring_update"
+    if case.name == "gaps":
+        check_row_probes(case)
     if case.name == "ring_reset":
         assert stats["final_target"] == SECOND_TARGET
         assert len(stats["load_edges"]) == 3, stats["load_edges"]
@@ -692,7 +1170,13 @@ def check_case(case):
 # Handshake cases at the minimum clock ratio
 
 CHAINED = ("workload", "update_traffic", "update_spacing", "update_in_reset", "ring_reset", "ring_reset_min",
-           "core_reset", "ring_shift")
+           "core_reset", "ring_shift", "update_phases", "core_reset_phases", "ring_reset_phases")
+
+PHASE_SEGMENTS = {
+    "update_phases": case_update_phases,
+    "core_reset_phases": case_core_reset_phases,
+    "ring_reset_phases": case_ring_reset_phases,
+}
 
 
 def chain_cases(kit, steps):
@@ -703,8 +1187,12 @@ def chain_cases(kit, steps):
     chained = Case("min_ratio", kit, steps, seed=0)
     chained.segments = []
     for name in CHAINED:
-        case = Case(name, kit, steps, seed=1000 + list(CASES).index(name))
-        CASES[name](case)
+        if name in CASES:
+            case = Case(name, kit, steps, seed=1000 + list(CASES).index(name))
+            CASES[name](case)
+        else:
+            case = Case(name, kit, steps, seed=2000 + list(PHASE_SEGMENTS).index(name))
+            PHASE_SEGMENTS[name](case)
 
         # Idle core lines up to the end of the last ring line, so the next segment starts at the same phase.
         case.core += [vd.core_line(1, 0, 0, 0)] * (ratio * len(case.ring) - len(case.core))
@@ -827,13 +1315,24 @@ def readme(kits, summaries, steps, chains):
         "-------------------",
         "",
         "The bench may have twelve runs at most, so the handshake cases are played one after another as one",
-        "case, ``min_ratio``. Each segment is generated by the same code and seed as the case of its",
-        "name, at the periods above, and its core lines are padded with idle lines to the end of its",
+        "case, ``min_ratio``. The first eight segments are generated by the same code and seed as the case",
+        "of their name, at the periods above. The last three exist only here, and each of them places one",
+        "kind of event (``ring_update``, ``rst_n`` or ``ring_rst_n``) in every phase of a transfer, with",
+        "traffic on every clock. Every segment's core lines are padded with idle lines to the end of its",
         "last ring line, so every segment starts at the same clock phase with both resets low. The",
         "generator checks each segment as it checks the case of its name, and it stops with an error",
         "unless every segment, from its own edge 3 on, gives exactly the outputs that it gives alone.",
         "A mismatch in ``min_ratio`` can therefore be traced to one segment with the first lines below.",
         "Line numbers in the last column count from the start of the segment.",
+        "",
+        "A transfer is in request rising from the rise of the request to the rise of the acknowledge, in",
+        "acknowledge rising until the request falls, in request falling until the acknowledge falls, and",
+        "in acknowledge falling until the low acknowledge has passed the ring's synchronizer. A reset is",
+        "placed by the handshake state at the first core edge at which it acts. A ``ring_update`` is",
+        "placed by what the ring logic sees at the edge that samples it, its request and the two flops of",
+        "the acknowledge synchronizer, because at a ratio of exactly four no ring edge falls in request",
+        "rising or request falling of the whole handshake. The generator reads these states from the",
+        "model's run of the final lines and stops with an error if an event misses its phase.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

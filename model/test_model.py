@@ -68,11 +68,11 @@ def ring_program(loads, length, shifts=None):
     return lines
 
 
-def run(core, ring, observer=None, seed=None):
+def run(core, ring, observer=None, seed=None, mutant=None):
     ring_needed = -(-len(core) * CORE_PERIOD // RING_PERIOD)
     ring = ring + [vd.ring_line(1, 0, 0, 0)] * max(0, ring_needed - len(ring))
     core_words, ring_words = vd.simulate(core, ring, CORE_PERIOD, RING_PERIOD, STEPS, seed=seed,
-                                         observer=observer)
+                                         observer=observer, mutant=mutant)
     outputs = {name: [] for name in vd.TAP_NAMES}
     for edge, word in enumerate(core_words):
         check, taps = vd.split_core_word(word)
@@ -359,6 +359,19 @@ def test_level0_mutant_loses_saturation_between_minus127_and_minus65():
         assert vd.branch_metrics(sample0, 0, table) == vd.branch_metrics(sample0, 0, table, mutant), level0 - sample0
     table = [128] + levels_of(CLEAN_TARGET)[1:]
     assert vd.branch_metrics(1, 0, table) != vd.branch_metrics(1, 0, table, mutant)
+
+
+def test_row_decision_bit0_at_position2_never_shows():
+    # Position 2 takes a predecessor's constant own pair, and the predecessors
+    # that differ only in decision bit 0 have the same one.
+    core, ring, _, _ = clean_stream(pairs=200, gap=0.3, seed=12, noise=4)
+    _, reference, _ = run(core, ring)
+    compared = [word for word in reference if word >> 59]
+    for state in range(8):
+        _, words, _ = run(core, ring, mutant=f"row{state}_position2_decision_bit0_inverted")
+        assert [word for word in words if word >> 59] == compared, state
+    _, words, _ = run(core, ring, mutant="row5_position2_decision_bit1_inverted")
+    assert [word for word in words if word >> 59] != compared
 
 
 def test_handshake_mutants_change_request_and_capture():

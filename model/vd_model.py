@@ -13,10 +13,30 @@ TAP_NAMES = ("shallow", "mid", "deep")
 MUTANTS = (
     "capture_ignores_ack_sync",
     "request_ignores_ack_sync",
-    "row6_position21_ignores_decision_bit0",
     "square0_level3_saturates_at_247",
     "square0_level0_difference6_stuck_high",
 )
+
+# One decision bit of one survivor row multiplexer, for example row6_position21_decision_bit0_stuck_at_0
+ROW_MUTANT = re.compile(r"row([0-7])_position([0-9]+)_decision_bit([01])_(stuck_at_0|stuck_at_1|inverted)")
+
+
+def row_mutant(mutant):
+    match = ROW_MUTANT.fullmatch(mutant or "")
+    if not match:
+        return None
+    state, position, bit, kind = match.groups()
+    assert int(position) >= 2, f"{mutant}: position 1 has no multiplexer"
+    return int(state), int(position), int(bit), kind
+
+
+def faulty_decision(decision, bit, kind):
+    mask = 1 << bit
+    if kind == "stuck_at_0":
+        return decision & ~mask
+    if kind == "stuck_at_1":
+        return decision | mask
+    return decision ^ mask
 
 
 def survivor_steps(root=None):
@@ -156,10 +176,11 @@ class Tap:
 
 class Detector:
     def __init__(self, steps=None, seed=None, datapath=True, mutant=None):
-        assert mutant is None or mutant in MUTANTS, f"unknown mutant {mutant}"
+        assert mutant is None or mutant in MUTANTS or row_mutant(mutant), f"unknown mutant {mutant}"
         self.steps = steps or survivor_steps()
         self.datapath = datapath
         self.mutant = mutant
+        self.row_fault = row_mutant(mutant)
         rng = random.Random(seed)
         garbage_bit = (lambda: rng.randrange(2)) if seed is not None else (lambda: 1)
 
@@ -327,9 +348,11 @@ class Detector:
         for state in range(8):
             source = 4 * (state & 1) + self.decisions[state] if self.acs_valid else state
             new_rows.append([own_pair(state)] + rows[source][:steps - 1])
-        if self.mutant == "row6_position21_ignores_decision_bit0" and steps >= 21:
-            if self.acs_valid and self.decisions[6] == 3:
-                new_rows[6][20] = rows[2][19]
+        if self.row_fault and self.acs_valid:
+            state, position, bit, kind = self.row_fault
+            decision = faulty_decision(self.decisions[state], bit, kind)
+            if position <= steps and decision != self.decisions[state]:
+                new_rows[state][position - 1] = rows[4 * (state & 1) + decision][position - 2]
         self.rows = new_rows
         if reset:
             self.slot_valid = [0] * steps
