@@ -111,7 +111,7 @@ ASAP7_PICTURES := $(ASAP7_WORK)/pictures
 asap7-picture: asap7-place
 	@mkdir -p $(ASAP7_PICTURES)
 	VD_PICTURE_ODB=$(ASAP7_RESULTS)/3_place.odb VD_PICTURE_DUMP=$(ASAP7_PICTURES)/place.dump \
-	  openroad -no_init -exit flow/asap7/unit_dump.tcl
-	$(PYTHON_EXE) flow/asap7/unit_picture.py $(ASAP7_PICTURES)/place.dump $(ASAP7_PICTURES)/place.png \
+	  openroad -no_init -exit flow/common/unit_dump.tcl
+	$(PYTHON_EXE) flow/common/unit_picture.py $(ASAP7_PICTURES)/place.dump $(ASAP7_PICTURES)/place.png \
 	  --title "RTL $$(git log -1 --format=%h -- rtl), placed" \
 	  --metrics $(ASAP7_WORK)/logs/asap7/vd_asap7/base/3_5_place_dp.json

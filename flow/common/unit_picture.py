@@ -1,4 +1,4 @@
-"""Placement picture with each unit's registers in its own colour: $PYTHON_EXE unit_picture.py DUMP PNG [--title TEXT] [--metrics JSON]"""
+"""Placement picture with each unit's registers in its own colour: $PYTHON_EXE flow/common/unit_picture.py DUMP PNG [--title TEXT] [--metrics JSON --unit ps|ns]"""
 
 import argparse
 import json
@@ -27,12 +27,13 @@ def percentile(values, fraction):
     return values[min(len(values) - 1, int(fraction * len(values)))]
 
 
-def slack_line(path):
+def slack_line(path, unit):
     metrics = json.load(open(path))
     stage = next(key.split("__")[0] for key in metrics if key.endswith("__timing__setup__ws"))
     value = lambda name: metrics.get(f"{stage}__timing__{name}", float("nan"))
-    return (f"setup WNS {value('setup__ws'):.1f} ps  TNS {value('setup__tns'):.1f} ps   "
-            f"hold WNS {value('hold__ws'):.1f} ps")
+    digits = 1 if unit == "ps" else 3
+    return (f"setup WNS {value('setup__ws'):.{digits}f} {unit}  TNS {value('setup__tns'):.{digits}f} {unit}   "
+            f"hold WNS {value('hold__ws'):.{digits}f} {unit}")
 
 
 def main():
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--title", default="")
     parser.add_argument("--metrics")
+    parser.add_argument("--unit", default="ps", choices=["ps", "ns"], help="time unit of the metrics")
     parser.add_argument("--width", type=int, default=1400)
     args = parser.parse_args()
 
@@ -58,6 +60,11 @@ def main():
         x_min, y_min, x_max, y_max = (float(value) for value in values)
         return db.DBox(x_min, y_min, x_max, y_max)
 
+    # Sizes below are in um for a die about 130 um wide, and scale with the die.
+    die = next(line.split()[1:] for line in open(args.dump) if line.startswith("die "))
+    xs = [float(value) for value in die[0::2]]
+    scale = (max(xs) - min(xs)) / 130.0
+
     outline = None
     spread = {unit: ([], []) for unit, _ in UNITS}
     guides = []
@@ -70,7 +77,7 @@ def main():
         elif fields[0] == "guide":
             guides.append((fields[1], box(fields[2:6])))
         elif fields[0] == "pin":
-            top.shapes(layer("pins", 2)).insert(box(fields[2:6]).enlarged(0.3, 0.3))
+            top.shapes(layer("pins", 2)).insert(box(fields[2:6]).enlarged(0.3 * scale, 0.3 * scale))
         elif fields[0] == "cell":
             name = fields[1]
             unit = next((unit for unit, _ in UNITS if name.startswith(unit + ".")), None)
@@ -91,25 +98,25 @@ def main():
     guide_layer = layer("guides", 5)
     for name, guide in guides:
         top.shapes(guide_layer).insert(db.DPath([guide.p1, db.DPoint(guide.right, guide.bottom), guide.p2,
-                                                 db.DPoint(guide.left, guide.top), guide.p1], 0.6))
-        top.shapes(labels).insert(db.DText("guide " + name, guide.left + 0.5, guide.bottom + 1.0))
+                                                 db.DPoint(guide.left, guide.top), guide.p1], 0.6 * scale))
+        top.shapes(labels).insert(db.DText("guide " + name, guide.left + 0.5 * scale, guide.bottom + scale))
 
     # legend and caption
     bounds = outline.bbox()
-    legend_x = bounds.right + 4
+    legend_x = bounds.right + 4 * scale
     for index, (unit, _) in enumerate(UNITS):
-        y = bounds.top - 4 - index * 5
-        top.shapes(layer(unit, 10 + index)).insert(db.DBox(legend_x, y, legend_x + 3, y + 3))
-        top.shapes(labels).insert(db.DText(unit, legend_x + 4, y))
+        y = bounds.top - (4 + index * 5) * scale
+        top.shapes(layer(unit, 10 + index)).insert(db.DBox(legend_x, y, legend_x + 3 * scale, y + 3 * scale))
+        top.shapes(labels).insert(db.DText(unit, legend_x + 4 * scale, y))
     caption = args.title
     if args.metrics:
-        caption = (caption + "   " if caption else "") + slack_line(args.metrics)
-    top.shapes(labels).insert(db.DText(caption, bounds.left, bounds.top + 3))
+        caption = (caption + "   " if caption else "") + slack_line(args.metrics, args.unit)
+    top.shapes(labels).insert(db.DText(caption, bounds.left, bounds.top + 3 * scale))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#191919")
     view.set_config("text-font", "0")
-    view.set_config("default-text-size", "2.2")
+    view.set_config("default-text-size", f"{2.2 * scale:.2f}")
     view.set_config("grid-visible", "false")
     view.set_config("bitmap-oversampling", "1")
     index = view.create_layout(False)
@@ -129,8 +136,9 @@ def main():
             properties.dither_pattern = 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(db.DBox(bounds.left - 2, bounds.bottom - 2, legend_x + 28, bounds.top + 8))
-    height = int(args.width * (bounds.height() + 10) / (bounds.width() + 34))
+    view.zoom_box(db.DBox(bounds.left - 2 * scale, bounds.bottom - 2 * scale, legend_x + 28 * scale,
+                          bounds.top + 8 * scale))
+    height = int(args.width * (bounds.height() + 10 * scale) / (bounds.width() + 34 * scale))
     view.save_image(args.png, args.width, height)
 
 

@@ -90,3 +90,15 @@ ihp-outline: ihp-synth
 		--scan-twin 'sg13g2_dfrbpq_(\d)=sg13g2_sdfrbpq_\1' --scan-twin 'sg13g2_dfrbp_(\d)=sg13g2_sdfrbp_\1' \
 		--site 0.48 3.78 --margin 30.24 --utilization 0.58 \
 		--note "made by make ihp-outline, RTL $$(git log -1 --format=%h -- rtl)" --output flow/ihp/outline.mk
+
+# Units of the placed design in colour, with the guide boxes and the slack after placement
+.PHONY: ihp-picture
+IHP_PICTURES = $(IHP_WORK)/pictures
+
+ihp-picture: ihp-place
+	@mkdir -p $(IHP_PICTURES)
+	cd $(IHP_ROOT) && VD_PICTURE_ODB=$(IHP_RESULTS)/3_place.odb VD_PICTURE_DUMP=$(IHP_PICTURES)/place.dump \
+	  openroad -no_init -exit flow/common/unit_dump.tcl
+	cd $(IHP_ROOT) && $(PYTHON_EXE) flow/common/unit_picture.py $(IHP_PICTURES)/place.dump $(IHP_PICTURES)/place.png \
+	  --title "RTL $$(git log -1 --format=%h -- rtl), placed" --unit ns \
+	  --metrics $(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/base/3_6_place_repair_timing.json
