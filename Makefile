@@ -116,7 +116,7 @@ SIGNOFF_LOG := build/signoff-project
 ASAP7_FINAL = $(ASAP7_RESULTS)/6_final.odb
 IHP_FINAL = $(IHP_RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-asap7 signoff-ihp views views-asap7 views-ihp
+.PHONY: signoff signoff-asap7 signoff-ihp
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
@@ -140,28 +140,7 @@ signoff-ihp:
 	$(call ci_step,balance-ihp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_FINAL) --spef $(IHP_RESULTS)/6_final.spef --clock-tree)
 	$(call ci_step,scan-ihp,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_FINAL))
 
-# Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist,
-# SPEF and the SDC of each mode, in build/views/KIT. The Liberty models are
-# written from the func SDC without its driving cells, because a driver on the
-# clock port would be counted into every arc.
-views: views-asap7 views-ihp
-
-define write_views
-	@rm -rf build/views/$(1) && mkdir -p build/views/$(1)
-	grep -v set_driving_cell constraints/$(1)/func.sdc > build/views/$(1)/model.sdc
-	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER= openroad -no_init -exit flow/common/views.tcl
-	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER=slow VIEW_LIBERTY="$(3)" \
-		VIEW_SDC=build/views/$(1)/model.sdc VIEW_SPEF=$(2)/6_final.spef openroad -no_init -exit flow/common/views.tcl
-	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=build/views/$(1) VIEW_CORNER=fast VIEW_LIBERTY="$(4)" \
-		VIEW_SDC=build/views/$(1)/model.sdc VIEW_SPEF=$(2)/6_final.spef openroad -no_init -exit flow/common/views.tcl
-	cp $(2)/6_final.gds build/views/$(1)/indigobird_vd.gds
-	cp $(2)/6_final.spef build/views/$(1)/indigobird_vd.spef
-	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc build/views/$(1)/
-	rm build/views/$(1)/model.sdc
-endef
-
+# Hand-off views
+include flow/common/views.mk
 views-asap7: asap7-final
-	$(call write_views,asap7,$(ASAP7_RESULTS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_FF_nldm_*.lib*))
-
 views-ihp: ihp-final
-	$(call write_views,ihp,$(IHP_RESULTS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib)
