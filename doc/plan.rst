@@ -267,18 +267,66 @@ Floorplan
 
 The outline is an L: a 2:1 bounding box W x H with its north-east quarter
 (W/2 x H/2) notched for the ADC and timing-recovery neighbor. The core area of
-the L is 0.75 W H = 1.5 H^2. It is sized for 58% utilization of the
-scan-inserted cell area of the first synthesis, so
+the L is 0.75 W H = 1.5 H^2. It is sized for 58% utilization of the cell area
+that the floorplan holds, so
 
 .. code-block:: text
 
-   H = sqrt(A_scan / (0.58 * 1.5)),   W = 2 H
+   H = sqrt(A_fp / (0.58 * 1.5)),   W = 2 H
 
-where ``A_scan`` is the synthesized cell area with every flop counted at the
-area of its scan twin. The die is drawn as a polygon with the notch corner at
-the centre of the box, and rows, sites and notch edges sit on the kit's grids.
-The outline script prints the figures that it used, and the run records give
-the outline of each kit.
+where ``A_fp`` is the synthesized cell area with every flop counted at the area
+of its scan twin, the tie cells counted one per tied pin (the floorplan gives
+each pin its own), and on IHP without the buffers that synthesis leaves, which
+the floorplan removes. H/2 is a whole number of rows, and of the two row
+counts next to the ideal H we take the one whose utilization is nearer 58%.
+W/2 is the first site at or above H. The die adds a margin on every side, on
+both the site and the row grid, and is drawn as a polygon with the notch
+corner at the centre of the box. ``flow/common/outline.py`` writes each kit's
+``outline.mk`` from the synthesis of the frozen RTL (``make asap7-outline``,
+``make ihp-outline``), and the locked limits bound the die area.
+
+.. list-table:: Outlines on the frozen RTL
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP
+   * - Synthesized cell area
+     - 3,436.0 um2
+     - 369,802.8 um2 (buffers removed)
+   * - ``A_fp`` (scan flops, tie cells)
+     - 3,672.5 um2 (3,240 flops, 8 ties)
+     - 439,679.0 um2 (3,210 flops, 3,210 ties)
+   * - Row height, site width, margin
+     - 0.27, 0.054, 1.08 um
+     - 3.78, 0.48, 30.24 um
+   * - Rows in H/2
+     - 120
+     - 94
+   * - Core box W x H
+     - 129.60 x 64.80 um
+     - 1,421.76 x 710.64 um
+   * - L core area
+     - 6,298.6 um2
+     - 757,769.6 um2
+   * - Starting utilization
+     - 58.3%
+     - 58.0%
+   * - Die box
+     - 131.76 x 66.96 um
+     - 1,482.24 x 771.12 um
+   * - Die bounding-box area (limit)
+     - 8,823 um2 (8,600 to 9,150)
+     - 1,142,985 um2 (1,110,000 to 1,180,000)
+
+On ASAP7 the ideal H/2 is 120.3 rows. 120 rows start at 58.3% and 121 rows
+would start at 57.3%, so 120 rows are taken. On IHP the ideal is 94.03 rows,
+and 94 rows start at 58.0%. The IHP figure of ``A_fp`` is 72 um2 below
+the 439,751 um2 that the floorplan of the first routed layout held (eight tie
+cells on constant outputs that the script does not count). The unit guides,
+pin windows and power straps follow the outline, because they are placed by
+fractions of the core box, from the pins' positions or by strap pitch, never by
+coordinates.
 
 Data flows west to east and ends at the notch corner and the south edge. The
 input registers sit at the west edge and the branch-metric unit fills the west

@@ -105,24 +105,28 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets whose pins changed or moved lose their wires and are routed again.
+# Every signal net is routed again from fresh guides. Rerouting only the nets
+# whose pins changed left the router with guides that no longer matched the
+# kept wires ("pin not visited", then a crash in its connectivity check).
 set after [eco_net_pins]
+set changed 0
 set rerouted 0
 foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
   if {[$net isSpecial]} {
     continue
   }
+  set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
-puts $summary "nets routed again: $rerouted"
+puts "eco: $changed nets changed, $rerouted nets to route again"
+puts $summary "nets changed: $changed, nets routed again: $rerouted"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
