@@ -18,6 +18,8 @@ set hold_margin $::env(VD_ECO_HOLD_MARGIN)
 set summary [open $::env(VD_ECO_REPORT).part w]
 
 # Extracted parasitics, as the final report reads them
+# Extraction drops the router's patches, so nothing is written from the
+# database after it.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -50,9 +52,9 @@ set repair_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 if {!$repair_setup && !$repair_hold && !$repair_electrical} {
   puts $summary "nothing to repair at setup margin $setup_margin and hold margin $hold_margin"
   close $summary
-  write_db $::env(VD_ECO_OUT)
+  file copy -force $::env(VD_ECO_IN) $::env(VD_ECO_OUT)
   file rename -force $::env(VD_ECO_REPORT).part $::env(VD_ECO_REPORT)
-  puts "eco: nothing to repair, database written unchanged"
+  puts "eco: nothing to repair, database copied unchanged"
   exit
 }
 
@@ -150,9 +152,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of extraction, which drops the router's
+# min-area patches.
+write_db $::env(VD_ECO_OUT)
 eco_extract
 eco_figures after
 close $summary
-write_db $::env(VD_ECO_OUT)
 file rename -force $::env(VD_ECO_REPORT).part $::env(VD_ECO_REPORT)
 puts "eco: repaired database written"
