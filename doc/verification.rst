@@ -793,113 +793,112 @@ reports ``UNKNOWN shallow_valid = 0000000x after core edge 3`` and the same for
 the mid and deep taps, and exits with ``RESET XSIM FAIL``. A copy of
 ``rtl/vd_sample_line.sv`` cut short stops it at compile time, and a missing kit
 model stops it before compiling.
+
 Scan shift simulation
 ---------------------
 
 The flows stitch eight scan chains into the design, and
-``scripts/scan_shift.py`` checks at gate level that every one of them shifts.
-It writes the netlist of a placed or routed database with OpenROAD
-(``read_db``, ``write_verilog``) and traces each chain from ``scan_in[i]``
-through the scan data pins (``SI`` on ASAP7, ``SCD`` on IHP) and any buffers
-or inverters to ``scan_out[i]``. The traced order must match the chain list
-that the scan step wrote (``scan_chains.txt`` in the kit's report folder),
-every scan flop must be on a chain, and the scan enable of every chain flop
-and the test enable of every clock gate must come from ``scan_en`` through
-buffers only.
+``scripts/scan_shift.py`` checks at gate level that every one of them shifts
+on the routed layout, with the layout's delays at the slow and the fast
+corner. It writes the netlist of the routed database with OpenROAD and
+traces each chain from ``scan_in[i]`` through the scan data pins (``SI`` on
+ASAP7, ``SCD`` on IHP) and any buffers or inverters to ``scan_out[i]``. The
+traced order must match the chain list that the scan step wrote
+(``scan_chains.txt`` in the kit's report folder), every scan flop must be on
+a chain, and the scan enable of every chain flop and the test enable of every
+clock gate must come from ``scan_en`` through buffers only.
 
 .. code-block:: sh
 
-   python3 scripts/scan_shift.py --kit asap7 --odb build/asap7/results/asap7/vd_asap7/base/3_place.odb
-   python3 scripts/scan_shift.py --kit ihp --odb build/ihp/results/ihp-sg13g2/vd_ihp/base/3_place.odb
+   python3 scripts/scan_shift.py --kit asap7 --odb build/asap7/results/asap7/vd_asap7/base/6_final.odb
+   python3 scripts/scan_shift.py --kit ihp --odb build/ihp/results/ihp-sg13g2/vd_ihp/base/6_final.odb
 
 The database is read in place, so copy it first if a flow may be writing it.
 ``--build`` sets the work folder (``build/ver3/scan_KIT`` by default),
-``--report`` another chain list, and ``--netlist`` a netlist to use instead of
-a database.
+``--report`` another chain list, ``--corners`` one corner only, ``--spef``
+parasitics to read instead of extracting them, ``--sdf`` an SDF to simulate
+instead of the one written from the database, and ``--netlist`` a netlist to
+trace instead of the database's. The two corners run side by side
+(``--jobs 2``), and a kit takes about two minutes.
 
-The shift runs in Icarus Verilog with the kit's cell models read in place.
-ASAP7 ships behavioral models for its R cells only, so the simulated copy of
-the netlist names every L and SL cell after its R twin, which has the same
-function. Cells without pins (tap cells, fillers) are dropped from that copy.
-The generated bench holds ``scan_en`` high, ``rst_n`` and ``ring_rst_n`` high
-and every other input at 0. ``clk`` runs at 10 ns and ``ring_clk`` at 14 ns,
-so a flop on the wrong clock shows up as mismatches. Each chain is given its
-own pseudo-random sequence (a 16-bit LFSR) of its length plus 64 bits,
-shifted in on its own clock (``clk`` for chains 0 to 6, ``ring_clk`` for
-chain 7). After exactly as many shifts as the chain has flops, ``scan_out``
-must repeat the sequence, inverted when the path holds an odd number of
-inversions. Every ASAP7 scan flop (SDFH) has only a ``QN`` output, so its
-chains invert once per flop, while the IHP scan flops have ``Q``. The bench
-also counts the values at ``scan_out`` that are known before the first bit
-arrives. Every flop starts at X in Icarus, so that count is 0, but it is
+Each corner has an OpenROAD session of its own with only that corner's
+Liberty (SS or FF on ASAP7, ``slow_1p08V_125C`` or ``fast_1p32V_m40C`` on
+IHP). It extracts the parasitics as the sign-off does, reads ``shift.sdc``
+without its derates and without the case analysis on ``scan_en``, and writes
+the SDF (``scripts/scan_sdf.tcl``). With ``scan_en`` held at 1 by case
+analysis, OpenSTA disables the clock arc of the ASAP7 clock gates, and the
+bench drives that pin anyway. The slow corner simulates the SDF's max
+values, the fast corner its min values.
+
+Icarus Verilog applies the path delays and wires of the SDF
+(``-gspecify -ginterconnect``), but it has no timing checks and skips
+conditional delays. It also needs the SDF in the models' unit, cannot parse
+OpenSTA's conditions or escaped names in wires, and takes minutes to annotate
+the whole netlist, so the script simulates the shift cone only. That is every
+cell that can reach a clock, scan data, scan enable or reset pin of a flop,
+an input of a clock gate or a scan output, about 4,000 cells on ASAP7 and
+8,000 on IHP. The other cells reach only the functional data pins, which the
+flops ignore while ``scan_en`` is high. The SDF copy holds the cone's cells
+and wires in ns with one value per delay, and the kit's models are read from
+a build copy whose only change is a ``timescale`` precision of 1 fs, because
+Icarus rounds a path delay to its module's 10 ps. ASAP7 ships behavioral
+models for its R cells only, so every L and SL cell is simulated as its R
+twin, with its own delays from the SDF.
+
+The bench holds ``scan_en``, ``rst_n`` and ``ring_rst_n`` high and every
+other input at 0. ``clk`` runs at the shift period of ``shift.sdc`` (10 ns
+on ASAP7, 40 ns on IHP), and ``ring_clk`` at the same period a quarter period
+later, with every fifth pulse left out so that a flop on the wrong clock
+slips. Each chain is given its own pseudo-random sequence (a 16-bit LFSR) of
+its length plus 64 bits, shifted in on its own clock at the falling edge.
+After exactly as many shifts as the chain has flops, ``scan_out`` must repeat
+the sequence, inverted when the path holds an odd number of inversions, so
+65 bits are compared on each chain. Every ASAP7 scan flop (SDFH) has only a
+``QN`` output, while the IHP scan flops have ``Q``. The bench also counts the
+values at ``scan_out`` that are known before the first bit arrives, which is
 reported only.
+
+Two checks show that the delays are in place. Every cell of the cone with an
+input must have a path delay in the SDF, and every driven input pin except a
+flop's data pin a wire. The bench measures the delay from the clock edge at
+the port to each change of ``scan_out``, and it must equal the arrival that
+STA reports in the same session within 1 ps, rising and falling.
 
 The script exits non-zero when a chain mismatches, is broken, is missing or
 differs from the chain list, when a scan flop is on no chain, when an enable
-is driven from elsewhere, when the simulation does not reach its end, or when
-Icarus prints anything besides the known "ifnone with an edge-sensitive path"
-message from the kit models.
+is driven from elsewhere, when a session, file, SDF entry or measured delay
+is missing or wrong, when the simulation does not reach its end, or when
+Icarus or the simulation prints anything besides the known messages about
+timing checks and edge-sensitive ``ifnone`` paths in the kit models.
 
-.. list-table:: Scan shift results on the placed databases (``3_place.odb``)
-   :header-rows: 1
+A capture inside a flop's setup or hold window is not seen, because Icarus
+has no timing checks, so the margins stay with the sign-off's slack in shift
+mode.
 
-   * - Kit
-     - Chain lengths 0 to 7
-     - Polarity at ``scan_out``
-     - Clock gates
-     - Result
-     - Run time
-   * - ASAP7
-     - 410, 410, 410, 410, 410, 410, 406, 53 (2919 flops)
-     - true on chains 0 to 6, inverted on chain 7
-     - 8
-     - ``SCAN SHIFT PASS``
-     - 54 s
-   * - IHP
-     - 446, 446, 446, 446, 446, 446, 440, 53 (3169 flops)
-     - true
-     - 9
-     - ``SCAN SHIFT PASS``
-     - 31 s
+Without delays, the routed IHP netlist of ihp-final-2 failed chains 0 and 1,
+and ihp-final-3 fails them the same way. Twelve flops behind the shadow
+register's clock gates feed flops on the ungated tree, whose clock comes
+through three more cells, and in one time step Icarus ran the capture after
+the launch. With the SDF the launch flop's clock-to-output delay puts the
+change after the capture, with at least 0.121 ns of hold slack at fast. The
+record *Scan shift with SDF delays* names the flops and gives the figures
+below and the bad inputs that were run.
 
-On the routed IHP netlist of the first passes, chains 0 and 1 mismatched
-(run ihp-final-2), with values at ``scan_out`` before the first bit could
-have arrived, while sign-off hold passed in shift mode. The kit's flop models
-switch ``Q`` with no delay, so in Icarus a flop behind a deeper branch of the
-clock tree, whose clock edge comes later in the same time step, could take
-the new value of the flop before it. The script therefore gives the IHP flop
-models a clock-to-output delay of 0.1 ns in its own copy of the model file.
-The delay only puts the flop outputs after every clock edge of the same time
-step; the simulation has no other delays, and timing is left to sign-off.
-Why only the IHP netlist showed this race is not known.
-
-.. list-table:: Scan shift on the routed netlists, RTL a68bfc1
+.. list-table:: Scan shift with SDF delays on the routed netlists, RTL a68bfc1
    :header-rows: 1
 
    * - Kit (run)
      - Chain lengths
-     - Result
+     - Result at slow and fast
+     - Run time
    * - ASAP7 (asap7-final-2)
      - 456 x 6, 451, 53 (3,240 flops)
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain
+     - 107 s
    * - IHP (ihp-final-4)
      - 451 x 7, 53 (3,210 flops)
-     - ``SCAN SHIFT PASS``, 0 mismatches on every chain, flop models with
-       0.1 ns clock-to-output
-
-To show that it fails, three bad inputs were run on the IHP netlist.
-
-.. list-table:: Scan shift on bad inputs
-   :header-rows: 1
-
-   * - Input
-     - Result
-   * - ``SCD`` of flop 100 of chain 2 connected to the output of flop 98
-     - ``feeds the scan input of 2 flops``, ``446 scan flops are on no chain``, not simulated, ``SCAN SHIFT FAIL``
-   * - flop 200 of chain 1 clocked by ``ring_clk``
-     - ``chain 1: 11 mismatches in 510 shifts``, ``SCAN SHIFT FAIL``
-   * - chain list with positions 10 and 11 of chain 4 swapped
-     - ``traced order differs from ... at position 10``, ``SCAN SHIFT FAIL``
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain
+     - 88 s
 
 What the bench does not cover
 -----------------------------
