@@ -121,11 +121,12 @@ IHP_FINAL = $(IHP_RESULTS)/6_final.odb
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp
-	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp signoff-asap7 signoff-ihp \
+	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp views-asap7 views-ihp signoff-asap7 signoff-ihp \
 		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim
 
 signoff-asap7:
 	$(call ci_step,final-asap7,$(MAKE) --no-print-directory -j1 asap7-final)
+	$(call ci_step,views-asap7,$(MAKE) --no-print-directory -j1 views-asap7)
 	$(call ci_step,signoff-asap7,signoff run signoff/vd_asap7.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/vd_asap7)
 	$(call ci_step,floorplan-asap7,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_FINAL))
 	$(call ci_step,balance-asap7,openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_FINAL) --spef $(ASAP7_RESULTS)/6_final.spef --clock-tree)
@@ -135,6 +136,7 @@ signoff-asap7:
 
 signoff-ihp:
 	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)
+	$(call ci_step,views-ihp,$(MAKE) --no-print-directory -j1 views-ihp)
 	$(call ci_step,signoff-ihp,signoff run signoff/vd_ihp.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/vd_ihp)
 	$(call ci_step,floorplan-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_FINAL))
 	$(call ci_step,balance-ihp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_FINAL) --spef $(IHP_RESULTS)/6_final.spef --clock-tree)

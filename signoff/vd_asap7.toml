@@ -115,3 +115,12 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Hand-off views, committed by make views-update and rebuilt by make views
+[[rebuilt]]
+committed = "views/asap7/indigobird_vd.lef"
+built = "build/views/asap7/indigobird_vd.lef"
+
+[[rebuilt]]
+committed = "views/asap7/indigobird_vd_*.lib"
+built = "build/views/asap7/indigobird_vd_*.lib"

@@ -122,3 +122,12 @@ output_ns = [0.0, 10.0]
 [power]
 sources.VDD = [["TopMetal2", 1.000, 81.640], ["TopMetal2", 1481.240, 81.640], ["TopMetal2", 1.000, 157.240], ["TopMetal2", 1481.240, 157.240], ["TopMetal2", 1.000, 232.840], ["TopMetal2", 1481.240, 232.840], ["TopMetal2", 1.000, 308.440], ["TopMetal2", 1481.240, 308.440], ["TopMetal2", 1.000, 384.040], ["TopMetal2", 1481.240, 384.040], ["TopMetal2", 1.000, 459.640], ["TopMetal2", 1.000, 535.240], ["TopMetal2", 1.000, 610.840], ["TopMetal2", 1.000, 686.440]]
 sources.VSS = [["TopMetal2", 1.000, 43.840], ["TopMetal2", 1481.240, 43.840], ["TopMetal2", 1.000, 119.440], ["TopMetal2", 1481.240, 119.440], ["TopMetal2", 1.000, 195.040], ["TopMetal2", 1481.240, 195.040], ["TopMetal2", 1.000, 270.640], ["TopMetal2", 1481.240, 270.640], ["TopMetal2", 1.000, 346.240], ["TopMetal2", 1481.240, 346.240], ["TopMetal2", 1.000, 421.840], ["TopMetal2", 1.000, 497.440], ["TopMetal2", 1.000, 573.040], ["TopMetal2", 1.000, 648.640], ["TopMetal2", 1.000, 724.240]]
+
+# Hand-off views, committed by make views-update and rebuilt by make views
+[[rebuilt]]
+committed = "views/ihp/indigobird_vd.lef"
+built = "build/views/ihp/indigobird_vd.lef"
+
+[[rebuilt]]
+committed = "views/ihp/indigobird_vd_*.lib"
+built = "build/views/ihp/indigobird_vd_*.lib"
