@@ -222,8 +222,59 @@ figure.
      - 0 router markers, DRC clean
      - 500,972 um2 placed
      - ihp_route
+   * - asap7-final-3
+     - a68bfc1 (32)
+     - GDS on the outline of the frozen RTL, whole sign-off: SIGNOFF PASS
+     - +25.5 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,791 um2 routed
+     - resizing
+   * - asap7-eco-1
+     - a68bfc1 (32)
+     - ECO round at a 10 ps hold margin, stopped in detailed routing
+     - +25.5 (flow)
+     - 0
+     - +8.8 to +11.2 (flow, one hold buffer)
+     - 
+     - 
+     - 
+     - resizing
+   * - ihp-final-5
+     - a68bfc1 (32)
+     - GDS on the outline of the frozen RTL, whole sign-off: SIGNOFF PASS
+     - +0.020 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 502,511 um2 routed
+     - resizing
+   * - ihp-eco-1
+     - a68bfc1 (32)
+     - ECO round at a 0.4 ns setup margin, stopped (RSZ-0074)
+     - +0.285 (flow)
+     - 0
+     - +0.074 (flow)
+     - 
+     - 
+     - 
+     - resizing
+   * - ihp-eco-2
+     - a68bfc1 (32)
+     - ECO round, nothing to repair, database written after extraction
+     - +0.285 (flow)
+     - 0
+     - +0.074 (flow)
+     - 0
+     - 9,766 Min_Area and 7 spacing markers at sign-off
+     - 
+     - resizing
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
-``project_checks``, and the whole sign-off figures of both in
-``signoff.csv``.
+``project_checks``. Those on asap7-final-3 and ihp-final-5, the layouts on the
+outline of the frozen RTL, are in the record ``resizing``, and the whole
+sign-off figures of both in ``signoff.csv``.

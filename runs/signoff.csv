@@ -4,36 +4,36 @@ vd_asap7,bench_latency_deep,41
 vd_asap7,bench_latency_mid,19
 vd_asap7,bench_latency_shallow,13
 vd_asap7,bench_survivor_steps,32
-vd_asap7,cell_area_um2,3778.79
-vd_asap7,core_area_um2,7847.54
+vd_asap7,cell_area_um2,3790.57
+vd_asap7,core_area_um2,8398.08
 vd_asap7,deep_latency_over_depth,9
-vd_asap7,die_area_um2,8258.11
+vd_asap7,die_area_um2,8822.65
 vd_asap7,excepted_endpoints,120
 vd_asap7,exceptions,14
-vd_asap7,hold_slack_ns,0.011226
+vd_asap7,hold_slack_ns,0.011836
 vd_asap7,max_delays_ns,1
 vd_asap7,period_ns,1
-vd_asap7,power_mw,14.5826
-vd_asap7,setup_slack_ns,0.005576
+vd_asap7,power_mw,14.6266
+vd_asap7,setup_slack_ns,0.025534
 vd_asap7,synth_cells,26802
 vd_asap7,timed_endpoints,13110
-vd_asap7,wire_length_um,130694
+vd_asap7,wire_length_um,132623
 vd_ihp,bench_bits_per_clock,2
 vd_ihp,bench_latency_deep,41
 vd_ihp,bench_latency_mid,19
 vd_ihp,bench_latency_shallow,13
 vd_ihp,bench_survivor_steps,32
-vd_ihp,cell_area_um2,500972
-vd_ihp,core_area_um2,865665
+vd_ihp,cell_area_um2,502718
+vd_ihp,core_area_um2,1.01036e+06
 vd_ihp,deep_latency_over_depth,9
-vd_ihp,die_area_um2,988703
+vd_ihp,die_area_um2,1.14298e+06
 vd_ihp,excepted_endpoints,116
 vd_ihp,exceptions,14
-vd_ihp,hold_slack_ns,0.064149
+vd_ihp,hold_slack_ns,0.071532
 vd_ihp,max_delays_ns,5.952
 vd_ihp,period_ns,5.952
-vd_ihp,power_mw,64.1809
-vd_ihp,setup_slack_ns,0.057121
+vd_ihp,power_mw,65.6178
+vd_ihp,setup_slack_ns,0.019565
 vd_ihp,synth_cells,32460
 vd_ihp,timed_endpoints,12990
-vd_ihp,wire_length_um,1.37567e+06
+vd_ihp,wire_length_um,1.44952e+06

@@ -8,20 +8,21 @@ two saturated sample errors that the timing, gain and equalizer loops need.
 One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 (`vd_asap7`) and on IHP SG13G2 at 168 MHz (`vd_ihp`).
 
-![vd_asap7 routed, M2 to M7, run asap7-final-2](runs/pictures/vd_asap7_routed.png)
+![vd_asap7 routed, M2 to M7, run asap7-final-3](runs/pictures/vd_asap7_routed.png)
 
-Both levels are signed off by the sign-off command at RTL a68bfc1: a whole
-`signoff run` gave **SIGNOFF PASS** for vd_asap7 on run asap7-final-2 and for
-vd_ihp on run ihp-final-4, in both modes (func and shift) at the slow, typical
-and fast corners, with DRC and LVS clean. The project's own checks that
-`make signoff` runs after it (floorplan and scan chains, stage balance, scan
-shift simulation of the final netlists, SLVT share and the four-state reset
-simulation) pass on both kits but one: the IHP cells take 77.1% of the L core
-once routed, above the floorplan check's band of 55% to 70%, and that item
-stands in `signoff/pending` (`utilization_ihp`) with the limits' planned
-size. The IHP layout is in `runs/pictures/vd_ihp_routed.png`. `make signoff`
-in a fresh clone rebuilt both routed databases bit for bit and passed all
-twelve of its steps (record *Project checks on the routed databases*).
+Both levels are signed off by the sign-off command at RTL a68bfc1 on the
+outlines of the frozen RTL: a whole `signoff run --record` gave **SIGNOFF
+PASS** for vd_asap7 on run asap7-final-3 and for vd_ihp on run ihp-final-5,
+in both modes (func and shift) at the slow, typical and fast corners, with DRC
+and LVS clean. The project's own checks that `make signoff` runs after it
+(floorplan and scan chains with the utilization band, stage balance, scan
+shift simulation of the final netlists with SDF at both corners, SLVT share
+and the four-state reset simulation) pass on both kits, and nothing stands in
+`signoff/pending`. The IHP layout is in `runs/pictures/vd_ihp_routed.png`,
+and the run record *Outline at the RTL freeze and closure on it* gives the
+re-sizing and each closure step. `make signoff` ends each flow with an ECO
+stage on the routed database, which found nothing left to repair on either
+kit. The release of the hand-off views is not made yet (see *Open items*).
 
 ## RTL freeze
 
@@ -33,24 +34,29 @@ failing test, named in its commit.
 
 | Target | Requirement | vd_asap7 | vd_ihp | Run |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +5.6 ps | met, +0.057 ns | asap7-final-2, ihp-final-4 (whole sign-off, routed) |
-| Hold at the fast corner | 0 or better | +11.2 ps | +0.064 ns | asap7-final-2, ihp-final-4 |
-| Static IR drop per rail | 2% / 3% | 0.55% | 0.31% | asap7-final-2, ihp-final-4 (fed over every supply pin; the parent's feed points are not modelled yet) |
-| Port registers from the mean clock arrival | 30 ps or 5% / 300 ps | 16.7 ps | 100 ps | asap7-final-2, ihp-final-4 |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean (DRC on 36 of 91 windows) | clean (density not checked) | asap7-final-2, ihp-final-4 |
-| Power, workload at typical | | 14.6 mW | 64.2 mW | asap7-final-2, ihp-final-4 |
+| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +25.5 ps | met, +0.020 ns | asap7-final-3, ihp-final-5 (whole sign-off, routed) |
+| Hold at the fast corner | 0 or better | +11.8 ps | +0.072 ns | asap7-final-3, ihp-final-5 |
+| Static IR drop per rail | 2% / 3% | 1.03% (fed over every supply pin) | 0.84% (fed at the parent's feed points) | asap7-final-3, ihp-final-5 |
+| Port registers from the mean clock arrival | 30 ps or 5% / 300 ps | 30.1 ps (limit 50 ps, 5% of the period) | 115 ps (limit 300 ps) | asap7-final-3, ihp-final-5 |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean (density not checked) | asap7-final-3, ihp-final-5 |
+| Power, workload at typical | | 14.6 mW | 65.6 mW | asap7-final-3, ihp-final-5 |
 | Throughput | 2 bits per clock | 2.0 | 2.0 | bench `workload` |
 | Latency shallow / mid / deep | 13 / 19 / D + 9 | 13 / 19 / 41 | 13 / 19 / 41 | bench `workload` |
 | Survivor steps | 16 to 32 | 32 | 32 | `first_synthesis` |
-| Size | about 45,000 / 30,000 cells | 26,802 at synthesis, 24,996 without buffers and ties (missed, see the record) | 32,460 at synthesis, 26,294 without buffers and ties | asap7-final-2, ihp-final-4 |
-| Stage balance | within 15% of the period | met, 89 ps (150) | met, 0.701 ns (0.893) | `stage_balance`, routed |
-| Starting utilization of the L | 58% | 58.0% of the first synthesis; 62.4% at the floorplan of RTL a68bfc1 | 57.7% of the first synthesis; 67.7% at the floorplan of RTL a68bfc1 | outline script (sized from the first synthesis, at 24 survivor steps, as the plan says), floorplan check |
-| Utilization of the L core, routed | (project band 55% to 70%) | 64.2% | 77.1% (pending) | floorplan check, routed |
-| Outline | L, box about 2:1, north-east quarter notched | 127.44 x 64.80 um box, die 8,258 um2 | 1,376.64 x 718.20 um box, die 988,703 um2 | floorplan check, sign-off |
+| Size | about 45,000 / 30,000 cells | 26,802 cells at synthesis, 24,996 without buffers and ties | 32,460 at synthesis, 26,294 without buffers and ties | asap7-final-3, ihp-final-5 |
+| Stage balance | within 15% of the period | met, 75 ps (150) | met, 0.473 ns (0.893) | `stage_balance`, routed |
+| Starting utilization of the L | 58% | 58.3% at the floorplan | 58.0% at the floorplan | outline script, floorplan check |
+| Utilization of the L core | 55% to 70% | 58.3% floorplan, 57.4% placed, 60.2% routed | 58.0% floorplan, 60.4% placed, 66.3% routed | floorplan check |
+| Outline | L, box about 2:1, north-east quarter notched; die area 8,600 to 9,150 / 1,110,000 to 1,180,000 um2 | 131.76 x 66.96 um box, die 8,823 um2 | 1,482.24 x 771.12 um box, die 1,142,985 um2 | floorplan check, sign-off |
 | Scan chains | 8, at most 500 flops | 6 x 456, 451, 53 | 7 x 451, 53 | floorplan check and scan shift simulation, routed |
-| SLVT share | at most 28% | 0.2% (RVT 81.8%, LVT 18.0%) | n/a | asap7-final-2 |
+| SLVT share | at most 28% | 0.2% (RVT 81.8%, LVT 18.0%) | n/a | asap7-final-3 |
 | Mutants caught | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | whole sign-off, test plan |
 | Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | CI, `make coverage` |
+
+The requirements estimated about 45,000 cells for ASAP7. The whole design at
+the top of the survivor range (32 steps) synthesizes to 26,802 cells, and
+nothing was added to reach a size. The locked limits plan 27,000 cells for
+ASAP7 and 30,000 for IHP.
 
 Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 
