@@ -60,12 +60,33 @@ ASAP7 and 30,000 for IHP.
 
 Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 
+## Open items
+
+- The ASAP7 grid misses the static drop limit when the block is fed at the
+  parent's bump points of the integration notes (scripts/feed_points.py):
+  `VSS` drops 3.33% (limit 2%) at the east end of the south arm, 38 um from
+  the nearest `VSS` bump, and `VDD` 0.93%. Until the grid carries more current
+  sideways (M8), the ASAP7 configuration feeds the block over every supply pin
+  (1.03%). IHP meets its limit at its feed points (0.84%).
+- The ASAP7 slow Liberty model is up to 24.9 ps optimistic on minimum
+  clock-to-output (38 of 180 port checks beyond 2% of the period in `make
+  views-check-asap7`), because OpenSTA writes one table for the earliest and
+  latest output arc. An ASAP7 parent must time hold at the block's outputs
+  flat. The IHP models agree with the flat block within 1.3 ps.
+- The IHP ACS loop has +0.020 ns of setup at sign-off (+0.057 ns on the
+  previous outline). An ECO round at a larger margin stopped in rebuffering
+  on the routed database (RSZ-0074).
+- IHP mutant 105 (`acknowledge_sync` stuck at 1) survives, as the test plan
+  explains.
+- Release 1.0 of the hand-off views is not made.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off: only its
 SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with
 the ASAP7 and IHP SG13G2 platforms, OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is installed.
+Verilator, Icarus Verilog (also for the scan shift with SDF), KLayout and
+Python 3. Nothing else is installed.
 
 ## Testing
 
@@ -85,9 +106,11 @@ bit-identical to those of runs asap7-final-2 and ihp-final-4.
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan and placement of both kits |
 | `make early`, `make check`, `make balance` | `signoff --early`, the floorplan check and the stage balance on the placed databases |
-| `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS; a stage reruns only when its inputs' content changes |
-| `make signoff` | both kits to GDS, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the routed databases |
-| `make views` | hand-off views in `build/views/KIT`: GDS, LEF, Liberty at the slow and at the fast corner (each written in a session with one corner), netlist, SPEF and the SDC of both modes |
+| `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
+| `make signoff` | both kits to GDS, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the routed databases |
+| `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner), netlist, SPEF at both corners and the SDC of both modes |
+| `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
+| `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
 
 ## Layout of the repository
 
