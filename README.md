@@ -17,8 +17,9 @@ in both modes (func and shift) at the slow, typical and fast corners, with DRC
 and LVS clean. The project's own checks that `make signoff` runs after it
 (floorplan and scan chains with the utilization band, stage balance, scan
 shift simulation of the final netlists with SDF at both corners, SLVT share
-and the four-state reset simulation) pass on both kits, and nothing stands in
-`signoff/pending`. The IHP layout is in `runs/pictures/vd_ihp_routed.png`,
+and the four-state reset simulation) pass on both kits. `signoff/pending` holds
+two rows of the project's own, both from the hand-off views and listed under
+*Open items*. The IHP layout is in `runs/pictures/vd_ihp_routed.png`,
 and the run record *Outline at the RTL freeze and closure on it* gives the
 re-sizing and each closure step. `make signoff` ends each flow with an ECO
 stage on the routed database, which found nothing left to repair on either
