@@ -891,14 +891,14 @@ below and the bad inputs that were run.
      - Chain lengths
      - Result at slow and fast
      - Run time
-   * - ASAP7 (asap7-final-2)
+   * - ASAP7 (asap7-final-3)
      - 456 x 6, 451, 53 (3,240 flops)
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain
-     - 107 s
-   * - IHP (ihp-final-4)
+     - 127 s
+   * - IHP (ihp-final-5)
      - 451 x 7, 53 (3,210 flops)
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain
-     - 88 s
+     - 96 s
 
 What the bench does not cover
 -----------------------------
