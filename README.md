@@ -95,10 +95,11 @@ Python 3. Nothing else is installed.
 `signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
-check. It took 19 minutes on this machine in a clean clone (commit 3969a5d),
-most of it the ASAP7 placement (17.5 minutes), which runs beside the IHP
-placement and the benches. The placed databases that it built were
-bit-identical to those of runs asap7-final-2 and ihp-final-4.
+check. It took 19 minutes on this machine in a clean clone (commit 7bfa7cd,
+beside a clean-clone `make signoff`), most of it the ASAP7 placement (14.5
+minutes), which runs beside the IHP placement and the benches. The placed
+databases that it built were bit-identical to those of runs asap7-final-3 and
+ihp-final-5.
 
 | Command | What it does |
 |---|---|
