@@ -144,3 +144,39 @@ shift, SLVT share and reset simulation. The routed databases of both kits
 (``5_route.odb`` and ``6_final.odb``) were bit-identical (sha1) to those of
 runs asap7-final-2 and ihp-final-4, so those runs are what the committed
 files build.
+
+Checks added with the outline of the frozen RTL
+-----------------------------------------------
+
+Each check below was run once on a bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/common/outline.py``
+     - the ASAP7 synthesized netlist with one NAND2 input tied to ``1'b0``
+     - exit 1, ``a pin of NAND2x1_ASAP7_75t_R ... is tied to the constant
+       1'b0, which the floorplan would tie in a way this script does not
+       count``
+   * - ``vd_stage_targets_unset`` (``flow/ihp/stage_targets.tcl``), run by
+       the IHP ECO round and final report
+     - ihp-final-4's final database and SDC with one more 4.0 ns target, on a
+       register that the unset does not name
+     - ``stage_targets: 1 maximum delays of 4.0 ns are still set after the
+       unset``, error. On the same database without it the worst setup slack
+       went from -0.318 ns (targets set) to +0.334 ns (dropped).
+   * - ``scripts/feed_points.py``
+     - ``--kit ihp`` on the ASAP7 routed database
+     - exit 1, ``feed_points: net VDD has no strap on TopMetal2``
+   * - ECO stage (``make ihp-eco``)
+     - the round at a 0.4 ns setup margin (ihp-eco-1), whose repair stopped
+       with RSZ-0074
+     - ``make: *** [flow/ihp/flow.mk:72: ihp-eco] Error 2``, no stamp written
+
+``scripts/scan_shift.py`` (SDF), ``scripts/pin_table.py``,
+``scripts/check_abstract.py`` and ``scripts/check_liberty.py`` give their own
+bad-input runs in the records *Scan shift with SDF delays*, *Hand-off views*
+and in the integration notes' tables of what was run.
