@@ -176,7 +176,14 @@ Each check below was run once on a bad input and failed.
        with RSZ-0074
      - ``make: *** [flow/ihp/flow.mk:72: ihp-eco] Error 2``, no stamp written
 
-``scripts/scan_shift.py`` (SDF), ``scripts/pin_table.py``,
-``scripts/check_abstract.py`` and ``scripts/check_liberty.py`` give their own
-bad-input runs in the records *Scan shift with SDF delays*, *Hand-off views*
-and in the integration notes' tables of what was run.
+   * - ``scripts/pin_table.py``
+     - copies of the IHP routed database: all pin shapes removed; ``clk``
+       moved 1 um inward; ``shallow_error1[0]`` moved into the notch; the die
+       made a plain box; a missing file
+     - exit 1 each, for example ``clk at (1.000, 369.920) is not on a die
+       edge``, ``supply pin VDD has no shape`` and ``the die outline (4
+       corners) is not an L notched at the north-east``
+
+``scripts/scan_shift.py`` (SDF), ``scripts/check_abstract.py`` and
+``scripts/check_liberty.py`` give their bad-input runs in the records *Scan
+shift with SDF delays* and *Hand-off views*.
