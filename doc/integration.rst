@@ -375,10 +375,11 @@ the supply on each rail, and the parent's own drop adds to it. With this feed
 the sign-off's IR check read 0.84% on IHP (run ihp-final-5, the worst rail),
 so the IHP configuration feeds the block at these points. On ASAP7 it read
 0.93% on ``VDD`` and 3.33% on ``VSS`` (23.3 mV at the east end of the south
-arm, 38 um from the nearest ``VSS`` bump), above the 2% limit. The ASAP7 grid
-must carry more current sideways before this feed can be used (a wider M8, or
-M8 straps at a finer pitch), and until then the ASAP7 configuration feeds the
-block over every supply pin (1.03%, run asap7-final-3).
+arm, 38 um from the nearest ``VSS`` bump), above the 2% limit. M8 straps at
+a 5.4 um pitch brought ``VSS`` to 1.63% on a re-gridded copy (record *ASAP7
+grid at the parent's feed points*), and a later ASAP7 layout will carry them.
+Until then the ASAP7 configuration feeds the block over every supply pin
+(1.03%, run asap7-final-3).
 
 Views
 -----

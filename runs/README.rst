@@ -272,6 +272,26 @@ figure.
      - 9,766 Min_Area and 7 spacing markers at sign-off
      - 
      - resizing
+   * - asap7-grid-1
+     - a68bfc1 (32)
+     - IR at the parent's feed points only, M8 straps 2.0 um wide (copy of asap7-final-3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - asap7_feed
+   * - asap7-grid-2
+     - a68bfc1 (32)
+     - IR at the parent's feed points only, M8 straps at 5.4 um pitch (copy of asap7-final-3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - asap7_feed
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record

@@ -66,9 +66,11 @@ Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 - The ASAP7 grid misses the static drop limit when the block is fed at the
   parent's bump points of the integration notes (scripts/feed_points.py):
   `VSS` drops 3.33% (limit 2%) at the east end of the south arm, 38 um from
-  the nearest `VSS` bump, and `VDD` 0.93%. Until the grid carries more current
-  sideways (M8), the ASAP7 configuration feeds the block over every supply pin
-  (1.03%). IHP meets its limit at its feed points (0.84%).
+  the nearest `VSS` bump, and `VDD` 0.93%. M8 straps at a 5.4 um pitch brought
+  `VSS` to 1.63% on a re-gridded copy of the routed database (record
+  *ASAP7 grid at the parent's feed points*), which needs the ASAP7 flow again
+  from the floorplan. Until then the ASAP7 configuration feeds the block over
+  every supply pin (1.03%). IHP meets its limit at its feed points (0.84%).
 - The ASAP7 slow Liberty model is up to 24.9 ps optimistic on minimum
   clock-to-output (38 of 180 port checks beyond 2% of the period in `make
   views-check-asap7`), because OpenSTA writes one table for the earliest and
