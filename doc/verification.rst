@@ -442,18 +442,26 @@ on both kits and with a second seed on ASAP7:
    signoff run signoff/vd_ihp.toml --only mutants -j 2
    signoff run signoff/vd_asap7.toml --only mutants --seed 2 -j 2
 
-The installed command (1.6d) no longer draws the same seed 1 mutants as the
-earlier draws in the second table, so we ran each draw on the committed cases
-and again with the row probes and the phase segments described above. Each
-draw took 3 to 4 minutes at ``-j 2``.
+With the row probes and the phase segments in the cases, the three draws of
+the project's configurations gave the counts and survivors of the earlier
+draws (second table): ASAP7 seed 1 30 of 30 and 20 of 20 (in the whole
+sign-off run of asap7-final-3 and again alone), IHP seed 1 30 of 30 and 19 of
+20 with survivor 105 (whole run of ihp-final-5), and ASAP7 seed 2 29 of 30 and
+19 of 20 with survivors 12 and 104, mutant 93 set aside by rule. Each draw
+took 2 to 3 minutes at ``-j 3``.
 
-.. list-table:: Mutant draws of the installed command at 32 survivor steps (caught of all, caught of control)
+While the cases were written, the same three draws (same configurations and
+seeds, into other output folders) drew other mutants than the draws above, and
+we did not find which input of the command moved the draw. Those draws
+(first table) showed what the row probes and phase segments add.
+
+.. list-table:: Draws made while the cases were written (caught of all, caught of control)
    :header-rows: 1
 
    * - Draw
      - Committed cases
      - With row probes and phase segments
-     - Survivors now
+     - Survivors
    * - ASAP7, seed 1
      - 28 of 30, 19 of 20
      - 29 of 30, 19 of 20
@@ -467,13 +475,12 @@ draw took 3 to 4 minutes at ``-j 2``.
      - 29 of 30, 19 of 20, 1 proved equivalent, 1 set aside
      - 12 and 104 (listed below)
 
-The row probes catch two mutants that survived the committed cases. Number 0
+The row probes catch two mutants there that survived the committed cases. Number 0
 holds the valid copy ``acs_decision_valid[2]`` of state 5 at 0 in the
 condition of a row register (``rtl/vd_survivor.sv``, line 46), so row 5 takes
 its own row there on accepted steps (both kits). Number 22 holds bit 0 of the decision copy
 ``acs_decision[4]`` of state 4 at 1 (IHP; ASAP7 caught it with the committed
-cases too). The phase segments changed no verdict, and seed 2 gave the same
-verdicts on both sets of cases.
+cases too). The phase segments changed no verdict.
 
 .. list-table:: Earlier mutant runs at 32 survivor steps (caught of all, caught of control, proved equivalent)
    :header-rows: 1
