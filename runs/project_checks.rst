@@ -187,3 +187,39 @@ Each check below was run once on a bad input and failed.
 ``scripts/scan_shift.py`` (SDF), ``scripts/check_abstract.py`` and
 ``scripts/check_liberty.py`` give their bad-input runs in the records *Scan
 shift with SDF delays* and *Hand-off views*.
+
+Whole ``make signoff`` in a clean clone on the outline of the frozen RTL
+------------------------------------------------------------------------
+
+``make -j2 signoff SIGNOFF_RECORD=`` ran in a fresh clone of commit 7bfa7cd
+with an empty build folder, beside a CI rehearsal for its first 19 minutes.
+It took 1 hour 40 minutes (ASAP7 to GDS 77 minutes, IHP 63, both flows
+sharing the machine), and all fourteen steps passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - vd_asap7
+     - vd_ihp
+   * - final (ECO round included)
+     - pass, 4,639 s, ECO round: nothing to repair
+     - pass, 3,803 s, ECO round: nothing to repair
+   * - views
+     - pass, 108 s
+     - pass, 87 s
+   * - signoff (record compared with ``runs/signoff.csv``)
+     - SIGNOFF PASS, 29 checks, rebuilt 3 of 3, record 21 of 21
+     - SIGNOFF PASS, 30 checks, rebuilt 3 of 3, record 21 of 21
+   * - floorplan and scan check, stage balance, scan shift with SDF
+     - pass (75 ps spread, 8 chains at slow and fast)
+     - pass (0.473 ns spread, 8 chains at slow and fast)
+   * - SLVT share, reset simulation
+     - pass
+     - pass (reset simulation)
+
+The filled, routed and final databases of both kits (``5_3_fillcell.odb``,
+``5_route.odb``, ``6_final.odb``) were bit-identical (sha1) to those of
+asap7-final-3 and ihp-final-5, and the rebuilt LEF and Liberty models equal
+the committed ones. The GDS files differ in their bytes only, as each
+stream-out writes its own date.
