@@ -26,7 +26,8 @@ stage on the routed database, which found nothing left to repair on either
 kit. In a fresh clone (commit 7bfa7cd) `make signoff` rebuilt both routed
 databases bit for bit, built the views, gave SIGNOFF PASS on both levels
 with the record check, and passed all fourteen of its steps in 1 hour 40
-minutes (record *Project checks on the routed databases*). The release of the hand-off views is not made yet (see *Open items*).
+minutes (record *Project checks on the routed databases*). The release of
+the hand-off views is not made yet (see *Open items*).
 
 ## RTL freeze
 
