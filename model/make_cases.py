@@ -945,6 +945,15 @@ def ring_view(case, extra=20):
     return states
 
 
+def phase_case_start(case):
+    """The main target loaded, then a whole chain of shifting; the line where traffic begins."""
+    case.start()
+    begin = traffic_start(case, case.ring_load(MAIN_TARGET))
+    case.ring_add(4)
+    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+    return begin
+
+
 def traffic_to_end(case, begin, last_update):
     end = traffic_start(case, last_update) + 200
     case.plan(end + 100)
@@ -955,11 +964,7 @@ def traffic_to_end(case, begin, last_update):
 
 
 def case_update_phases(case):
-    case.start()
-    update = case.ring_load(MAIN_TARGET)
-    begin = traffic_start(case, update)
-    case.ring_add(4)
-    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+    begin = phase_case_start(case)
 
     # a spaced update, then one more at the last ring edge of the phase
     case.phase_events = []
@@ -987,11 +992,7 @@ def case_update_phases(case):
 
 
 def case_core_reset_phases(case):
-    case.start()
-    update = case.ring_load(MAIN_TARGET)
-    begin = traffic_start(case, update)
-    case.ring_add(4)
-    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+    begin = phase_case_start(case)
     updates = [len(case.ring) + 24 * n for n in range(len(TRANSFER_PHASES) - 1)]
     ring_shift_until(case, updates[-1] + 24, update_at=updates)
 
@@ -1040,11 +1041,7 @@ def update_and_ring_reset(case, offset):
 
 
 def case_ring_reset_phases(case):
-    case.start()
-    update = case.ring_load(MAIN_TARGET)
-    begin = traffic_start(case, update)
-    case.ring_add(4)
-    ring_shift_until(case, len(case.ring) + vd.RING_BITS)
+    begin = phase_case_start(case)
 
     # the first offset at which the core half of the reset first acts in the phase
     case.phase_events = []

@@ -8,6 +8,9 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from die_outline import OutlineError, die_edges  # noqa: E402
+
 KITS = {
     "asap7": {
         "config": "flow/asap7/config.mk",
@@ -195,34 +198,6 @@ def check_keepouts(block, dbu, notch, box, report):
     report.item("keep-outs", not inside_notch and not outside and unplaced == 0, figure)
 
 
-def die_edges(block):
-    """Edges of the die as (side, level, low, high), named the way pins.tcl names them."""
-    points = [(p.x(), p.y()) for p in block.getDieAreaPolygon().getPoints()]
-    if points[0] == points[-1]:
-        points = points[:-1]
-    twice_area = sum(points[i][0] * points[(i + 1) % len(points)][1] -
-                     points[(i + 1) % len(points)][0] * points[i][1] for i in range(len(points)))
-    turn = 1 if twice_area > 0 else -1
-    edges = []
-    for i, (x1, y1) in enumerate(points):
-        x2, y2 = points[(i + 1) % len(points)]
-        normal_x = turn * (y2 - y1)
-        normal_y = turn * (x1 - x2)
-        if normal_x == 0:
-            edges.append(("north" if normal_y > 0 else "south", y1, min(x1, x2), max(x1, x2)))
-        else:
-            edges.append(("east" if normal_x > 0 else "west", x1, min(y1, y2), max(y1, y2)))
-    sides = {}
-    for facing in ("north", "south", "east", "west"):
-        matching = sorted((edge for edge in edges if edge[0] == facing), key=lambda edge: edge[1],
-                          reverse=facing in ("north", "east"))
-        if matching:
-            sides[facing] = matching[0]
-        for edge in matching[1:]:
-            sides["notch_" + facing] = edge
-    return sides
-
-
 def pin_side(bterm, sides):
     """The side whose edge the pin's outer end touches, or None."""
     for pin in bterm.getBPins():
@@ -257,7 +232,11 @@ def check_pins(block, table, signal_layers, tech, report):
             return
         wanted[fields[0]] = fields[1]
 
-    sides = die_edges(block)
+    try:
+        sides = die_edges(block)
+    except OutlineError as error:
+        report.item("pins", False, str(error))
+        return
     layer_order = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers()
                    if layer.getType() == "ROUTING"}
     lowest, highest = (layer_order[name] for name in signal_layers)

@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--fast", required=True, nargs="+", help="the kit's Liberty files at the fast corner")
     parser.add_argument("--limit", required=True, type=float, help="largest difference, in percent of the clock period")
     parser.add_argument("--skip", nargs="*", default=[], help="ports left out, each with its reason in the caller")
+    parser.add_argument("--min-models", action="store_true",
+                        help="each corner has an early twin NAME_CORNER_min.lib, read with read_liberty -min")
     parser.add_argument("--log", required=True, type=Path, help="folder for the sessions' logs")
     arguments = parser.parse_args()
 
@@ -77,15 +79,18 @@ def main():
         for corner, kit_liberty in (("slow", arguments.slow), ("fast", arguments.fast)):
             model = arguments.views / f"{NAME}_{corner}.lib"
             spef = arguments.views / f"{NAME}_{corner}.spef"
-            if not model.exists() or not spef.exists():
-                print(f"FAIL  {corner:<5} {model if not model.exists() else spef} is missing")
+            early = arguments.views / f"{NAME}_{corner}_min.lib" if arguments.min_models else None
+            missing = [path for path in (model, spef, early) if path and not path.exists()]
+            if missing:
+                print(f"FAIL  {corner:<5} {missing[0]} is missing")
                 failures += 1
                 continue
             flat, unannotated = port_slacks(arguments.log / f"flat_{corner}.log", {
                 "PORT_LIBERTY": " ".join(kit_liberty), "PORT_NETLIST": str(netlist), "PORT_TOP": NAME,
                 "PORT_SPEF": str(spef), "PORT_SDC": str(arguments.sdc)})
             modelled, _ = port_slacks(arguments.log / f"model_{corner}.log", {
-                "PORT_LIBERTY": str(model), "PORT_NETLIST": str(parent), "PORT_TOP": f"{NAME}_parent",
+                "PORT_LIBERTY": str(model), "PORT_LIBERTY_MIN": str(early) if early else "",
+                "PORT_NETLIST": str(parent), "PORT_TOP": f"{NAME}_parent",
                 "PORT_SPEF": "", "PORT_SDC": str(arguments.sdc)})
 
             if unannotated != 0:

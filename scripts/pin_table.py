@@ -10,50 +10,14 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from die_outline import OutlineError, die_corners, die_edges  # noqa: E402
+
 SIDE_ORDER = ("west", "north", "notch_east", "notch_north", "east", "south")
 
 
 class Failure(Exception):
     pass
-
-
-def die_corners(block):
-    points = [(point.x(), point.y()) for point in block.getDieAreaPolygon().getPoints()]
-    if points and points[0] == points[-1]:
-        points = points[:-1]
-    if len(points) < 4:
-        raise Failure(f"the die outline has {len(points)} corners")
-    return points
-
-
-def die_edges(block):
-    """Edges as side: (facing, level, low, high), named as flow/common/pins.tcl names them."""
-    points = die_corners(block)
-    count = len(points)
-    twice_area = sum(points[i][0] * points[(i + 1) % count][1] - points[(i + 1) % count][0] * points[i][1]
-                     for i in range(count))
-    turn = 1 if twice_area > 0 else -1
-    edges = []
-    for i, (x1, y1) in enumerate(points):
-        x2, y2 = points[(i + 1) % count]
-        normal_x = turn * (y2 - y1)
-        normal_y = turn * (x1 - x2)
-        if normal_x == 0:
-            edges.append(("north" if normal_y > 0 else "south", y1, min(x1, x2), max(x1, x2)))
-        elif normal_y == 0:
-            edges.append(("east" if normal_x > 0 else "west", x1, min(y1, y2), max(y1, y2)))
-        else:
-            raise Failure("the die outline has an edge that is not upright or level")
-
-    sides = {}
-    for facing in ("north", "south", "east", "west"):
-        matching = sorted((edge for edge in edges if edge[0] == facing), key=lambda edge: edge[1],
-                          reverse=facing in ("north", "east"))
-        if matching:
-            sides[facing] = matching[0]
-        for edge in matching[1:]:
-            sides["notch_" + facing] = edge
-    return sides
 
 
 def edge_of(shape, sides):
@@ -250,7 +214,7 @@ def main():
                                 "Pitch (um)", "Edges reached"], supply_rows(block)))
         else:
             print(simple_table(["Figure", "Value (um)"], outline_rows(block)))
-    except Failure as failure:
+    except (Failure, OutlineError) as failure:
         print(f"pin_table: {failure}", file=sys.stderr)
         return 1
     return 0

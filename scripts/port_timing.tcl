@@ -2,8 +2,18 @@
 
 # design
 suppress_msg 1212
+# A model with an early twin: the late one for max paths, the early one for
+# min paths, as the parent reads them.
+set early [expr {[info exists ::env(PORT_LIBERTY_MIN)] ? $::env(PORT_LIBERTY_MIN) : ""}]
 foreach library $::env(PORT_LIBERTY) {
-  read_liberty $library
+  if {$early eq ""} {
+    read_liberty $library
+  } else {
+    read_liberty -max $library
+  }
+}
+foreach library $early {
+  read_liberty -min $library
 }
 foreach netlist $::env(PORT_NETLIST) {
   read_verilog $netlist

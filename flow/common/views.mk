@@ -36,6 +36,29 @@ IHP_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 ASAP7_CAPACITANCE := 1.0 1.0
 IHP_CAPACITANCE := 1.12 0.88
 
+# ASAP7's cells carry capacitance ranges, so their early and late delays
+# differ at one corner, and a model's output arc has one table, filled from
+# the late paths. Each ASAP7 corner therefore gets an early twin,
+# indigobird_vd_CORNER_min.lib, which the parent reads with read_liberty -min:
+# the late model with its output arcs from a session whose cells have the
+# ranges closed to their low end (flow/common/early_model.py). IHP's ranges
+# have equal ends, and one model serves early and late paths.
+VIEWS_EARLY_asap7 := yes
+VIEWS_EARLY_ihp :=
+
+# The early twin of one corner: $(1) kit, $(2) routed results, $(3) corner,
+# $(4) the corner's Liberty files.
+define write_early
+	python3 flow/common/early_model.py collapse --output $(VIEWS_OUT)/$(1)/kit_$(3) $(4) >/dev/null
+	VIEW_EARLY=1 VIEW_ODB=$(2)/6_final.odb VIEW_OUT=$(VIEWS_OUT)/$(1) VIEW_CORNER=$(3) \
+		VIEW_LIBERTY="$$(ls $(VIEWS_OUT)/$(1)/kit_$(3)/*.lib)" VIEW_SDC=$(VIEWS_OUT)/$(1)/model.sdc \
+		VIEW_GENERATOR="make views-$(1)" openroad -no_init -exit flow/common/views.tcl
+	python3 flow/common/early_model.py merge --late $(VIEWS_OUT)/$(1)/$(VIEWS_NAME)_$(3).lib \
+		--early $(VIEWS_OUT)/$(1)/$(VIEWS_NAME)_$(3)_early.lib \
+		--output $(VIEWS_OUT)/$(1)/$(VIEWS_NAME)_$(3)_min.lib --library $(VIEWS_NAME)_$(3)_min
+	rm -r $(VIEWS_OUT)/$(1)/kit_$(3) $(VIEWS_OUT)/$(1)/$(VIEWS_NAME)_$(3)_early.lib
+endef
+
 # One kit: $(1) kit, $(2) routed results, $(3) slow Liberty, $(4) fast Liberty,
 # $(5) extraction rules, $(6) slow and fast capacitance factors.
 # The models are written from the func SDC without its drivers and loads,
@@ -59,6 +82,8 @@ define write_views
 	VIEW_ODB=$(2)/6_final.odb VIEW_OUT=$(VIEWS_OUT)/$(1) VIEW_CORNER=fast VIEW_LIBERTY="$(4)" \
 		VIEW_RULES=$(5) VIEW_CAPACITANCE=$(word 2,$(6)) VIEW_SDC=$(VIEWS_OUT)/$(1)/model.sdc \
 		VIEW_GENERATOR="make views-$(1)" openroad -no_init -exit flow/common/views.tcl
+	$(if $(VIEWS_EARLY_$(1)),$(call write_early,$(1),$(2),slow,$(3)))
+	$(if $(VIEWS_EARLY_$(1)),$(call write_early,$(1),$(2),fast,$(4)))
 	cp $(2)/6_final.gds $(VIEWS_OUT)/$(1)/$(VIEWS_NAME).gds
 	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(VIEWS_OUT)/$(1)/
 	rm $(VIEWS_OUT)/$(1)/model.sdc
@@ -92,6 +117,7 @@ define check_views
 		--odb $(2)/6_final.odb || status=1; \
 	python3 scripts/check_liberty.py --views $(VIEWS_OUT)/$(1) --sdc $(VIEWS_OUT)/check/$(1)/compare.sdc \
 		--slow $(3) --fast $(4) --limit $(VIEWS_LIBERTY_LIMIT) --skip $(VIEWS_UNCOMPARED) \
+		$(if $(VIEWS_EARLY_$(1)),--min-models) \
 		--log $(VIEWS_OUT)/check/$(1) || status=1; \
 	exit $$status
 endef
@@ -107,4 +133,5 @@ views-update: views-update-asap7 views-update-ihp
 
 views-update-asap7 views-update-ihp: views-update-%:
 	mkdir -p views/$*
-	cp $(VIEWS_OUT)/$*/$(VIEWS_NAME).lef $(VIEWS_OUT)/$*/$(VIEWS_NAME)_slow.lib $(VIEWS_OUT)/$*/$(VIEWS_NAME)_fast.lib views/$*/
+	rm -f views/$*/$(VIEWS_NAME)*.lib
+	cp $(VIEWS_OUT)/$*/$(VIEWS_NAME).lef $(VIEWS_OUT)/$*/$(VIEWS_NAME)_*.lib views/$*/
