@@ -18,7 +18,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # upper mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+# M8 at half the pitch of M7 and M9: the parent feeds M9 from bumps, and
+# the current reaching the far corners crosses over on M8 and comes down
+# the via stacks at the M8 and M9 crossings (runs/asap7_feed.rst).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 
 # vias
