@@ -47,8 +47,11 @@ set sample_inputs [get_ports {in_valid in_sample0[*] in_sample1[*]}]
 set_input_delay {*}$core_outside -max 400 $sample_inputs
 set_input_delay {*}$core_outside -min 0 $sample_inputs
 
-# decision taps
-set tap_outputs [get_ports {shallow_* mid_* deep_*}]
+# decision taps, with the functional budgets: the shallow tap is 450 ps,
+# the mid and deep taps 500 ps
+set_output_delay {*}$core_outside -max 450 [get_ports shallow_*]
+set_output_delay {*}$core_outside -min 0 [get_ports shallow_*]
+set tap_outputs [get_ports {mid_* deep_*}]
 set_output_delay {*}$core_outside -max 500 $tap_outputs
 set_output_delay {*}$core_outside -min 0 $tap_outputs
 
