@@ -142,6 +142,15 @@ signoff-ihp:
 	$(call ci_step,balance-ihp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_FINAL) --spef $(IHP_RESULTS)/6_final.spef --clock-tree)
 	$(call ci_step,scan-ihp,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_FINAL))
 
+# Release: the release bars of each level, after make signoff and make views
+# on a clean clone. Each run has its own output folder.
+.PHONY: release release-asap7 release-ihp
+release: release-asap7 release-ihp
+release-asap7:
+	signoff run signoff/vd_asap7.toml --release -j 8 --out build/signoff/release_asap7
+release-ihp:
+	signoff run signoff/vd_ihp.toml --release -j 6 --out build/signoff/release_ihp
+
 # Hand-off views
 include flow/common/views.mk
 views-asap7: asap7-final

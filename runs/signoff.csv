@@ -10,14 +10,14 @@ vd_asap7,deep_latency_over_depth,9
 vd_asap7,die_area_um2,8822.65
 vd_asap7,excepted_endpoints,120
 vd_asap7,exceptions,14
-vd_asap7,hold_slack_ns,0.011836
+vd_asap7,hold_slack_ns,0.012041
 vd_asap7,max_delays_ns,1
 vd_asap7,period_ns,1
-vd_asap7,power_mw,14.6266
-vd_asap7,setup_slack_ns,0.025534
+vd_asap7,power_mw,14.6306
+vd_asap7,setup_slack_ns,0.023331
 vd_asap7,synth_cells,26802
 vd_asap7,timed_endpoints,13110
-vd_asap7,wire_length_um,132623
+vd_asap7,wire_length_um,132628
 vd_ihp,bench_bits_per_clock,2
 vd_ihp,bench_latency_deep,41
 vd_ihp,bench_latency_mid,19

@@ -116,6 +116,13 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Parent feed points on the top straps, as the integration notes describe them:
+# the parent's bumps under 16 um pads, every 50 um on each rail, in two rows.
+# Printed by scripts/feed_points.py --kit asap7 from the routed database.
+[power]
+sources.VDD = [["M9", 5.480, 16.740], ["M9", 16.280, 16.740], ["M9", 59.480, 16.740], ["M9", 70.280, 16.740], ["M9", 113.480, 16.740], ["M9", 5.480, 50.220], ["M9", 16.280, 50.220], ["M9", 59.480, 50.220]]
+sources.VSS = [["M9", 35.480, 16.740], ["M9", 89.480, 16.740], ["M9", 35.480, 50.220]]
+
 # Hand-off views, committed by make views-update and rebuilt by make views
 [[rebuilt]]
 committed = "views/asap7/indigobird_vd.lef"
