@@ -292,9 +292,21 @@ figure.
      - 
      - 
      - asap7_feed
+   * - asap7-final-4
+     - a68bfc1 (32)
+     - GDS with M8 straps at 5.4 um pitch, whole sign-off with the parent's bump feed: SIGNOFF PASS
+     - +23.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,791 um2 routed
+     - asap7_feed
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
 ``project_checks``. Those on asap7-final-3 and ihp-final-5, the layouts on the
-outline of the frozen RTL, are in the record ``resizing``, and the whole
-sign-off figures of both in ``signoff.csv``.
+outline of the frozen RTL, are in the record ``resizing``. asap7-final-4
+replaced asap7-final-3 as the signed-off ASAP7 layout (record
+``asap7_feed``); the whole sign-off figures of asap7-final-4 and ihp-final-5
+are in ``signoff.csv``.
