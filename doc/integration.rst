@@ -372,20 +372,18 @@ pitch.
 
 The static drop inside the block must stay within 2% (ASAP7) or 3% (IHP) of
 the supply on each rail, and the parent's own drop adds to it. With this feed
-the sign-off's IR check read 0.84% on IHP (run ihp-final-5, the worst rail),
-so the IHP configuration feeds the block at these points. On ASAP7 it read
-0.93% on ``VDD`` and 3.33% on ``VSS`` (23.3 mV at the east end of the south
-arm, 38 um from the nearest ``VSS`` bump), above the 2% limit. M8 straps at
-a 5.4 um pitch brought ``VSS`` to 1.63% on a re-gridded copy (record *ASAP7
-grid at the parent's feed points*), and a later ASAP7 layout will carry them.
-Until then the ASAP7 configuration feeds the block over every supply pin
-(1.03%, run asap7-final-3).
+the sign-off's IR check read 0.84% on IHP (run ihp-final-5, the worst rail)
+and, on ASAP7, 0.87% on ``VDD`` and 1.63% on ``VSS`` (11.4 mV beside the
+inner corner of the notch, run asap7-final-4), so both configurations feed the
+block at these points. The ASAP7 grid has M8 straps at a 5.4 um pitch, half
+that of M7 and M9, for this feed: with M8 at 10.8 um, ``VSS`` dropped 3.33%
+(run asap7-final-3, record *ASAP7 grid at the parent's feed points*).
 
 Views
 -----
 
 ``make views`` builds every view of a kit into ``build/views/KIT`` from the
-routed database, and ``make views-update`` copies the LEF and both Liberty
+routed database, and ``make views-update`` copies the LEF and the Liberty
 models into ``views/KIT``, where they are committed.
 
 .. list-table::
@@ -404,6 +402,10 @@ models into ``views/KIT``, where they are committed.
    * - fast model
      - ``indigobird_vd_fast.lib``
      - hold at the fast corner (ASAP7 FF; IHP fast_1p32V_m40C)
+   * - early twins (ASAP7 only)
+     - ``indigobird_vd_slow_min.lib``, ``indigobird_vd_fast_min.lib``
+     - read with ``read_liberty -min`` beside the corner's model, read with
+       ``-max``: minimum clock-to-output at that corner
    * - netlist
      - ``indigobird_vd.v``
      - flat timing of the block in the parent, and shift mode
@@ -424,13 +426,17 @@ mode with the netlist, the SPEF and ``shift.sdc``. ASAP7 has one extraction
 for both corners. IHP's extraction is nominal, so its slow SPEF has every
 capacitance 12% up and the fast SPEF 12% down. Compared with the flat block
 at the same corner and without derates (run record *Hand-off views*), the IHP
-models agree within 1.3 ps at every port. The ASAP7 models agree within
-1.3 ps on input setup and hold and on output delay at both corners, but the
-slow model gives the outputs up to 24.9 ps (``scan_out[1]``) more minimum
-clock-to-output than the flat block, 38 of 180 checks beyond 2% of the period.
-OpenSTA writes one table for both the earliest and the latest output arc, so
-the model is optimistic for hold at the ASAP7 outputs. An ASAP7 parent must
-time hold on the block's outputs flat, with the netlist and the SPEF.
+models agree within 1.3 ps at every port. ASAP7's cells carry capacitance
+ranges, so within one corner the early paths to an output are about 20 ps
+shorter than the late ones, and a Liberty output arc has only one table,
+which the model fills from the late paths. Each ASAP7 corner therefore has an
+early twin whose output arcs come from the early paths; its input setup and
+hold arcs equal the model's. An ASAP7 parent reads, at each corner, the
+model with ``read_liberty -max`` and its twin with ``read_liberty -min``;
+read alone, the slow model is up to 24.9 ps optimistic for hold at the
+outputs. With both, every port agrees with the flat block within 1.3 ps at
+both corners (run asap7-final-4). IHP's cells have no such ranges, and one
+model per corner serves both.
 
 Pin positions
 -------------
@@ -647,7 +653,7 @@ What was run
 ------------
 
 These notes rest on the routed databases ``6_final.odb`` of both kits under
-``build/KIT/results``, runs asap7-final-3 and ihp-final-5 on the outlines of
+``build/KIT/results``, runs asap7-final-4 and ihp-final-5 on the outlines of
 the plan (131.76 x 66.96 um and 1,482.24 x 771.12 um boxes). The outline, supply
 and pin tables come from ``scripts/pin_table.py``, the feed points from
 ``scripts/feed_points.py`` and the chain lengths from
