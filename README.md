@@ -8,7 +8,7 @@ two saturated sample errors that the timing, gain and equalizer loops need.
 One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 (`vd_asap7`) and on IHP SG13G2 at 168 MHz (`vd_ihp`).
 
-![vd_asap7 routed, M2 to M7, run asap7-final-3](runs/pictures/vd_asap7_routed.png)
+![vd_asap7 routed, M2 to M7, run asap7-final-4](runs/pictures/vd_asap7_routed.png)
 
 Both levels are signed off by the sign-off command at RTL a68bfc1 on the
 outlines of the frozen RTL: a whole `signoff run --record` gave **SIGNOFF
@@ -39,22 +39,22 @@ failing test, named in its commit.
 
 | Target | Requirement | vd_asap7 | vd_ihp | Run |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +25.5 ps | met, +0.020 ns | asap7-final-3, ihp-final-5 (whole sign-off, routed) |
-| Hold at the fast corner | 0 or better | +11.8 ps | +0.072 ns | asap7-final-3, ihp-final-5 |
-| Static IR drop per rail | 2% / 3% | 1.03% (fed over every supply pin) | 0.84% (fed at the parent's feed points) | asap7-final-3, ihp-final-5 |
-| Port registers from the mean clock arrival | 30 ps or 5% / 300 ps | 30.1 ps (limit 50 ps, 5% of the period) | 115 ps (limit 300 ps) | asap7-final-3, ihp-final-5 |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean (density not checked) | asap7-final-3, ihp-final-5 |
-| Power, workload at typical | | 14.6 mW | 65.6 mW | asap7-final-3, ihp-final-5 |
+| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +23.3 ps | met, +0.020 ns | asap7-final-4, ihp-final-5 (whole sign-off, routed) |
+| Hold at the fast corner | 0 or better | +12.0 ps | +0.072 ns | asap7-final-4, ihp-final-5 |
+| Static IR drop per rail, fed at the parent's feed points | 2% / 3% | VDD 0.87%, VSS 1.63% (bumps) | 0.84% (TopMetal2 strap ends) | asap7-final-4, ihp-final-5 |
+| Port registers from the mean clock arrival | 30 ps or 5% / 300 ps | 30.4 ps (limit 50 ps, 5% of the period) | 115 ps (limit 300 ps) | asap7-final-4, ihp-final-5 |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean (density not checked) | asap7-final-4, ihp-final-5 |
+| Power, workload at typical | | 14.6 mW | 65.6 mW | asap7-final-4, ihp-final-5 |
 | Throughput | 2 bits per clock | 2.0 | 2.0 | bench `workload` |
 | Latency shallow / mid / deep | 13 / 19 / D + 9 | 13 / 19 / 41 | 13 / 19 / 41 | bench `workload` |
 | Survivor steps | 16 to 32 | 32 | 32 | `first_synthesis` |
-| Size | about 45,000 / 30,000 cells | 26,802 cells at synthesis, 24,996 without buffers and ties | 32,460 at synthesis, 26,294 without buffers and ties | asap7-final-3, ihp-final-5 |
-| Stage balance | within 15% of the period | met, 75 ps (150) | met, 0.473 ns (0.893) | `stage_balance`, routed |
+| Size | about 45,000 / 30,000 cells | 26,802 cells at synthesis, 24,996 without buffers and ties | 32,460 at synthesis, 26,294 without buffers and ties | asap7-final-4, ihp-final-5 |
+| Stage balance | within 15% of the period | met, 84 ps (150) | met, 0.473 ns (0.893) | `stage_balance`, routed |
 | Starting utilization of the L | 58% | 58.3% at the floorplan | 58.0% at the floorplan | outline script, floorplan check |
 | Utilization of the L core | 55% to 70% | 58.3% floorplan, 57.4% placed, 60.2% routed | 58.0% floorplan, 60.4% placed, 66.3% routed | floorplan check |
 | Outline | L, box about 2:1, north-east quarter notched; die area 8,600 to 9,150 / 1,110,000 to 1,180,000 um2 | 131.76 x 66.96 um box, die 8,823 um2 | 1,482.24 x 771.12 um box, die 1,142,985 um2 | floorplan check, sign-off |
 | Scan chains | 8, at most 500 flops | 6 x 456, 451, 53 | 7 x 451, 53 | floorplan check and scan shift simulation, routed |
-| SLVT share | at most 28% | 0.2% (RVT 81.8%, LVT 18.0%) | n/a | asap7-final-3 |
+| SLVT share | at most 28% | 0.2% (RVT 81.8%, LVT 18.0%) | n/a | asap7-final-4 |
 | Mutants caught | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | whole sign-off, test plan |
 | Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | CI, `make coverage` |
 
