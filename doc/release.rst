@@ -1,0 +1,145 @@
+Release 1.0
+===========
+
+Release 1.0 of Indigobird-VD is the frozen RTL (``rtl/`` at commit a68bfc1)
+hardened on both kits, with the hand-off views built from the signed-off
+routed databases. Its commit is @REL@. The release was made in a fresh clone
+of that commit, with the locked limits beside it and nothing in ``build/``:
+
+1. ``make -j2 signoff SIGNOFF_RECORD=``: both kits from synthesis to GDS,
+   ECO stages included, the hand-off views, the whole ``signoff run`` of each
+   level with its figures compared with ``runs/signoff.csv``, and the
+   project's own checks on each routed database;
+2. ``make views``: the hand-off views again, from the same databases;
+3. ``make release``: ``signoff run signoff/vd_asap7.toml --release`` and the
+   same for vd_ihp, each into its own output folder.
+
+@STEPS@
+
+Verdicts
+--------
+
+@VERDICTS@
+
+Views handed over
+-----------------
+
+``make views`` writes every view of a kit into ``build/views/KIT``. The LEF
+and the Liberty models are also committed in ``views/KIT``, where each names
+the make target that wrote it, and the sign-off's ``rebuilt`` check compares
+them with the ones built. The GDS, netlist and SPEF are built, never
+committed. Sizes in bytes, from the release clone:
+
+@VIEWS@
+
+How a parent uses them (integration notes, *Views*):
+
+- the LEF for placement and routing; its obstructions cover the L on every
+  routing layer, and no pin or shape lies in the notch;
+- at each corner the model for setup and hold; on ASAP7 read the model with
+  ``read_liberty -max`` and its early twin (``_min``) with
+  ``read_liberty -min``; on IHP one model serves both;
+- the netlist with the SPEF of a corner, and ``shift.sdc``, for flat timing
+  and for the shift mode, which the models do not cover;
+- the GDS for the parent's stream-out.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/asap7/func.sdc``, ``constraints/ihp/func.sdc``
+     - functional mode: ``clk`` at 1.0 ns (ASAP7) or 5.952 ns (IHP),
+       ``ring_clk`` at 10 ns or 40 ns, asynchronous to each other;
+       port budgets of the interface document; 5% derates; the crossings
+       and the resets bounded by ``set_max_delay``, each with its reason
+   * - ``constraints/asap7/shift.sdc``, ``constraints/ihp/shift.sdc``
+     - scan shift mode: ``scan_en`` at 1, both clocks at the shift rate
+       (10 ns on ASAP7, 40 ns on IHP), the functional ports at their
+       functional budgets, and the scan ports at a fifth (ASAP7) or a
+       quarter (IHP) of the shift period
+   * - ``signoff/vd_asap7.toml``, ``signoff/vd_ihp.toml``
+     - the sign-off configuration of each level: port budgets, the parent's
+       feed points as ``power.sources``, the committed views under
+       ``[[rebuilt]]``; each includes the locked limits
+       ``signoff/vd_*.limits.toml``
+
+Run records
+-----------
+
+The figures of this release come from the runs below; ``runs/README.rst``
+lists every run, and ``runs/signoff.csv`` holds the whole sign-off figures of
+asap7-final-4 and ihp-final-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it holds
+   * - *Outline at the RTL freeze and closure on it* (``runs/resizing.rst``)
+     - the outlines from the frozen RTL, utilization per stage, each closure
+       step of both kits, sign-off tables of asap7-final-3 and ihp-final-5
+   * - *ASAP7 grid at the parent's feed points* (``runs/asap7_feed.rst``)
+     - the M8 pitch, the drop at the parent's bumps, and asap7-final-4,
+       the signed-off ASAP7 layout
+   * - *Hand-off views* (``runs/views.rst``)
+     - the views, the LEF read back into a parent with a neighbour in the
+       notch, each model against the flat block, the early twins
+   * - *Scan shift with SDF delays* (``runs/scan_shift.rst``)
+     - all eight chains of both routed netlists at the slow and fast corner
+   * - *Stage balance* (``runs/stage_balance.rst``)
+     - the pipeline stages' worst paths against the period
+   * - *Project checks on the routed databases* (``runs/project_checks.rst``)
+     - the project's scripts, the clean-clone rebuilds and their bad-input
+       runs
+   * - *ASAP7 first pass to a routed GDS*, *IHP first pass to a routed GDS*,
+       *ASAP7 placement*, *IHP placement*, *First synthesis and the survivor
+       depth*
+     - the runs that shaped the flows
+
+Known limitations
+-----------------
+
+Nothing is on the pending list, and both ``--release`` runs passed. What
+follows are limits of what was checked, and margins that a user should know.
+
+- The IHP ACS loop has +0.020 ns of setup at the slow corner. The flow's own
+  timing reads +0.285 ns on the same path, because it extracts at nominal
+  capacitance while the sign-off takes the slow corner 12% higher. The loss
+  sits in one XNOR of the compare (``sg13g2_xnor2_1``, the kit's only size)
+  driving 76 fF; an ECO round at a larger margin stopped in rebuffering
+  (RSZ-0074), so the path was left as signed off.
+- The ECO stage reroutes every signal net when it repairs anything (about 40
+  minutes on ASAP7); rerouting only the touched nets crashed the router. On
+  both release layouts it found nothing to repair.
+- The Liberty models cover the functional mode only, carry no on-chip
+  variation derate (the parent derates the block's arcs as its own cells),
+  and were compared with the flat block at the SDC's port loads and with
+  ideal input slews. The ASAP7 early twins take the longest early path to
+  each output; on this block all outputs agree with the flat minimum within
+  1.3 ps.
+- The LEF has a rectangular ``SIZE`` (LEF has no L); its obstructions are cut
+  to the L, so a tool that works from the box alone still sees the notch as
+  taken. No parent was placed or routed: the halo, the keep-out and the feed
+  points have not been tried in a parent.
+- The ASAP7 feed points assume the parent's bump grid of the integration
+  notes (a bump every 50 um per rail, in two rows); a grid at another offset
+  gives other points and must be checked again. The drop figures are static
+  and include only the block's own grid.
+- ASAP7 DRC: the kit's deck ran on 36 of the die's 98 windows, and 30,543
+  markers in 17 rules that stock blocks break too are not judged. ASAP7 has
+  no LVS deck: the GDS's metal and vias were traced to the cells' pins, and
+  no device was extracted. IHP DRC did not check density.
+- Power comes from a zero-delay simulation of the workload at the typical
+  corner, so glitch power is left out.
+- The scan shift simulation (Icarus, SDF at the slow and fast corner) does no
+  timing checks; the shift margins rest on the sign-off's shift-mode slack.
+- IHP mutant 105 (``acknowledge_sync`` stuck at 1) survives; the test plan
+  argues why the bench cannot see it at the ports. Other draws of the same
+  configurations drew other mutants (ASAP7 survivors 23 and 95 in one draw),
+  and which input moves the draw was not found.
+- The requirements estimated about 45,000 ASAP7 cells; the design is 26,802
+  at synthesis, and nothing was added to reach a size.
