@@ -134,10 +134,10 @@ Every bench run named above passes on both kits at 32 survivor steps, with
 every output compared on every clock and the latency of every pair checked.
 The four-state reset simulation finds no unknown output after reset on either
 kit. Finding 3 holds on the routed layouts of RTL a68bfc1 on the outlines of
-the frozen RTL (ACS loop setup +25.5 ps on ASAP7 and +0.020 ns on IHP at
-sign-off, runs asap7-final-3 and ihp-final-5). Finding 9 holds there too: the
-feed-forward stages spread 75 ps on ASAP7 and 0.473 ns on IHP against 150 ps
-and 0.893 ns (run record resizing), after finder 3 was folded into select and,
+the frozen RTL (ACS loop setup +23.3 ps on ASAP7 and +0.020 ns on IHP at
+sign-off, runs asap7-final-4 and ihp-final-5). Finding 9 holds there too: the
+feed-forward stages spread 84 ps on ASAP7 and 0.473 ns on IHP against 150 ps
+and 0.893 ns (run records resizing and asap7_feed), after finder 3 was folded into select and,
 on IHP, the repairs were given stage targets. At RTL d877262 they spread 185 ps and
 1.950 ns at placement. Findings 7 and 8 are recorded in the first-synthesis record
 and checked by the floorplan script at every placement.

@@ -445,7 +445,7 @@ on both kits and with a second seed on ASAP7:
 With the row probes and the phase segments in the cases, the three draws of
 the project's configurations gave the counts and survivors of the earlier
 draws (second table): ASAP7 seed 1 30 of 30 and 20 of 20 (in the whole
-sign-off run of asap7-final-3 and again alone), IHP seed 1 30 of 30 and 19 of
+sign-off runs of asap7-final-3 and asap7-final-4 and again alone), IHP seed 1 30 of 30 and 19 of
 20 with survivor 105 (whole run of ihp-final-5), and ASAP7 seed 2 29 of 30 and
 19 of 20 with survivors 12 and 104, mutant 93 set aside by rule. Each draw
 took 2 to 3 minutes at ``-j 3``.
@@ -902,6 +902,10 @@ below and the bad inputs that were run.
      - 456 x 6, 451, 53 (3,240 flops)
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain
      - 127 s
+   * - ASAP7 (asap7-final-4)
+     - 456 x 6, 451, 53 (3,240 flops)
+     - ``SCAN SHIFT PASS``, 0 mismatches on every chain
+     - 124 s
    * - IHP (ihp-final-5)
      - 451 x 7, 53 (3,210 flops)
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain

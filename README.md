@@ -10,24 +10,18 @@ One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 
 ![vd_asap7 routed, M2 to M7, run asap7-final-4](runs/pictures/vd_asap7_routed.png)
 
-Both levels are signed off by the sign-off command at RTL a68bfc1 on the
-outlines of the frozen RTL: a whole `signoff run --record` gave **SIGNOFF
-PASS** for vd_asap7 on run asap7-final-3 and for vd_ihp on run ihp-final-5,
-in both modes (func and shift) at the slow, typical and fast corners, with DRC
-and LVS clean. The project's own checks that `make signoff` runs after it
-(floorplan and scan chains with the utilization band, stage balance, scan
-shift simulation of the final netlists with SDF at both corners, SLVT share
-and the four-state reset simulation) pass on both kits. `signoff/pending` holds
-two rows of the project's own, both from the hand-off views and listed under
-*Open items*. The IHP layout is in `runs/pictures/vd_ihp_routed.png`,
-and the run record *Outline at the RTL freeze and closure on it* gives the
-re-sizing and each closure step. `make signoff` ends each flow with an ECO
-stage on the routed database, which found nothing left to repair on either
-kit. In a fresh clone (commit 7bfa7cd) `make signoff` rebuilt both routed
-databases bit for bit, built the views, gave SIGNOFF PASS on both levels
-with the record check, and passed all fourteen of its steps in 1 hour 40
-minutes (record *Project checks on the routed databases*). The release of
-the hand-off views is not made yet (see *Open items*).
+Release 1.0 is commit @REL@: the frozen RTL (a68bfc1) hardened on both kits,
+signed off, and its hand-off views built and read back. In a fresh clone of
+that commit, `make signoff` rebuilt both layouts from the RTL, gave SIGNOFF
+PASS on both levels with the record check, and passed all fourteen of its
+steps; `make views` built the views, and `make release` (`signoff run
+--release` on each level) gave @VERDICTS@. The routed databases were
+bit-identical to runs asap7-final-4 and ihp-final-5, which the targets below
+cite. `signoff/pending` is empty. The release notes (`doc/release.rst`) list
+the views handed over, the constraints, the run records and the known
+limitations, and the integration notes (`doc/integration.rst`) give the
+pins, clocks, resets, ring chain, scan, keep-out, power feed and views. The
+IHP layout is in `runs/pictures/vd_ihp_routed.png`.
 
 ## RTL freeze
 
@@ -67,25 +61,22 @@ Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 
 ## Open items
 
-- The ASAP7 grid misses the static drop limit when the block is fed at the
-  parent's bump points of the integration notes (scripts/feed_points.py):
-  `VSS` drops 3.33% (limit 2%) at the east end of the south arm, 38 um from
-  the nearest `VSS` bump, and `VDD` 0.93%. M8 straps at a 5.4 um pitch brought
-  `VSS` to 1.63% on a re-gridded copy of the routed database (record
-  *ASAP7 grid at the parent's feed points*), which needs the ASAP7 flow again
-  from the floorplan. Until then the ASAP7 configuration feeds the block over
-  every supply pin (1.03%). IHP meets its limit at its feed points (0.84%).
-- The ASAP7 slow Liberty model is up to 24.9 ps optimistic on minimum
-  clock-to-output (38 of 180 port checks beyond 2% of the period in `make
-  views-check-asap7`), because OpenSTA writes one table for the earliest and
-  latest output arc. An ASAP7 parent must time hold at the block's outputs
-  flat. The IHP models agree with the flat block within 1.3 ps.
-- The IHP ACS loop has +0.020 ns of setup at sign-off (+0.057 ns on the
-  previous outline). An ECO round at a larger margin stopped in rebuffering
+Nothing is on the pending list. These stand open or weak, each also in the
+release notes:
+
+- The IHP ACS loop has +0.020 ns of setup at sign-off (the flow reads +0.285
+  ns, extracting at nominal capacitance where the sign-off takes the slow
+  corner 12% higher). An ECO round at a larger margin stopped in rebuffering
   on the routed database (RSZ-0074).
 - IHP mutant 105 (`acknowledge_sync` stuck at 1) survives, as the test plan
   explains.
-- Release 1.0 of the hand-off views is not made.
+- The Liberty models are functional-mode only and carry no derate; on ASAP7
+  the parent reads each corner's early twin with `read_liberty -min` (read
+  alone, the slow model is up to 24.9 ps optimistic for hold at the outputs).
+  No parent was placed or routed with the LEF and the feed points.
+- ASAP7 DRC runs on 36 of 98 windows with the stock-block rule classes not
+  judged, ASAP7 has no LVS deck (the metal is traced), and IHP density is not
+  checked.
 
 ## Tools
 
@@ -101,11 +92,11 @@ Python 3. Nothing else is installed.
 `signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
-check. It took 19 minutes on this machine in a clean clone (commit 7bfa7cd,
-beside a clean-clone `make signoff`), most of it the ASAP7 placement (14.5
-minutes), which runs beside the IHP placement and the benches. The placed
-databases that it built were bit-identical to those of runs asap7-final-3 and
-ihp-final-5.
+check. It took 15 minutes on this machine in a clean clone with an empty
+HOME (commit f60055b, beside a clean-clone `make signoff`; 10 of 10 steps),
+most of it the ASAP7 placement (14 minutes), which runs beside the IHP
+placement and the benches. The placed databases that it built were
+bit-identical to those of runs asap7-final-4 and ihp-final-5.
 
 | Command | What it does |
 |---|---|
@@ -116,8 +107,9 @@ ihp-final-5.
 | `make early`, `make check`, `make balance` | `signoff --early`, the floorplan check and the stage balance on the placed databases |
 | `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
 | `make signoff` | both kits to GDS, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the routed databases |
-| `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner), netlist, SPEF at both corners and the SDC of both modes |
+| `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner; on ASAP7 with an early twin each), netlist, SPEF at both corners and the SDC of both modes |
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
+| `make release` | `signoff run --release` on both levels, after `make signoff` and `make views` in a clean clone |
 | `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
 
 ## Layout of the repository
@@ -133,7 +125,8 @@ ihp-final-5.
 | `scripts/` | project checks: floorplan and scan, scan shift, stage balance, SLVT share, reset simulation, layout pictures, CI summary |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | plan, interface, design review and test plan |
+| `doc/` | plan, interface, design review, test plan, integration notes and release notes |
+| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`) |
 | `runs/` | run table, run records and layout pictures |
 
 Each kit is one flat level with no partition, so no flat timing across a
