@@ -184,6 +184,14 @@ Each check below was run once on a bad input and failed.
        edge``, ``supply pin VDD has no shape`` and ``the die outline (4
        corners) is not an L notched at the north-east``
 
+The die-edge code of ``pin_table.py`` and ``check_floorplan.py`` later moved
+into one module, ``scripts/die_outline.py``. Both scripts then gave the same
+tables and check lines as before on the IHP routed database (ihp-final-5),
+and on a copy of the asap7-final-4 database with the die made a plain box
+both failed again: ``pin_table: the die outline (4 corners) is not an L
+notched at the north-east`` (exit 1), and ``FAIL die`` and ``FAIL pins`` (19
+notch pins on no edge) from the floorplan check.
+
 ``scripts/scan_shift.py`` (SDF), ``scripts/check_abstract.py`` and
 ``scripts/check_liberty.py`` give their bad-input runs in the records *Scan
 shift with SDF delays* and *Hand-off views*.
