@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of Indigobird-VD is the frozen RTL (``rtl/`` at commit a68bfc1)
 hardened on both kits, with the hand-off views built from the signed-off
-routed databases. Its commit is @REL@. The release was made in a fresh clone
+routed databases. Its commit is ab451ac. The release was made in a fresh clone
 of that commit, with the locked limits beside it and nothing in ``build/``:
 
 1. ``make -j2 signoff SIGNOFF_RECORD=``: both kits from synthesis to GDS,
@@ -14,12 +14,72 @@ of that commit, with the locked limits beside it and nothing in ``build/``:
 3. ``make release``: ``signoff run signoff/vd_asap7.toml --release`` and the
    same for vd_ihp, each into its own output folder.
 
-@STEPS@
+``make signoff`` took 1 hour 42 minutes, and all fourteen of its steps
+passed: both flows (ASAP7 79 minutes, IHP 66, each ECO round finding nothing
+to repair), the views, SIGNOFF PASS on each level with the committed views
+rebuilt (5 of 5 files on ASAP7, 3 of 3 on IHP) and the figures within 2% of
+``runs/signoff.csv`` (21 of 21 each), then the floorplan and scan check, the
+stage balance, the scan shift with SDF at both corners, the SLVT share and
+the reset simulation (record *Project checks on the routed databases*,
+*Release 1.0*). The filled, routed and final databases of both kits were
+bit-identical to those of runs asap7-final-4 and ihp-final-5, the layouts
+that the README's targets cite. ``make views`` then took 6 minutes for both
+kits.
+
+The documents that record the release (this file, the README and the run
+records) were committed after ab451ac and change no file that the build
+reads.
 
 Verdicts
 --------
 
-@VERDICTS@
+``make release`` ran both ``--release`` runs side by side in the clone
+(``-j 8`` and ``-j 6``, 14 minutes for both; runs asap7-release-1.0 and
+ihp-release-1.0 in the run table). Their last lines::
+
+   SIGNOFF PASS vd_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS vd_ihp: 30 passed; not applicable: frozen, macros, levels, faults
+
+Both runs included the record check (21 of 21 figures within 2% of
+``runs/signoff.csv``) and the rebuilt views. At a release of over 10,000
+cells the sign-off leaves out the IHP deck's extra rules (``note: the kit's
+extra rules were not run``); the whole run of ``make signoff`` in the same
+clone ran them and passed. Figures of the release runs, the same as those of
+asap7-final-4 and ihp-final-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - vd_asap7
+     - vd_ihp
+   * - setup, slow corner (worst of both modes)
+     - +23.3 ps (ACS loop)
+     - +0.0196 ns (ACS loop)
+   * - hold, fast corner
+     - +12.0 ps
+     - +0.0715 ns
+   * - static IR drop at the parent's feed points (worst rail, limit)
+     - 1.63% on VSS (2%); VDD 0.87%
+     - 0.84% on VSS (3%); VDD 0.78%
+   * - power, workload at the typical corner
+     - 14.63 mW
+     - 65.62 mW
+   * - cells at synthesis; cell area as the sign-off counts it
+     - 26,802, 3,791 um2
+     - 32,460, 502,718 um2
+   * - die area
+     - 8,823 um2
+     - 1,142,985 um2
+   * - DRC, LVS
+     - clean (deck on 36 of 98 windows; no LVS deck, metal traced)
+     - clean (density not checked)
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+
+Before the clone's runs, the same two ``--release`` runs on the working build
+folder (same databases, at ``-j 3``) also gave SIGNOFF PASS on both levels.
 
 Views handed over
 -----------------
@@ -30,7 +90,58 @@ the make target that wrote it, and the sign-off's ``rebuilt`` check compares
 them with the ones built. The GDS, netlist and SPEF are built, never
 committed. Sizes in bytes, from the release clone:
 
-@VIEWS@
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - vd_asap7
+     - vd_ihp
+     - Committed
+   * - layout
+     - ``indigobird_vd.gds``
+     - 36,011,774
+     - 33,802,624
+     - no
+   * - abstract
+     - ``indigobird_vd.lef``
+     - 17,588
+     - 18,201
+     - ``views/KIT/``
+   * - slow model
+     - ``indigobird_vd_slow.lib``
+     - 92,088
+     - 87,628
+     - ``views/KIT/``
+   * - fast model
+     - ``indigobird_vd_fast.lib``
+     - 91,848
+     - 87,629
+     - ``views/KIT/``
+   * - early twins of the models
+     - ``indigobird_vd_slow_min.lib``, ``indigobird_vd_fast_min.lib``
+     - 92,092 and 91,847
+     - none (one model serves both)
+     - ``views/asap7/``
+   * - routed netlist
+     - ``indigobird_vd.v``
+     - 4,392,155
+     - 6,258,248
+     - no
+   * - parasitics
+     - ``indigobird_vd_slow.spef``, ``indigobird_vd_fast.spef``
+     - 40,931,536 each (one set of rules)
+     - 29,471,364 and 29,487,480
+     - no
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - 3,705 and 3,732
+     - 3,983 and 3,400
+     - ``constraints/KIT/``
+
+The LEF and every model that the clone built equal the committed ones byte
+for byte. The GDS is the flow's stream-out and differs from another
+stream-out of the same database only in its date.
 
 How a parent uses them (integration notes, *Views*):
 

@@ -302,6 +302,26 @@ figure.
      - 0 router markers, DRC clean
      - 3,791 um2 routed
      - asap7_feed
+   * - asap7-release-1.0
+     - a68bfc1 (32)
+     - clean clone of ab451ac: make signoff, make views, signoff run --release: SIGNOFF PASS; databases bit-identical to asap7-final-4
+     - +23.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,791 um2 routed
+     - project_checks, release notes
+   * - ihp-release-1.0
+     - a68bfc1 (32)
+     - clean clone of ab451ac: make signoff, make views, signoff run --release: SIGNOFF PASS; databases bit-identical to ihp-final-5
+     - +0.020 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 502,511 um2 routed
+     - project_checks, release notes
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record

@@ -231,3 +231,44 @@ The filled, routed and final databases of both kits (``5_3_fillcell.odb``,
 asap7-final-3 and ihp-final-5, and the rebuilt LEF and Liberty models equal
 the committed ones. The GDS files differ in their bytes only, as each
 stream-out writes its own date.
+
+Release 1.0: ``make signoff`` in a clean clone
+------------------------------------------------
+
+``make -j2 signoff SIGNOFF_RECORD=`` ran in a fresh clone of commit ab451ac
+(the release commit) with an empty build folder and the locked limits beside
+it, sharing the machine for part of its time with a CI rehearsal and with
+``--release`` runs on the working build folder. It took 1 hour 42 minutes
+(ASAP7 to GDS 79 minutes, IHP 66, both flows sharing the machine), and all
+fourteen steps passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - vd_asap7
+     - vd_ihp
+   * - final (ECO round included)
+     - pass, 4,711 s, ECO round: nothing to repair at 10 / 5 ps
+     - pass, 3,987 s, ECO round: nothing to repair at 0.25 / 0.03 ns
+   * - views
+     - pass, 174 s (early twins included)
+     - pass, 73 s
+   * - signoff (record compared with ``runs/signoff.csv``)
+     - SIGNOFF PASS, 29 checks, rebuilt 5 of 5, record 21 of 21, 675 s
+     - SIGNOFF PASS, 30 checks, rebuilt 3 of 3, record 21 of 21, 1,867 s
+   * - floorplan and scan check (18 items each)
+     - pass, 60.2% of the L core routed
+     - pass, 66.3% of the L core routed
+   * - stage balance, scan shift with SDF
+     - pass (83.9 ps spread; 8 chains at slow and fast, 0 mismatches)
+     - pass (0.473 ns spread; 8 chains at slow and fast, 0 mismatches)
+   * - SLVT share, reset simulation
+     - pass (0.2%)
+     - pass (reset simulation)
+
+The filled, routed and final databases of both kits were bit-identical (sha1)
+to those of asap7-final-4 and ihp-final-5, and the LEF and the Liberty models
+that the clone built equal the committed ones byte for byte (five files on
+ASAP7, three on IHP). ``make views`` and ``make release`` followed in the same
+clone (release notes).

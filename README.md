@@ -10,18 +10,20 @@ One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
 
 ![vd_asap7 routed, M2 to M7, run asap7-final-4](runs/pictures/vd_asap7_routed.png)
 
-Release 1.0 is commit @REL@: the frozen RTL (a68bfc1) hardened on both kits,
-signed off, and its hand-off views built and read back. In a fresh clone of
-that commit, `make signoff` rebuilt both layouts from the RTL, gave SIGNOFF
-PASS on both levels with the record check, and passed all fourteen of its
-steps; `make views` built the views, and `make release` (`signoff run
---release` on each level) gave @VERDICTS@. The routed databases were
-bit-identical to runs asap7-final-4 and ihp-final-5, which the targets below
-cite. `signoff/pending` is empty. The release notes (`doc/release.rst`) list
-the views handed over, the constraints, the run records and the known
-limitations, and the integration notes (`doc/integration.rst`) give the
-pins, clocks, resets, ring chain, scan, keep-out, power feed and views. The
-IHP layout is in `runs/pictures/vd_ihp_routed.png`.
+Release 1.0 is built from commit ab451ac: the frozen RTL (a68bfc1) hardened on
+both kits, signed off, and its hand-off views built and read back. In a fresh
+clone of that commit, `make signoff` rebuilt both layouts from the RTL, gave
+SIGNOFF PASS on both levels with the record check, and passed all fourteen of
+its steps; `make views` built the views, and `make release` (`signoff run
+--release` on each level) gave **SIGNOFF PASS** on vd_asap7 (29 checks) and on
+vd_ihp (30 checks), in both modes at every corner, with the committed views
+rebuilt and the record check. The routed databases were bit-identical to runs
+asap7-final-4 and ihp-final-5, which the targets below cite. `signoff/pending`
+is empty. The release notes (`doc/release.rst`) list the views handed over,
+the constraints, the run records and the known limitations, and the
+integration notes (`doc/integration.rst`) give the pins, clocks, resets, ring
+chain, scan, keep-out, power feed and views. The IHP layout is in
+`runs/pictures/vd_ihp_routed.png`.
 
 ## RTL freeze
 
@@ -30,6 +32,11 @@ From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 ## Targets and results
+
+The sign-off figures below are those of the release runs asap7-release-1.0
+and ihp-release-1.0 (`make release` in the clean clone of ab451ac), which
+read databases bit-identical to asap7-final-4 and ihp-final-5 and gave the
+same figures as those runs' whole sign-off (`runs/signoff.csv`).
 
 | Target | Requirement | vd_asap7 | vd_ihp | Run |
 |---|---|---|---|---|
