@@ -58,7 +58,7 @@ Ports
      - 8 each
      - out
      - ``clk``
-     - sample minus rebuilt level, signed, three fraction bits, saturated
+     - sample minus rebuilt level, signed, three fraction bits, clamped to -127 to 127
    * - ``ring_clk``
      - 1
      - in
@@ -128,7 +128,16 @@ State metrics are 12-bit values in quarter units that wrap modulo 4096. Metric
 ``a`` is less than metric ``b`` when ``(a - b) mod 4096 >= 2048``, that is when
 the 12-bit difference is negative (the modulo comparison of "VLSI Design of
 EPR-4 Viterbi Decoder for Magnetic Disk Read Channel", section III.2). The
-errors at the outputs are ``clamp(y - L, -128, 127)`` in eighths.
+errors at the outputs are ``clamp(y - L, -127, 127)`` in eighths, so the code
+``1000_0000`` never appears. With ``y`` from -32 to 31 and ``L`` from -128 to
+128 the difference lies within -160 to 159, and every difference of -128 or
+less gives -127 (``1000_0001``). The clamp is symmetric because the gain and
+equalizer loops integrate the error, and a clamp at -128 would bias every
+saturated error by one eighth toward the negative side.
+
+Release 1.0 clamps at ``clamp(y - L, -128, 127)``. Release 1.1 differs from it
+only in the outputs for a difference of -128 or less, which were ``1000_0000``
+and are now ``1000_0001``.
 
 Trellis
 -------

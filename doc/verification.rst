@@ -911,6 +911,202 @@ below and the bad inputs that were run.
      - ``SCAN SHIFT PASS``, 0 mismatches on every chain
      - 96 s
 
+Error clamp of ECO 1
+--------------------
+
+Release 1.1 clamps the six errors (``shallow_error0`` and ``shallow_error1``,
+``mid_error*``, ``deep_error*``) to -127 to 127 instead of -128 to 127, so the
+code ``1000_0000`` becomes ``1000_0001``. A tap reaches that code in two ways,
+through the negative saturation (a difference ``y - L`` below -128) and, with
+no saturation at all, when the 9-bit difference is exactly -128. The ECO bench
+runs the patched copy that ``make eco1-source`` builds against the cases in
+``tests/cases/eco1``, which ``make eco1-cases`` generates with the patched
+model. The runs, the bench and the check of every line are those of release
+1.0.
+
+Why the release cases are not enough
+  A difference of -128 or less needs a level of at least +12.0 (96 eighths)
+  against a sample of 0 or less, so it takes a target whose taps add up to
+  -12.0 or less and a window of mostly zero bits. In the release cases it
+  happens only in ``extremes`` and only at the shallow tap, in four outputs on
+  each kit (differences -147, -148 and -132 in ``error0``, and -153 and -130 in
+  one pair). The shallow tap decides with three pairs of look-ahead and
+  rebuilds the level from bits that the deeper taps later revise. No tap ever
+  sees a difference of exactly -128. In a full stream the mid and deep taps rebuild from the survivor path,
+  which won because its levels fit the samples, so a difference of -128 or
+  less needs a saturated sample that every competing path pays for as well.
+  That is rare. In a trial of 3000 random pairs at taps (-4.0, -0.125, -4.0,
+  -4.0), the deep tap met it three times. A clamp that missed the exact case,
+  or any fault in the mid or deep clamps, would therefore pass the release
+  cases.
+
+How the probes reach every tap
+  The ECO adds no run. ``extremes`` now loads the target (-4.0, -4.0, -4.0,
+  -4.0) a second time after its last one. Level 0 of that target (all four
+  bits 0) is +16.0, that is 128 eighths, so a sample of 0 gives exactly -128
+  against it, -0.125 gives -129 and -4.0 gives -160, the lowest difference
+  that the interface allows. Every pair is followed by ``SURVIVOR_STEPS`` idle
+  clocks. As "Gaps in in_valid" of "Indigobird-VD interface" describes, a tap
+  of depth d decides such a pair from the pairs accepted in the d - 1 clocks
+  after it, which here are none. Each tap outputs the own pair of the best
+  state right after the pair, so all three taps give the same bits and errors
+  for it.
+
+  A pair at (-4.0, -4.0) saturates against every level of +8.0 and above. It
+  leaves state 1 tied for the lowest metric with the states above it, and
+  ties go to the lower state, so the finder picks state 1, whose own pair is
+  (0, 0). The taps take their context from their own earlier decisions, which
+  are all 0, and not from the survivor of state 1, so they rebuild with level
+  0 even though the trellis used other levels. Six such lead-in pairs settle
+  this from whatever metrics the earlier traffic left. The generator checks
+  that every tap rebuilds every pair after the lead-in at level 0 and that
+  each of the six outputs meets -128 and a difference below it, and it stops
+  with an error otherwise (with one lead-in pair it stops at
+  ``asap7 extremes: shallow rebuilds the pair at line 2348 with differences
+  -33, -33``, and with gaps of 8 clocks at ``mid rebuilds the pair at line
+  2369 with differences 159, 159``). A pair at (3.875, 3.875) goes before each
+  probe. It is rebuilt at level 0 as well, for an error of -97, so every error
+  register changes at each probe.
+
+.. list-table:: Probe pairs of ``extremes`` (samples and differences in eighths, codes in hex)
+   :header-rows: 1
+
+   * - Pair (y0, y1)
+     - Line, ASAP7 and IHP
+     - Differences (error0, error1)
+     - Release 1.0 code
+     - Release 1.1 code
+     - Output edges shallow, mid, deep (ASAP7)
+     - Output edges shallow, mid, deep (IHP)
+   * - (0, -32)
+     - 2546, 2291
+     - -128, -160
+     - 80, 80
+     - 81, 81
+     - 2559, 2565, 2587
+     - 2304, 2310, 2332
+   * - (-32, 0)
+     - 2612, 2357
+     - -160, -128
+     - 80, 80
+     - 81, 81
+     - 2625, 2631, 2653
+     - 2370, 2376, 2398
+   * - (-1, -1)
+     - 2678, 2423
+     - -129, -129
+     - 80, 80
+     - 81, 81
+     - 2691, 2697, 2719
+     - 2436, 2442, 2464
+
+Every one of the six outputs therefore gets a difference of exactly -128, from
+the first probe for ``error0`` and the second for ``error1``, and differences
+of -129 and -160. The lead-in pairs add more at -160 (the last four on ASAP7,
+the last two on IHP). No output is out of reach within the specification.
+The other case files are generated again by the patched model and are the
+same byte for byte as the release ones, so only ``extremes`` is kept in
+``tests/cases/eco1`` and the ECO levels play the other runs from the release
+folders. In ``extremes`` the lines before the
+sixth target are unchanged except for the four shallow outputs above, whose
+five errors now read ``81``, and its ring files change with the sixth load. The case has
+2771 core clocks on ASAP7 (was 2295) and 2516 on IHP (was 2064).
+
+Release 1.0 fails the new cases
+  The release RTL was run with the ECO 1 cases through a scratch configuration
+  (the release design description with its bench pointed at
+  ``tests/cases/eco1``, runs ``release_bench_asap7`` and ``release_bench_ihp``). Only ``extremes`` fails:
+
+  .. code-block:: text
+
+     fail run/test=extremes,cases=asap7: BENCH FAIL: 1605 mismatches, 0 own check failures, 0 setup errors
+     MISMATCH at 817.750 ns, core cycle 817: shallow_error0 expected 81 got 80
+     fail run/test=extremes,cases=ihp: BENCH FAIL: 1209 mismatches, 0 own check failures, 0 setup errors
+     MISMATCH at 4498.224 ns, core cycle 755: shallow_error0 expected 81 got 80
+
+  The bench prints the first 20 mismatches, which fall on the old shallow
+  outputs and the lead-in pairs. To see the probes themselves we ran copies
+  of ``extremes`` that keep the check bit only on the three output edges of
+  one probe (run folders ``release_probes_asap7`` and ``release_probes_ihp``).
+  Each fails with 12 mismatches, and each tap fails at its own output edge
+  and then holds the wrong code. The first probe on ASAP7 gives:
+
+  .. code-block:: text
+
+     MISMATCH at 2559.750 ns, core cycle 2559: shallow_error1 expected 81 got 80
+     MISMATCH at 2559.750 ns, core cycle 2559: shallow_error0 expected 81 got 80
+     MISMATCH at 2565.750 ns, core cycle 2565: mid_error1 expected 81 got 80
+     MISMATCH at 2565.750 ns, core cycle 2565: mid_error0 expected 81 got 80
+     MISMATCH at 2587.750 ns, core cycle 2587: deep_error1 expected 81 got 80
+     MISMATCH at 2587.750 ns, core cycle 2587: deep_error0 expected 81 got 80
+
+  The other two probes and IHP give the same lines at the edges of the table
+  (IHP probe 1 at cycles 2304, 2310 and 2332). The same copies pass on the
+  patched RTL (``eco1_probes_asap7``, ``eco1_probes_ihp``). The other way
+  round, the patched RTL with the release cases fails ``extremes`` with 5
+  mismatches, ``shallow_error0 expected 80 got 81`` at cycle 817 first, which
+  are the saturated shallow outputs above.
+
+Patched RTL
+  With ``signoff run signoff/vd_asap7_eco1.toml --only lock,design,bench`` and
+  the same for IHP (run folders ``bench_asap7`` and ``bench_ihp``), all twelve
+  runs print ``BENCH PASS`` on both kits, in 39 s and 24 s for the bench check.
+
+.. list-table:: Mutants on the patched copy (caught of all, caught of control)
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0
+     - ECO 1
+     - Survivors
+     - Time at ``-j 4``
+   * - ASAP7, seed 1
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20, 1 proved equivalent
+     - none
+     - 99 s
+   * - IHP, seed 1
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20, 1 proved equivalent
+     - 105, ``acknowledge_sync`` stuck at 1 in the request
+     - 111 s
+   * - ASAP7, seed 2
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20, 1 proved equivalent, 1 set aside
+     - 12 and 104
+     - 152 s
+
+The survivors are those of release 1.0 and are argued under "Survivors that
+the bench cannot reach within the specification" above. The equivalent
+mutants are the shallow suppression counter bit (seed 1) and the operand bit
+of ``lower * lower`` (seed 2), and mutant 93 is set aside by rule, all as in
+release 1.0. Mutant 20 of the seed 2 draw lies in the new clamp itself (the
+zero test of the low bits of the deep tap's ``difference1`` inverted, in the
+logic of ``u_deep.floor1``) and is caught. The run folders are
+``mutants_asap7``, ``mutants_ihp`` and ``mutants_asap7_seed2``.
+
+Coverage of the patched copy is 245 of 245 lines and 79 of 79 branches on
+both kits (54 s on ASAP7, 30 s on IHP at ``-j 2``, run folders
+``coverage_asap7`` and ``coverage_ihp``), the same counts as release 1.0 on
+ASAP7, so the ECO adds no line or branch that the count sees.
+
+``model/test_model.py`` of the patched copy checks the clamp as well. Its
+extremes test now expects -127 and never -128, and a new test plays gapped
+pairs at the same target with ``STEPS`` = 24, rebuilds every level from the
+output bits, and requires -128 and a difference below it on all six outputs,
+each with an error of -127. A model copy that clamps at -128 fails both
+tests, and so does the release model (``FAIL
+test_differences_of_minus128_and_below_give_minus127: shallow: pair 4``).
+The release test file is unchanged and still passes on the release model.
+
+What is not covered
+  The probes reach -128 through the gaps, where all three taps decide alike.
+  No run shows the mid or deep tap rebuilding -128 or less in a stream
+  without gaps, because that depends on rare ties. Every output gets exactly
+  one pair of exactly -128, and on release 1.0 it differs from the correct
+  output only in the code (``80`` against ``81``). The gate-level runs were
+  not repeated for this section.
+
 What the bench does not cover
 -----------------------------
 
