@@ -15,6 +15,7 @@ comma := ,
 
 include flow/asap7/flow.mk
 include flow/ihp/flow.mk
+include eco/eco1/eco1.mk
 
 ASAP7_PLACED = $(ASAP7_RESULTS)/3_place.odb
 IHP_PLACED = $(IHP_RESULTS)/3_place.odb
@@ -32,7 +33,7 @@ test:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	-@$(MAKE) --no-print-directory -j 4 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp
 	@python3 scripts/ci_summary.py $(CI_LOG) model bench-asap7 bench-ihp place-asap7 place-ihp \
-		early-asap7 early-ihp check-asap7 check-ihp reset-xsim
+		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1
 
 # One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
 define ci_step
@@ -42,13 +43,23 @@ define ci_step
 	echo "ci: $(1) $$result"; tail -n 4 $(CI_LOG)/$(1).log
 endef
 
+# The ECO levels' bench, on the patched copy of the RTL; $$@ names the kit.
+CI_ECO1_CHECKS := lock,design,bench
+CI_ECO1_BENCH = $(MAKE) --no-print-directory eco1-source && \
+	signoff run signoff/vd_$(subst ci-function-,,$@)_eco1.toml --only $(CI_ECO1_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_$(subst ci-function-,,$@)_eco1 && \
+	python3 scripts/require_checks.py build/signoff/ci_$(subst ci-function-,,$@)_eco1/report.json $(subst $(comma), ,$(CI_ECO1_CHECKS))
+
 ci-function-asap7:
 	$(call ci_step,model,python3 model/test_model.py)
 	$(call ci_step,bench-asap7,signoff run signoff/vd_asap7.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_asap7 && python3 scripts/require_checks.py build/signoff/ci_asap7/report.json $(subst $(comma), ,$(CI_CHECKS)))
 	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
+	$(call ci_step,model-eco1,python3 $(ECO1_SOURCE)/model/test_model.py)
+	$(call ci_step,bench-asap7-eco1,$(CI_ECO1_BENCH))
 
 ci-function-ihp:
 	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp && python3 scripts/require_checks.py build/signoff/ci_ihp/report.json $(subst $(comma), ,$(CI_CHECKS)))
+	$(call ci_step,bench-ihp-eco1,$(CI_ECO1_BENCH))
 
 ci-flow-asap7:
 	$(call ci_step,place-asap7,$(MAKE) --no-print-directory -j1 asap7-place)
@@ -115,17 +126,26 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_LOG := build/signoff-project
 ASAP7_FINAL = $(ASAP7_RESULTS)/6_final.odb
 IHP_FINAL = $(IHP_RESULTS)/6_final.odb
+ASAP7_ECO1_FINAL = $(ASAP7_ECO1_RESULTS)/6_final.odb
+IHP_ECO1_FINAL = $(IHP_ECO1_RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-asap7 signoff-ihp
+.PHONY: signoff signoff-asap7 signoff-ihp signoff-asap7-eco1 signoff-ihp-eco1 signoff-final-asap7 signoff-final-ihp
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp
+	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp signoff-asap7-eco1 signoff-ihp-eco1
 	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp views-asap7 views-ihp signoff-asap7 signoff-ihp \
-		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim
+		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim \
+		eco1-asap7 eco1-ihp views-asap7-eco1 views-ihp-eco1 signoff-asap7-eco1 signoff-ihp-eco1 \
+		floorplan-asap7-eco1 floorplan-ihp-eco1 balance-asap7-eco1 balance-ihp-eco1 scan-asap7-eco1 scan-ihp-eco1 \
+		vt-asap7-eco1 reset-xsim-eco1
 
-signoff-asap7:
+# Release 1.0 of each kit is built once, and its sign-off and its ECO then run
+# side by side.
+signoff-final-asap7:
 	$(call ci_step,final-asap7,$(MAKE) --no-print-directory -j1 asap7-final)
+
+signoff-asap7: signoff-final-asap7
 	$(call ci_step,views-asap7,$(MAKE) --no-print-directory -j1 views-asap7)
 	$(call ci_step,signoff-asap7,signoff run signoff/vd_asap7.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/vd_asap7)
 	$(call ci_step,floorplan-asap7,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_FINAL))
@@ -134,22 +154,46 @@ signoff-asap7:
 	$(call ci_step,vt-asap7,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_FINAL))
 	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
 
-signoff-ihp:
+signoff-asap7-eco1: signoff-final-asap7
+	$(call ci_step,eco1-asap7,$(MAKE) --no-print-directory -j1 asap7-eco1)
+	$(call ci_step,views-asap7-eco1,$(MAKE) --no-print-directory -j1 views-asap7-eco1)
+	$(call ci_step,signoff-asap7-eco1,signoff run signoff/vd_asap7_eco1.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/vd_asap7_eco1)
+	$(call ci_step,floorplan-asap7-eco1,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_ECO1_FINAL))
+	$(call ci_step,balance-asap7-eco1,openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_ECO1_FINAL) --spef $(ASAP7_ECO1_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-asap7-eco1,python3 scripts/scan_shift.py --kit asap7 --odb $(ASAP7_ECO1_FINAL) --build build/ver3/scan_asap7_eco1)
+	$(call ci_step,vt-asap7-eco1,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_ECO1_FINAL))
+	$(call ci_step,reset-xsim-eco1,python3 scripts/reset_xsim.py --override $(ECO1_SOURCE)/rtl/vd_tap.sv --build build/reset_xsim_eco1)
+
+signoff-final-ihp:
 	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)
+
+signoff-ihp: signoff-final-ihp
 	$(call ci_step,views-ihp,$(MAKE) --no-print-directory -j1 views-ihp)
 	$(call ci_step,signoff-ihp,signoff run signoff/vd_ihp.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/vd_ihp)
 	$(call ci_step,floorplan-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_FINAL))
 	$(call ci_step,balance-ihp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_FINAL) --spef $(IHP_RESULTS)/6_final.spef --clock-tree)
 	$(call ci_step,scan-ihp,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_FINAL))
 
+signoff-ihp-eco1: signoff-final-ihp
+	$(call ci_step,eco1-ihp,$(MAKE) --no-print-directory -j1 ihp-eco1)
+	$(call ci_step,views-ihp-eco1,$(MAKE) --no-print-directory -j1 views-ihp-eco1)
+	$(call ci_step,signoff-ihp-eco1,signoff run signoff/vd_ihp_eco1.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/vd_ihp_eco1)
+	$(call ci_step,floorplan-ihp-eco1,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_ECO1_FINAL))
+	$(call ci_step,balance-ihp-eco1,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_ECO1_FINAL) --spef $(IHP_ECO1_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-ihp-eco1,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_ECO1_FINAL) --build build/ver3/scan_ihp_eco1)
+
 # Release: the release bars of each level, after make signoff and make views
 # on a clean clone. Each run has its own output folder.
-.PHONY: release release-asap7 release-ihp
-release: release-asap7 release-ihp
+.PHONY: release release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1
+release: release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1
 release-asap7:
 	signoff run signoff/vd_asap7.toml --release -j 8 --out build/signoff/release_asap7
 release-ihp:
 	signoff run signoff/vd_ihp.toml --release -j 6 --out build/signoff/release_ihp
+release-asap7-eco1:
+	signoff run signoff/vd_asap7_eco1.toml --release -j 8 --out build/signoff/release_asap7_eco1
+release-ihp-eco1:
+	signoff run signoff/vd_ihp_eco1.toml --release -j 6 --out build/signoff/release_ihp_eco1
 
 # Hand-off views
 include flow/common/views.mk

@@ -127,6 +127,113 @@ Smaller points now stated in the plan and the interface: the exact clock on
 which each reset ends, both resets applied after a scan test, the sample line
 length of ``SURVIVOR_STEPS`` + 8 stages, and the ASAP7 strap pitch.
 
+Review of ECO 1
+---------------
+
+The plan for ECO 1 (the symmetric error clamp and the IHP ACS-loop repair on
+the release 1.0 databases) was reviewed in the same way, twice, by reviewers
+who had no part in it. Rows E1 to E5 come from the first reading and F1 to F6
+from the second, which worked cases through the released netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two or three gate levels chained after the saturation mux add 0.4 to
+       0.9 ns to the IHP error stage, which reached 3.98 to 4.23 ns in early
+       runs against a bound of 4.116 ns (ihp-final-5 spreads 3.223 to
+       3.696 ns), while its 2 ns of setup slack leaves repair idle.
+     - high
+     - The forced bit is formed beside the saturation, from the difference
+       nets and the propagate terms of the level and sample bits, and only
+       one gate follows the old bit-0 logic.
+     - stage balance on the routed ECO databases of both kits
+   * - E2
+     - Rebuffering the net of the IHP ACS-loop XNOR repeats the stop of the
+       release ECO round (RSZ-0075, then RSZ-0074).
+     - high
+     - The ECO script clones the XNOR on its own inputs and moves the two
+       far loads to the clone before routing, and repair is not run on the
+       loop.
+     - ACS-loop slack at sign-off on vd_ihp_eco1, before and after
+   * - E3
+     - Rerouting only the touched nets crashed the release ECO stage, and a
+       full reroute re-rolls every margin (ASAP7 hold +12.0 ps, IHP ACS
+       +0.020 ns).
+     - medium
+     - Incremental routing: only the touched nets lose their wires, and the
+       nets that the router changes on its own are counted. Every endpoint
+       is timed in both modes at both corners with sign-off's extraction.
+     - whole sign-off runs of both ECO levels, nets_rerouted recorded
+   * - E4
+     - The bench holds twelve runs, and the release cases give -128 only at
+       the shallow tap and only through saturation, so a patch that changes
+       only the saturation constant passes.
+     - medium
+     - The stimulus joins ``extremes``: on each of the six outputs a pair at
+       exactly -128 and pairs below it.
+     - ECO bench of both kits, and the same cases failing on release 1.0
+   * - E5
+     - Repair that resizes or removes start cells fails the frozen check.
+     - medium
+     - No repair of existing cells. New cells go into free sites, and
+       legalization runs with every start cell locked and checks that none
+       moved.
+     - frozen check of both ECO levels, cells_moved and cells_removed at 0
+   * - F1
+     - The forced bit must be low under the core reset. The output registers
+       have the reset folded into their D logic, and the d[8] net is not
+       gated by it, so a difference of -128 on a reset edge would give
+       ``0000_0001``. On ASAP7 no net equals d[7], and the mid and deep cones
+       keep no d[6].
+     - high
+     - The zero test of d[6:0] includes the reset, and it is built from the
+       kept difference nets and, where a bit is missing, from the XOR of the
+       sample and level bits (the propagate term). The negative overflow is
+       taken gated by the reset.
+     - equivalence of both ECO levels with the resynthesized patched RTL,
+       which compares the next state of every register, and the four-state
+       reset simulation of the patched RTL
+   * - F2
+     - A frozen exception for filler matches nothing, because the check
+       leaves physical cells out, and an exception that matches nothing
+       fails.
+     - medium
+     - No exception.
+     - frozen check of both ECO levels
+   * - F3
+     - The ECO levels were neither in CI nor in ``make signoff``.
+     - medium
+     - CI runs the patched model test and ``lock,design,bench`` of both ECO
+       levels. ``make signoff`` builds and signs off all four levels.
+     - CI rehearsal and the release 1.1 run
+   * - F4
+     - A clone of the ACS XNOR loads its critical input net with its input
+       pin and wire.
+     - low
+     - The clone is placed beside the loads it takes, and the split is kept
+       only where the estimated gain, net of the cost on the input drivers,
+       exceeds 150 ps. Only the one XNOR qualifies.
+     - ACS-loop slack at sign-off on vd_ihp_eco1
+   * - F5
+     - Every tap can reach -128 and below in gapped traffic, so no tap may
+       be left out as unreachable.
+     - low
+     - The probes reach all six outputs.
+     - ECO bench ``extremes``
+   * - F6
+     - Nothing compared the ECO abstract with release 1.0's.
+     - low
+     - The ECO levels' rebuilt check compares the LEF built from the ECO
+       database with the committed release 1.0 LEF.
+     - rebuilt check of both ECO levels
+
 Status of the covering runs
 ---------------------------
 

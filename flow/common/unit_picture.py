@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--metrics")
     parser.add_argument("--unit", default="ps", choices=["ps", "ns"], help="time unit of the metrics")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--highlight", help="name prefix of cells to mark, such as an ECO's new cells")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -68,6 +69,7 @@ def main():
     outline = None
     spread = {unit: ([], []) for unit, _ in UNITS}
     guides = []
+    marked = []
     for line in open(args.dump):
         fields = line.split()
         if fields[0] == "die":
@@ -80,6 +82,8 @@ def main():
             top.shapes(layer("pins", 2)).insert(box(fields[2:6]).enlarged(0.3 * scale, 0.3 * scale))
         elif fields[0] == "cell":
             name = fields[1]
+            if args.highlight and name.startswith(args.highlight):
+                marked.append(box(fields[2:6]))
             unit = next((unit for unit, _ in UNITS if name.startswith(unit + ".")), None)
             shape = box(fields[2:6])
             top.shapes(layer(unit or "other", 10 + (UNITS.index((unit, dict(UNITS)[unit])) if unit else 99)))\
@@ -95,6 +99,14 @@ def main():
         if xs:
             top.shapes(labels).insert(db.DText(unit[2:], percentile(xs, 0.5), percentile(ys, 0.5)))
 
+    # Marked cells are a few um across at most, so each gets a ring.
+    for shape in marked:
+        centre = shape.center()
+        top.shapes(layer("marked", 6)).insert(db.DPath(
+            [db.DPoint(centre.x + 2.5 * scale * dx, centre.y + 2.5 * scale * dy)
+             for dx, dy in ((-1, -1), (1, -1), (1, 1), (-1, 1), (-1, -1))], 0.5 * scale))
+        top.shapes(layer("marked", 6)).insert(shape.enlarged(0.4 * scale, 0.4 * scale))
+
     guide_layer = layer("guides", 5)
     for name, guide in guides:
         top.shapes(guide_layer).insert(db.DPath([guide.p1, db.DPoint(guide.right, guide.bottom), guide.p2,
@@ -109,6 +121,8 @@ def main():
         top.shapes(layer(unit, 10 + index)).insert(db.DBox(legend_x, y, legend_x + 3 * scale, y + 3 * scale))
         top.shapes(labels).insert(db.DText(unit, legend_x + 4 * scale, y))
     caption = args.title
+    if args.highlight:
+        caption += f"   {len(marked)} cells {args.highlight}* ringed"
     if args.metrics:
         caption = (caption + "   " if caption else "") + slack_line(args.metrics, args.unit)
     top.shapes(labels).insert(db.DText(caption, bounds.left, bounds.top + 3 * scale))
@@ -123,7 +137,7 @@ def main():
     view.active_cellview().layout().assign(layout)
     view.active_cellview().cell_name = "units"
     colours = dict(UNITS, other=OTHER, die="#c8c8c8", pins="#ffff00",
-                   labels="#ffffff", guides="#00ffff")
+                   labels="#ffffff", guides="#00ffff", marked="#ff2020")
     for name, layer_index in layers.items():
         info = layout.get_info(layer_index)
         properties = lay.LayerPropertiesNode()
@@ -132,7 +146,7 @@ def main():
         properties.frame_color = int(colours[name][1:], 16)
         properties.dither_pattern = 0
         properties.width = 1
-        if name in ("die", "guides", "labels"):
+        if name in ("die", "guides", "labels", "marked"):
             properties.dither_pattern = 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
