@@ -386,6 +386,29 @@ Views
 routed database, and ``make views-update`` copies the LEF and the Liberty
 models into ``views/KIT``, where they are committed.
 
+Two releases are built side by side, and each view belongs to one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Levels
+     - Built into
+     - Committed
+   * - 1.0 (RTL a68bfc1, errors clamped at -128)
+     - ``vd_asap7``, ``vd_ihp``
+     - ``build/views/KIT``
+     - LEF and models in ``views/KIT``
+   * - 1.1 (ECO 1, errors clamped at -127)
+     - ``vd_asap7_eco1``, ``vd_ihp_eco1``
+     - ``build/views/eco1/KIT``
+     - models in ``views/eco1/KIT``; the LEF is release 1.0's
+
+Release 1.1 keeps the pins, the outline and every cell of release 1.0 and
+adds a few cells, so its LEF equals release 1.0's byte for byte, and the ECO
+levels' sign-off checks that. A parent that moves to release 1.1 changes its
+GDS, netlist, SPEF and Liberty models, and keeps its floorplan.
+
 .. list-table::
    :header-rows: 1
 

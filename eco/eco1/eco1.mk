@@ -177,5 +177,5 @@ eco1-pictures:
 	@mkdir -p $(ECO1_PICTURES)
 	$(call eco1_picture,vd_asap7_final,$(ASAP7_RELEASE)/6_final.odb,vd_asap7 release 1.0 final placement,)
 	$(call eco1_picture,vd_ihp_final,$(IHP_RELEASE)/6_final.odb,vd_ihp release 1.0 final placement,)
-	$(call eco1_picture,vd_asap7_eco1,$(ASAP7_ECO1_RESULTS)/6_final.odb,vd_asap7_eco1 release 1.1 final placement,--highlight eco1_)
-	$(call eco1_picture,vd_ihp_eco1,$(IHP_ECO1_RESULTS)/6_final.odb,vd_ihp_eco1 release 1.1 final placement,--highlight eco1_)
+	$(call eco1_picture,vd_asap7_eco1,$(ASAP7_ECO1_RESULTS)/6_final.odb,vd_asap7_eco1 release 1.1 final placement,--highlight eco1_ --highlight acs_clone_)
+	$(call eco1_picture,vd_ihp_eco1,$(IHP_ECO1_RESULTS)/6_final.odb,vd_ihp_eco1 release 1.1 final placement,--highlight eco1_ --highlight acs_clone_)

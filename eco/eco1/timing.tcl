@@ -71,6 +71,12 @@ foreach {label pattern} $::env(ECO_PATHS) {
   foreach corner {slow fast} {
     set side [expr {$corner eq "slow" ? "max" : "min"}]
     set path [find_timing_paths -to $pins -corner $corner -path_delay $side]
+    # A mode may leave a group untimed, as shift mode does with the gated
+    # output registers.
+    if {$path eq ""} {
+      puts $report [format "%s %s %s %s untimed" $mode $corner $label $side]
+      continue
+    }
     puts $report [format "%s %s %s %s slack %.4f" $mode $corner $label $side \
       [sta::time_sta_ui [$path slack]]]
   }

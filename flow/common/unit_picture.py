@@ -44,7 +44,8 @@ def main():
     parser.add_argument("--metrics")
     parser.add_argument("--unit", default="ps", choices=["ps", "ns"], help="time unit of the metrics")
     parser.add_argument("--width", type=int, default=1400)
-    parser.add_argument("--highlight", help="name prefix of cells to mark, such as an ECO's new cells")
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="name prefix of cells to mark, such as an ECO's new cells (repeatable)")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -82,7 +83,7 @@ def main():
             top.shapes(layer("pins", 2)).insert(box(fields[2:6]).enlarged(0.3 * scale, 0.3 * scale))
         elif fields[0] == "cell":
             name = fields[1]
-            if args.highlight and name.startswith(args.highlight):
+            if any(name.startswith(prefix) for prefix in args.highlight):
                 marked.append(box(fields[2:6]))
             unit = next((unit for unit, _ in UNITS if name.startswith(unit + ".")), None)
             shape = box(fields[2:6])
@@ -122,7 +123,7 @@ def main():
         top.shapes(labels).insert(db.DText(unit, legend_x + 4 * scale, y))
     caption = args.title
     if args.highlight:
-        caption += f"   {len(marked)} cells {args.highlight}* ringed"
+        caption += f"   {len(marked)} cells {', '.join(prefix + '*' for prefix in args.highlight)} ringed"
     if args.metrics:
         caption = (caption + "   " if caption else "") + slack_line(args.metrics, args.unit)
     top.shapes(labels).insert(db.DText(caption, bounds.left, bounds.top + 3 * scale))
