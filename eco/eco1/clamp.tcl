@@ -76,7 +76,8 @@ foreach row [eco1_read_rows $::env(ECO1_GATES)] {
     error "eco1 clamp: master [dict get $row master] not found"
   }
 
-  set inst [odb::dbInst_create $block $master $output]
+  # A Verilog netlist keeps cells and nets in one name space.
+  set inst [odb::dbInst_create $block $master ${output}_cell]
   $inst setLocation {*}[$register getLocation]
   $inst setPlacementStatus PLACED
   lappend ::eco_new_insts $inst
