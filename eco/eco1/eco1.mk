@@ -89,13 +89,13 @@ asap7-eco1: asap7-final asap7-eco1-synth
 	  $(call eco1_timing,asap7,$(ASAP7_RELEASE)/6_final.odb,func,$(ASAP7_ECO1_REPORT)/release_func.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)) && \
 	  $(call eco1_timing,asap7,$(ASAP7_RELEASE)/6_final.odb,shift,$(ASAP7_ECO1_REPORT)/release_shift.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)),\
 	  $(ASAP7_ECO1_REPORT)/release_func.slow.spef)
-	$(call eco1_step,asap7,layout,$(ECO1_STAMPS)/asap7_before,$(ECO1_LAYOUT_INPUTS),\
+	$(call eco1_step,asap7,layout,$(ECO1_STAMPS)/asap7_before,$(ECO1_LAYOUT_INPUTS) eco/eco1/asap7.reroute,\
 	  mkdir -p $(ASAP7_WORK)/logs/asap7/vd_asap7/eco1 $(ASAP7_WORK)/reports/asap7/vd_asap7/eco1 && \
 	  $(ASAP7_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=5_eco1 \
 	    ECO1_START=$(CURDIR)/$(ASAP7_RELEASE)/6_final.odb ECO1_START_SDC=$(CURDIR)/$(ASAP7_RELEASE)/5_route.sdc \
 	    ECO1_SDC=$(CURDIR)/constraints/asap7/func.sdc ECO1_NETS=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets.tsv ECO1_GATES=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(CURDIR)/$(ASAP7_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(CURDIR)/,$(ECO1_EDITS))" ECO1_REPORT=$(CURDIR)/$(ASAP7_ECO1_REPORT)/layout.txt \
-	    ECO1_LOG=$(CURDIR)/$(ASAP7_WORK)/logs/asap7/vd_asap7/eco1/5_eco1.log,\
+	    ECO1_LOG=$(CURDIR)/$(ASAP7_WORK)/logs/asap7/vd_asap7/eco1/5_eco1.log ECO1_REROUTE=$(CURDIR)/eco/eco1/asap7.reroute,\
 	  $(ASAP7_ECO1_RESULTS)/5_route.odb)
 	$(call eco1_step,asap7,final,$(ECO1_STAMPS)/asap7_layout,$(ASAP7_FINAL_INPUTS),\
 	  $(ASAP7_ORFS) FLOW_VARIANT=eco1 do-final do-gds,$(ASAP7_ECO1_RESULTS)/6_final.gds)
@@ -116,14 +116,14 @@ ihp-eco1: ihp-final ihp-eco1-synth
 	  $(call eco1_timing,ihp,$(IHP_RELEASE)/6_final.odb,func,$(IHP_ECO1_REPORT)/release_func.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)) && \
 	  $(call eco1_timing,ihp,$(IHP_RELEASE)/6_final.odb,shift,$(IHP_ECO1_REPORT)/release_shift.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)),\
 	  $(IHP_ECO1_REPORT)/release_func.slow.spef)
-	$(call eco1_step,ihp,layout,$(ECO1_STAMPS)/ihp_before,$(ECO1_LAYOUT_INPUTS) flow/ihp/eco_pre.tcl,\
+	$(call eco1_step,ihp,layout,$(ECO1_STAMPS)/ihp_before,$(ECO1_LAYOUT_INPUTS) eco/eco1/ihp.reroute flow/ihp/eco_pre.tcl,\
 	  mkdir -p $(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1 $(IHP_WORK)/reports/ihp-sg13g2/vd_ihp/eco1 && \
 	  $(IHP_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(IHP_ROOT)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=5_eco1 \
 	    ECO1_START=$(IHP_RELEASE)/6_final.odb ECO1_START_SDC=$(IHP_RELEASE)/5_route.sdc \
 	    ECO1_SDC=$(IHP_ROOT)/constraints/ihp/func.sdc ECO1_PRE_TCL=$(IHP_ROOT)/flow/ihp/eco_pre.tcl \
 	    ECO1_NETS=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets.tsv ECO1_GATES=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(IHP_ROOT)/,$(ECO1_EDITS))" ECO1_REPORT=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/layout.txt \
-	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log,\
+	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute,\
 	  $(IHP_ECO1_RESULTS)/5_route.odb)
 	$(call eco1_step,ihp,final,$(ECO1_STAMPS)/ihp_layout,$(IHP_FINAL_INPUTS),\
 	  $(IHP_ORFS) FLOW_VARIANT=eco1 do-finish do-gds,$(IHP_ECO1_RESULTS)/6_final.gds)

@@ -85,6 +85,16 @@ foreach inst $::eco_new_insts {
     }
   }
 }
+# Nets that the router named with DRT-1231 in an earlier run of the same
+# database lose their wires from the start, which saves a router round.
+set reroute [open $::env(ECO1_REROUTE)]
+foreach line [split [read $reroute] \n] {
+  set line [string trim $line]
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend ::eco_changed_nets $line
+  }
+}
+close $reroute
 set ::eco_changed_nets [lsort -unique $::eco_changed_nets]
 global_connect
 write_db $results/5_1_eco1_place.odb
