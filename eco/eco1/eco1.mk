@@ -79,6 +79,12 @@ endef
 eco1: asap7-eco1 ihp-eco1
 
 ASAP7_RELEASE := $(ASAP7_RESULTS)
+
+# The incremental route of the ASAP7 database ended with 95 markers that the
+# router stopped working on, four of them shorts (run asap7-eco1-2), so ASAP7
+# routes every signal net again on its kept guide. Every endpoint is then
+# timed in both modes at both corners, and sign-off checks the port skew.
+ASAP7_ECO1_ROUTE := all
 ASAP7_ECO1_REPORT := build/eco1/asap7
 
 asap7-eco1: asap7-final asap7-eco1-synth
@@ -95,7 +101,8 @@ asap7-eco1: asap7-final asap7-eco1-synth
 	    ECO1_START=$(CURDIR)/$(ASAP7_RELEASE)/6_final.odb ECO1_START_SDC=$(CURDIR)/$(ASAP7_RELEASE)/5_route.sdc \
 	    ECO1_SDC=$(CURDIR)/constraints/asap7/func.sdc ECO1_NETS=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets.tsv ECO1_GATES=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(CURDIR)/$(ASAP7_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(CURDIR)/,$(ECO1_EDITS))" ECO1_REPORT=$(CURDIR)/$(ASAP7_ECO1_REPORT)/layout.txt \
-	    ECO1_LOG=$(CURDIR)/$(ASAP7_WORK)/logs/asap7/vd_asap7/eco1/5_eco1.log ECO1_REROUTE=$(CURDIR)/eco/eco1/asap7.reroute,\
+	    ECO1_LOG=$(CURDIR)/$(ASAP7_WORK)/logs/asap7/vd_asap7/eco1/5_eco1.log ECO1_REROUTE=$(CURDIR)/eco/eco1/asap7.reroute \
+	    ECO1_ROUTE=$(ASAP7_ECO1_ROUTE),\
 	  $(ASAP7_ECO1_RESULTS)/5_route.odb)
 	$(call eco1_step,asap7,final,$(ECO1_STAMPS)/asap7_layout,$(ASAP7_FINAL_INPUTS),\
 	  $(ASAP7_ORFS) FLOW_VARIANT=eco1 do-final do-gds,$(ASAP7_ECO1_RESULTS)/6_final.gds)
@@ -123,7 +130,7 @@ ihp-eco1: ihp-final ihp-eco1-synth
 	    ECO1_SDC=$(IHP_ROOT)/constraints/ihp/func.sdc ECO1_PRE_TCL=$(IHP_ROOT)/flow/ihp/eco_pre.tcl \
 	    ECO1_NETS=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets.tsv ECO1_GATES=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(IHP_ROOT)/,$(ECO1_EDITS))" ECO1_REPORT=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/layout.txt \
-	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute,\
+	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute ECO1_ROUTE=touched,\
 	  $(IHP_ECO1_RESULTS)/5_route.odb)
 	$(call eco1_step,ihp,final,$(ECO1_STAMPS)/ihp_layout,$(IHP_FINAL_INPUTS),\
 	  $(IHP_ORFS) FLOW_VARIANT=eco1 do-finish do-gds,$(IHP_ECO1_RESULTS)/6_final.gds)

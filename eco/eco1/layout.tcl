@@ -95,6 +95,18 @@ foreach line [split [read $reroute] \n] {
   }
 }
 close $reroute
+
+# With ECO1_ROUTE = all, every signal net loses its wire and is routed again
+# on its kept guide, for a kit where the incremental route does not close.
+if {$::env(ECO1_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend ::eco_changed_nets [$net getName]
+    }
+  }
+} elseif {$::env(ECO1_ROUTE) ne "touched"} {
+  error "eco1: ECO1_ROUTE is $::env(ECO1_ROUTE), not touched or all"
+}
 set ::eco_changed_nets [lsort -unique $::eco_changed_nets]
 global_connect
 write_db $results/5_1_eco1_place.odb
