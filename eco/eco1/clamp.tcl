@@ -110,6 +110,70 @@ if {$rewired != 6} {
   error "eco1 clamp: $rewired registers rewired, 6 expected"
 }
 
+# Fanout
+# An existing net that the new cells load past the kit's fanout limit (the
+# IHP reset copies, for one) keeps its own loads, and the new ones move to
+# buffers fed from the nearest net up its buffer chain that has room.
+proc eco1_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set limit [expr {[info exists ::env(ECO1_MAX_FANOUT)] ? $::env(ECO1_MAX_FANOUT) : ""}]
+set buffered 0
+if {$limit ne ""} {
+  set nets {}
+  foreach inst $clamp_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && ![string match eco1_* [$net getName]]} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set loads [eco1_loads $net]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set moved [lmap iterm $loads {expr {[$iterm getInst] in $clamp_insts ? $iterm : [continue]}}]
+    set needed [expr {int(ceil([llength $moved] / double($limit)))}]
+    set root $net
+    set room [expr {$limit - [llength $loads] + [llength $moved]}]
+    while {$room < $needed} {
+      set driver [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+      if {[llength $driver] != 1 || ![regexp $::env(ECO1_BUFFER_MASTERS) [[[lindex $driver 0] getMaster] getName]]} {
+        error "eco1 clamp: [$net getName] has [llength $loads] loads and no buffer chain with room above it"
+      }
+      set inputs [lmap iterm [[lindex $driver 0] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set root [[lindex $inputs 0] getNet]
+      set room [expr {$limit - [llength [eco1_loads $root]]}]
+    }
+    lappend ::eco_changed_nets [$net getName] [$root getName]
+    for {set group 0} {$group < $needed} {incr group} {
+      set name eco1_fanout$buffered
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO1_FANOUT_BUFFER)] ${name}_cell]
+      $buffer setLocation {*}[[[lindex $moved 0] getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_new_insts $buffer
+      lappend clamp_insts $buffer
+      set output [odb::dbNet_create $block $name]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $root
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $output
+        }
+      }
+      foreach iterm [lrange $moved [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr buffered
+    }
+    puts "eco1 clamp: [llength $moved] new loads of [$net getName] moved to $needed buffers on [$root getName]"
+  }
+}
+
 # Places: each new cell at the mean of its neighbours, the old cells fixed,
 # a few sweeps until the new cells settle
 proc eco1_centre {inst} {
@@ -150,4 +214,4 @@ for {set sweep 0} {$sweep < 20} {incr sweep} {
     $inst setLocation $x $y
   }
 }
-puts "eco1 clamp: [llength $::eco_new_insts] cells added, $rewired registers rewired"
+puts "eco1 clamp: [llength $::eco_new_insts] cells added, $rewired registers rewired, $buffered fanout buffers"

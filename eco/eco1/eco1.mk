@@ -130,7 +130,8 @@ ihp-eco1: ihp-final ihp-eco1-synth
 	    ECO1_SDC=$(IHP_ROOT)/constraints/ihp/func.sdc ECO1_PRE_TCL=$(IHP_ROOT)/flow/ihp/eco_pre.tcl \
 	    ECO1_NETS=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets.tsv ECO1_GATES=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(IHP_ROOT)/,$(ECO1_EDITS))" ECO1_REPORT=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/layout.txt \
-	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute ECO1_ROUTE=touched,\
+	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute ECO1_ROUTE=touched \
+	    ECO1_MAX_FANOUT=8 ECO1_FANOUT_BUFFER=sg13g2_buf_2 ECO1_BUFFER_MASTERS='^sg13g2_buf_',\
 	  $(IHP_ECO1_RESULTS)/5_route.odb)
 	$(call eco1_step,ihp,final,$(ECO1_STAMPS)/ihp_layout,$(IHP_FINAL_INPUTS),\
 	  $(IHP_ORFS) FLOW_VARIANT=eco1 do-finish do-gds,$(IHP_ECO1_RESULTS)/6_final.gds)
