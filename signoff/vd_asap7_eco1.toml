@@ -22,6 +22,16 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The ECO's own counts: 36 cells from the clamp gates, and
+# the layout step's count of nets that lost their wires or are new: every signal net, because ASAP7 routes them all again
+[[goal]]
+figure = "cells_added"
+max = 36
+
+[[goal]]
+figure = "nets_rerouted"
+max = 26900
+
 # Hand-off views of release 1.1, committed by make views-update and rebuilt by make views
 # Pins and outline are kept, so the abstract is release 1.0's.
 [[rebuilt]]

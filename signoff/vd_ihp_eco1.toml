@@ -22,6 +22,16 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The ECO's own counts: 45 cells from the clamp gates and the ACS clone and fanout buffers, and
+# eco/eco1/rerouted.py on ihp-eco1-4: 45 new nets and 168 whose wiring differs from release 1.0
+[[goal]]
+figure = "cells_added"
+max = 45
+
+[[goal]]
+figure = "nets_rerouted"
+max = 213
+
 # Hand-off views of release 1.1, committed by make views-update and rebuilt by make views
 # Pins and outline are kept, so the abstract is release 1.0's.
 [[rebuilt]]
