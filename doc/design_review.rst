@@ -237,6 +237,22 @@ from the second, which worked cases through the released netlists.
 Status of the covering runs
 ---------------------------
 
+For ECO 1: the stimulus of E4 and F5 fails on release 1.0 and passes on the
+patched RTL on both kits (test plan, *Error clamp of ECO 1*). E1 holds on
+both ECO databases. On IHP the error stage became the longest at 3.874 ns,
+a spread of 0.651 ns against 0.893; the first try, with the new cells on the
+registers, measured 4.622 ns. On ASAP7 the spread is 66 ps against 150. E2
+and F4: one clone on IHP, which took the ACS loop from +0.0196 to +0.141 ns
+at sign-off. E3: IHP routed incrementally (209 nets rerouted at sign-off's
+count). ASAP7 did not close incrementally and routes every signal net again,
+and its ACS loop came out at +20.7 ps against release 1.0's +23.3 ps (record
+*ECO 1*). E5 and F2: the frozen check passed on both ECO levels, with 0 cells
+moved, removed or resized. F1 rests on the equivalence of each ECO level
+with its resynthesized patched RTL, which passed on both (every register and
+output), and on the reset simulation of the patched RTL. F3 and F6 are
+covered by the CI rehearsal and the ``rebuilt`` check of both ECO levels.
+
+
 Every bench run named above passes on both kits at 32 survivor steps, with
 every output compared on every clock and the latency of every pair checked.
 The four-state reset simulation finds no unknown output after reset on either

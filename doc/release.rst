@@ -1,3 +1,133 @@
+Release 1.1
+===========
+
+Release 1.1 is ECO 1 on the release 1.0 databases of both kits
+(``vd_asap7_eco1`` and ``vd_ihp_eco1``). The six output errors are clamped
+to -127 to 127 eighths instead of -128 to 127, so the code ``1000_0000``
+becomes ``1000_0001`` (interface, *Branch metric and errors*), and on IHP
+the XNOR on the ACS loop's worst path is cloned to split its load. Ports,
+pins, outline, latency and throughput are those of release 1.0, and every
+release 1.0 cell keeps its place. The RTL and model changes are patches in
+``eco/eco1``, which make applies to a copy, so ``rtl/`` and the release 1.0
+flow are unchanged and ``make signoff`` still rebuilds release 1.0 bit for
+bit before it makes the ECO. Its build inputs are those of commit 4224107; the commits after it up to the release change only the ECO levels' goals, the committed models and documents.
+
+The release was made in a fresh clone with the locked limits beside it and
+nothing in ``build/``. Release 1.0 was rebuilt there from the RTL (both
+final databases bit-identical to asap7-final-4 and ihp-final-5), and then
+the four chains of ``make signoff`` ran, each kit's pair side by side as its
+release database was ready (``make -j2 -k signoff-asap7 signoff-asap7-eco1``,
+then the IHP pair): the views, the whole ``signoff run --record`` of every
+level and the project's checks on all four databases. The views of each
+level were built by those chains (the targets of ``make views``), and
+``signoff run --release`` then ran on both ECO levels after the models that
+the clone had built were committed. A first IHP build in the clone was
+thrown away after two make runs had worked on it at once.
+
+The change
+----------
+
+- ``eco/eco1/rtl.patch``: bit 0 of each error is forced for a difference of
+  -128 or less, formed beside the saturation from the difference.
+- ``eco/eco1/model.patch``: the model clamps at -127, and the ``extremes``
+  case gains pairs at exactly -128 and below on all six outputs
+  (``tests/cases/eco1``). They fail on release 1.0 and pass on the patched
+  RTL (test plan, *Error clamp of ECO 1*).
+- Layout (``make asap7-eco1``, ``make ihp-eco1``): a script on each release database
+  finds the difference nets of the six bit-0 registers by function, adds
+  the forcing gates in free sites beside them (36 cells on ASAP7, 42 on
+  IHP, plus the IHP ACS clone and two fanout buffers), moves and removes no
+  release cell, and routes: the touched nets only on IHP, every signal net
+  on ASAP7, whose incremental route left markers that the router stopped
+  working on.
+  The run record *ECO 1: symmetric error clamp* (``runs/eco1.rst``) gives
+  the steps, the tool's lines and the before-and-after figures.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS vd_asap7_eco1: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS vd_ihp_eco1: 31 passed; not applicable: macros, levels, faults
+
+Both ``--release`` runs include the frozen check against the release 1.0
+database, equivalence with the resynthesized patched RTL, the committed
+views (with the release 1.0 LEF) and the record check. The whole runs of
+``make signoff`` failed only their ``rebuilt`` check on the ECO levels, run
+before the clone's models were committed; every other check passed there,
+and release 1.0 passed on both kits. The project's checks passed on both ECO
+databases: floorplan and scan check, stage balance, scan shift with SDF at
+slow and fast (8 chains each, 0 mismatches), SLVT share (ASAP7, 0.2%) and
+the four-state reset simulation of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - vd_asap7_eco1
+     - vd_ihp_eco1
+   * - setup, slow corner (worst of both modes); release 1.0
+     - +20.7 ps (ACS loop); +23.3 ps
+     - +0.141 ns (ACS loop); +0.0196 ns
+   * - hold, fast corner
+     - +12.0 ps
+     - +0.0706 ns
+   * - port skew (limit)
+     - 30.8 ps (50)
+     - 120 ps (300)
+   * - static IR drop, worst rail (limit)
+     - 1.63% on VSS (2%)
+     - 0.84% on VDD (3%)
+   * - power, workload at typical
+     - 14.64 mW
+     - 65.68 mW
+   * - cells added; nets rerouted (sign-off count)
+     - 36; 12,702 (every signal net routed again)
+     - 45; 209 (45 new)
+   * - cells moved, removed, resized
+     - 0, 0, 0
+     - 0, 0, 0
+   * - stage balance spread (limit)
+     - 66.4 ps (150)
+     - 0.651 ns (0.893)
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+
+Views of release 1.1
+--------------------
+
+``make views`` builds them into ``build/views/eco1/KIT`` with the same
+commands as release 1.0. In the clone, ``make views-check-eco1`` read the
+LEF back into a parent with a neighbour in the notch (0 overlaps, 95 pins
+on their sides) and compared the models with the flat ECO blocks, all
+within 1.3 ps on both kits. The Liberty models (with the ASAP7 early twins) are
+committed in ``views/eco1/KIT``. The LEF is release 1.0's byte for byte, and
+the ECO levels' ``rebuilt`` check compares the built LEF with
+``views/KIT/indigobird_vd.lef``. The models name ``make views-KIT`` as their
+generator, because the ECO target runs that target of the views makefile on
+the ECO database. The GDS, netlist, SPEF and SDC are built as for release
+1.0; the SDC files are unchanged.
+
+Limitations of release 1.1
+--------------------------
+
+- The ASAP7 ECO routes every signal net again, so its margins come from a
+  new route of the release placement, not from release 1.0's wires. Every
+  endpoint was timed in both modes at both corners, and sign-off checked
+  slew, capacitance and port skew again.
+- The IHP route is incremental, but the router also rerouted 168 nets that
+  the ECO did not touch, 29 of them clock nets, to clear markers that it
+  reports on the release database itself.
+- The exact -128 probes reach the mid and deep taps only through gapped
+  traffic, where all three taps decide alike; a stream without gaps reaches
+  them only through rare ties (test plan).
+- The IHP error stage is now the longest feed-forward stage (3.874 ns, spread
+  0.651 ns against 0.893).
+- Everything listed for release 1.0 below still holds, apart from the IHP
+  ACS-loop margin.
+
 Release 1.0
 ===========
 

@@ -1099,13 +1099,23 @@ tests, and so does the release model (``FAIL
 test_differences_of_minus128_and_below_give_minus127: shallow: pair 4``).
 The release test file is unchanged and still passes on the release model.
 
+ECO databases
+  The whole sign-off of both ECO levels in the clean clone (runs
+  asap7-release-1.1 and ihp-release-1.1) ran the bench on the netlists of
+  the ECO databases as well (gate simulation, 24 of 24 items on each kit),
+  and the four-state reset simulation of the patched RTL passed on both kits
+  (``scripts/reset_xsim.py --override`` with the patched ``vd_tap.sv``). The
+  scan shift simulation with SDF at slow and fast passed on both ECO
+  databases (8 chains each, 0 mismatches).
+
 What is not covered
   The probes reach -128 through the gaps, where all three taps decide alike.
   No run shows the mid or deep tap rebuilding -128 or less in a stream
   without gaps, because that depends on rare ties. Every output gets exactly
   one pair of exactly -128, and on release 1.0 it differs from the correct
-  output only in the code (``80`` against ``81``). The gate-level runs were
-  not repeated for this section.
+  output only in the code (``80`` against ``81``). No run applies a core reset on
+  the edge of a -128 pair. The reset gating of the forced bit rests on the
+  equivalence of each ECO netlist with the patched RTL.
 
 What the bench does not cover
 -----------------------------

@@ -323,10 +323,101 @@ figure.
      - 502,511 um2 routed
      - project_checks, release notes
 
+   * - ihp-eco1-1
+     - a68bfc1 + ECO 1
+     - ECO on ihp-final-5, new cells on the registers' origins, incremental route: routed clean, stage balance failed (error stage 4.622 ns)
+     - +0.121 (ECO timing)
+     - 0
+     - +0.068 (ECO timing)
+     - 
+     - 0 router markers
+     - 
+     - eco1
+   * - ihp-eco1-2
+     - a68bfc1 + ECO 1
+     - new cells at the mean of their neighbours: error stage 3.843 ns; sign-off stopped in the netlist step (cell and net of one name)
+     - +0.147 (ECO timing)
+     - 0
+     - +0.068 (ECO timing)
+     - 
+     - 0 router markers
+     - 
+     - eco1
+   * - ihp-eco1-3
+     - a68bfc1 + ECO 1
+     - new cells named NET_cell: whole sign-off SIGNOFF FAIL on fanout (reset copies at 16 and 11 against 8) and on views not yet committed; 28 checks passed
+     - +0.147 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 
+     - 0 router markers, DRC clean
+     - 503,139 um2 routed
+     - eco1
+   * - ihp-eco1-4
+     - a68bfc1 + ECO 1
+     - new loads past the fanout limit moved to two buffers: whole sign-off SIGNOFF PASS (30 checks), stage balance 0.651 ns, scan shift and floorplan check pass
+     - +0.141 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 
+     - 0 router markers, DRC clean
+     - 503,157 um2 routed
+     - eco1
+   * - asap7-eco1-1
+     - a68bfc1 + ECO 1
+     - ECO on asap7-final-4, clamp only, incremental route: router stopped with DRT-1231 in its third pass
+     - 
+     - 
+     - 
+     - 
+     - stopped
+     - 
+     - eco1
+   * - asap7-eco1-2
+     - a68bfc1 + ECO 1
+     - new cells at the mean of their neighbours, second router round after DRT-1231: 95 markers left, 4 of them shorts
+     - 
+     - 
+     - 
+     - 
+     - 95 router markers
+     - 
+     - eco1
+   * - asap7-eco1-3
+     - a68bfc1 + ECO 1
+     - every signal net routed again on its kept guide: whole sign-off 28 checks passed, rebuilt failed until the models were committed; stage balance 66 ps; ACS loop +20.7 ps against the release +23.3 ps
+     - +20.7 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 
+     - 0 router markers, DRC clean
+     - 3,795 um2 routed
+     - eco1
+   * - asap7-release-1.1
+     - a68bfc1 + ECO 1
+     - clean clone: release 1.0 rebuilt bit-identical, asap7-eco1-3 made on it, whole sign-off, project checks pass, signoff run --release: SIGNOFF PASS (30 checks)
+     - +20.7 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,795 um2 routed
+     - eco1, release notes
+   * - ihp-release-1.1
+     - a68bfc1 + ECO 1
+     - clean clone: release 1.0 rebuilt bit-identical, ECO as ihp-eco1-4, whole sign-off SIGNOFF PASS (30 checks), project checks pass, signoff run --release: SIGNOFF PASS (31 checks)
+     - +0.141 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 503,157 um2 routed
+     - eco1, release notes
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
 ``project_checks``. Those on asap7-final-3 and ihp-final-5, the layouts on the
 outline of the frozen RTL, are in the record ``resizing``. asap7-final-4
 replaced asap7-final-3 as the signed-off ASAP7 layout (record
 ``asap7_feed``); the whole sign-off figures of asap7-final-4 and ihp-final-5
-are in ``signoff.csv``.
+are in ``signoff.csv``, with those of the release 1.1 levels from the
+clean-clone runs asap7-release-1.1 and ihp-release-1.1 (record ``eco1``).

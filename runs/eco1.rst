@@ -132,12 +132,51 @@ rerouting nets near them. The incremental route therefore changes some nets
 that the ECO did not touch, clock nets among them, and ``rerouted.py``
 counts every net whose wiring differs from the release.
 
-(ASAP7 routing: to be filled.)
+On IHP the incremental route closed in five passes (339, 204, 194, 1 and 0
+markers, 10 minutes on 5 threads). On ASAP7 it did not close:
+
+- asap7-eco1-1 (clamp cells on the registers' origins) stopped ten minutes
+  into the router's third pass::
+
+     [ERROR DRT-1231] Pin u_shadow.level_table_bmu\[2\]$_DFF_P_/D does not have access point
+
+  on net ``_04396_``, which the ECO did not touch and no new cell is near.
+- asap7-eco1-2 (cells at the mean of their neighbours) met the same stop,
+  removed the wire of ``_04396_`` as the script does for a net that the
+  router names, and routed again. That second round ended with 95 markers
+  (M1 spacing 25, M2 spacing 55, M2 end-of-line 11, M2 shorts 4) that stayed
+  from its fourth pass to its 64th, with no time spent on them. Most lie
+  between clock nets with their non-default rule and the rails, and two of
+  the shorts are on new clamp nets (``eco1_u_shallow_out_error1_zero3``
+  against ``clknet_leaf_53_clk_regs``, ``eco1_u_deep_out_error0_zero5``
+  against ``_00915_``). The run took 75 minutes of routing.
+- asap7-eco1-3 therefore removes the wire of every signal net and routes
+  them all again on their kept guides, as the release's own route did.
+  Every endpoint is then timed in both modes at both corners with sign-off's
+  extraction, and the whole sign-off checks hold, slew and port skew again.
+  ``eco/eco1/asap7.reroute`` still names ``_04396_``, which a full route
+  covers anyway.
+
+IHP fanout
+----------
+
+The first whole sign-off of the IHP ECO database (ihp-eco1-3) failed only
+its fanout items and the committed views, which did not exist yet::
+
+   fail fanout/func/slow_1p08V_125C: 2 pins over; worst place8682/X 16 (at most 8), place8681/X 11 (at most 8)
+
+The clamp's reset inputs had gone to the two local copies of the core reset
+that ``find_nets.py`` found in the cones, which already drove 8 and 7 loads.
+``clamp.tcl`` now moves new loads that push an existing net past the kit's
+limit to a buffer fed from the nearest net up its buffer chain that has
+room: the four on ``net8680`` to a buffer on that net (8 loads), the eight
+on ``net8681`` to a buffer on ``_05146_``, the inverter output that feeds
+both copies (8 loads). That run is ihp-eco1-4, with 45 new cells.
 
 Results
 -------
 
-.. list-table:: IHP (ns), release 1.0 (ihp-final-5) and ECO 1 (ihp-eco1-1)
+.. list-table:: IHP (ns), release 1.0 (ihp-final-5) and ECO 1 (ihp-eco1-4)
    :header-rows: 1
 
    * - Figure
@@ -145,40 +184,151 @@ Results
      - ECO 1
    * - cells added, nets touched, nets rerouted
      - 
-     - 43, 108 (65 with wires), 164 (43 new, 29 clock nets)
+     - 45, 111 (66 with wires), 213 (45 new, 168 changed)
    * - func setup, slow / fast
      - +0.0196 / +2.164
-     - +0.1470 / +2.163
+     - +0.1411 / +2.162
    * - func hold, slow / fast
      - +0.273 / +0.0687
-     - +0.277 / +0.0679
+     - +0.277 / +0.0678
    * - shift setup, slow / fast
      - +4.434 / +5.429
      - +4.434 / +5.429
    * - shift hold, slow / fast
      - +0.273 / +0.0687
-     - +0.277 / +0.0679
+     - +0.277 / +0.0678
    * - ACS loop, slow
      - +0.0196
-     - +0.1470
+     - +0.1411
    * - bit-0 error registers, setup slow / hold fast
      - +1.770 / +0.313
-     - +1.097 / +0.347
-   * - stage balance (error stage, spread, limit 0.893)
-     - 3.381, 0.473
-     - 3.843, 0.620
+     - +1.141 / +0.334
+   * - stage balance: error stage, spread (limit 0.893)
+     - 3.381, 0.473 (finder 1 3.696)
+     - 3.874, 0.651 (error 3.874)
 
-The timing rows are ``eco/eco1/timing.tcl`` at sign-off's extraction and
-match the sign-off to within 3 ps on the release database. Sign-off figures
-(setup, hold, port skew, IR, power, DRC) are in the run table and in the
-release notes.
+The timing rows are ``eco/eco1/timing.tcl`` at sign-off's extraction. On
+the release database they match the sign-off to within 3 ps.
+
+.. list-table:: ASAP7 (ps), release 1.0 (asap7-final-4) and ECO 1 (asap7-eco1-3)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - cells added, nets touched, nets rerouted
+     - 
+     - 36, 26,900 (every signal net), 13,733 (36 new, 13,697 with other wiring)
+   * - func setup, slow / fast
+     - +23.3 / +334.4
+     - +20.7 / +334.2
+   * - func hold, slow / fast
+     - +32.9 / +12.0
+     - +34.2 / +12.0
+   * - shift setup, slow / fast
+     - +602.9 / +782.3
+     - +601.9 / +781.3
+   * - shift hold, slow / fast
+     - +33.2 / +10.8
+     - +33.0 / +10.6
+   * - ACS loop, slow
+     - +23.3, ``gen_state[3].acs_metric[3]`` to ``gen_state[2].acs_metric[7]``
+     - +20.7, ``gen_state[0].acs_metric[4]`` to ``gen_state[6].acs_metric[3]``
+   * - bit-0 error registers, setup slow / hold fast
+     - +225.8 / +37.1
+     - +175.3 / +59.3
+   * - stage balance: spread (limit 150)
+     - 83.9
+     - 66.4 (BMU 3 762.5, BMU 2 696.0; error 730.1)
+
+The full route redrew every wire of the release placement, and the ACS loop
+came out 2.6 ps short of the release's +23.3 ps: its new worst path ends in
+an OR3x1 that drives 11.9 fF of wire to its register. The router kept 13,167
+nets exactly as they were. No repair was run, because a resize at this
+utilization would move release cells.
+
+.. list-table:: Whole sign-off, release 1.0 and ECO 1
+   :header-rows: 1
+
+   * - Figure
+     - vd_asap7 (asap7-final-4)
+     - vd_asap7_eco1 (asap7-eco1-3, asap7-release-1.1)
+     - vd_ihp (ihp-final-5)
+     - vd_ihp_eco1 (ihp-release-1.1)
+   * - verdict
+     - SIGNOFF PASS
+     - 28 checks passed; rebuilt failed until the models were committed, then SIGNOFF PASS in ``--release`` (30 checks, record 21 of 21)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+   * - setup, worst of both modes (slow)
+     - +23.3 ps
+     - met, +20.7 ps (ACS loop; release 1.0 +23.3 ps)
+     - +0.0196 ns
+     - +0.141 ns
+   * - hold, worst of both modes (fast)
+     - +12.0 ps
+     - +12.0 ps
+     - +0.0715 ns
+     - +0.0706 ns
+   * - port skew (limit)
+     - 30.4 ps (50)
+     - 30.8 ps
+     - 115 ps (300)
+     - 120 ps (300)
+   * - static IR drop, worst rail (limit)
+     - 1.63% (2%)
+     - VDD 0.88%, VSS 1.63% (bumps)
+     - 0.84% (3%)
+     - 0.84% (3%)
+   * - power, workload at typical
+     - 14.63 mW
+     - 14.6 mW
+     - 65.62 mW
+     - 65.68 mW
+   * - DRC, LVS
+     - clean (stock classes not judged), no deck
+     - clean (258 rules; no LVS deck, metal traced)
+     - clean
+     - clean, 862 rules
+   * - equivalence with the patched RTL, resynthesized
+     - 
+     - 3,240 of 3,240 registers, 58 of 58 outputs
+     - 
+     - 3,210 of 3,210 registers, 58 of 58 outputs
+   * - frozen: cells moved, removed, resized, added; nets rerouted
+     - 
+     - 0, 0, 0, 36; 12,702
+     - 
+     - 0, 0, 0, 45; 209
+   * - mutants, coverage
+     - 30/30, 20/20; 100%
+     - 30 of 30, 20 of 20
+     - 30/30, 19/20; 100%
+     - 30/30, 19/20; 100%
+
+The project's checks on ihp-eco1-4 all passed: floorplan and scan check,
+stage balance (0.651 ns), scan shift with SDF at slow and fast (8 chains,
+0 mismatches) and the four-state reset simulation of the patched RTL on both
+kits.
 
 What failed or was not checked
 ------------------------------
 
-- The first IHP try put the error stage at 4.622 ns (above).
-- The first sign-off of ``vd_ihp_eco1`` stopped in the netlist check:
-  yosys refused ``eco1_u_deep_out_error0_d_pin_new6`` as both a cell and a
-  net. New cells are now named after their net with ``_cell`` added.
-- The router's own markers on the release database were not located; only
-  their count and the nets that changed are known.
+- ihp-eco1-1 put the error stage at 4.622 ns against the bound of 4.116 ns
+  (above), with every new cell started on its register.
+- ihp-eco1-2 stopped the sign-off in its netlist step, because yosys
+  refused ``eco1_u_deep_out_error0_d_pin_new6`` as both a cell and a net.
+  New cells are now named after their net with ``_cell`` added.
+- ihp-eco1-3 failed the fanout items (above) and the committed views,
+  which did not exist yet. Its other 28 checks passed.
+- asap7-eco1-1 and asap7-eco1-2 did not route (above). Run 2 also stopped
+  after routing, because its main script was edited on disk while it ran,
+  and the tool reads its main script as it goes.
+- ASAP7 release 1.1 keeps +20.7 ps on the ACS loop, 2.6 ps under release
+  1.0. That misses the ECO's own target of keeping at least +23.3 ps.
+- The router's own markers on the IHP release database (78 in a run with no
+  edit) were counted but not located.
+- On IHP the working build's ECO database and the clean clone's differ in a
+  few wires. Their timing agrees to 0.1 ps and their models to 0.05 ps,
+  so the committed models are the clone's. On ASAP7 the clone's is the only
+  full-route ECO database.

@@ -18,6 +18,25 @@ vd_asap7,setup_slack_ns,0.023331
 vd_asap7,synth_cells,26802
 vd_asap7,timed_endpoints,13110
 vd_asap7,wire_length_um,132628
+vd_asap7_eco1,bench_bits_per_clock,2
+vd_asap7_eco1,bench_latency_deep,41
+vd_asap7_eco1,bench_latency_mid,19
+vd_asap7_eco1,bench_latency_shallow,13
+vd_asap7_eco1,bench_survivor_steps,32
+vd_asap7_eco1,cell_area_um2,3794.77
+vd_asap7_eco1,core_area_um2,8398.08
+vd_asap7_eco1,deep_latency_over_depth,9
+vd_asap7_eco1,die_area_um2,8822.65
+vd_asap7_eco1,excepted_endpoints,120
+vd_asap7_eco1,exceptions,14
+vd_asap7_eco1,hold_slack_ns,0.011968
+vd_asap7_eco1,max_delays_ns,1
+vd_asap7_eco1,period_ns,1
+vd_asap7_eco1,power_mw,14.6429
+vd_asap7_eco1,setup_slack_ns,0.020669
+vd_asap7_eco1,synth_cells,26809
+vd_asap7_eco1,timed_endpoints,13110
+vd_asap7_eco1,wire_length_um,133085
 vd_ihp,bench_bits_per_clock,2
 vd_ihp,bench_latency_deep,41
 vd_ihp,bench_latency_mid,19
@@ -37,3 +56,22 @@ vd_ihp,setup_slack_ns,0.019565
 vd_ihp,synth_cells,32460
 vd_ihp,timed_endpoints,12990
 vd_ihp,wire_length_um,1.44952e+06
+vd_ihp_eco1,bench_bits_per_clock,2
+vd_ihp_eco1,bench_latency_deep,41
+vd_ihp_eco1,bench_latency_mid,19
+vd_ihp_eco1,bench_latency_shallow,13
+vd_ihp_eco1,bench_survivor_steps,32
+vd_ihp_eco1,cell_area_um2,503157
+vd_ihp_eco1,core_area_um2,1.01036e+06
+vd_ihp_eco1,deep_latency_over_depth,9
+vd_ihp_eco1,die_area_um2,1.14298e+06
+vd_ihp_eco1,excepted_endpoints,116
+vd_ihp_eco1,exceptions,14
+vd_ihp_eco1,hold_slack_ns,0.070564
+vd_ihp_eco1,max_delays_ns,5.952
+vd_ihp_eco1,period_ns,5.952
+vd_ihp_eco1,power_mw,65.6814
+vd_ihp_eco1,setup_slack_ns,0.141082
+vd_ihp_eco1,synth_cells,32537
+vd_ihp_eco1,timed_endpoints,12990
+vd_ihp_eco1,wire_length_um,1.45383e+06

@@ -4,39 +4,84 @@ Indigobird-VD is the radix-4 early-decision Viterbi detector of a disk and tape
 read channel. It takes two equalized 6-bit samples on every core clock, runs an
 8-state trellis against a programmable four-tap target loaded over a serial
 ring, and gives hard decisions at survivor depths 4, 10 and 32, each with the
-two saturated sample errors that the timing, gain and equalizer loops need.
-One SystemVerilog RTL is hardened flat, without macros, on ASAP7 at 1.0 GHz
-(`vd_asap7`) and on IHP SG13G2 at 168 MHz (`vd_ihp`).
+two sample errors, clamped to -127 to 127 eighths, that the timing, gain and
+equalizer loops need. One SystemVerilog RTL is hardened flat, without macros,
+on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 ![vd_asap7 routed, M2 to M7, run asap7-final-4](runs/pictures/vd_asap7_routed.png)
 
-Release 1.0 is built from commit ab451ac: the frozen RTL (a68bfc1) hardened on
-both kits, signed off, and its hand-off views built and read back. In a fresh
-clone of that commit, `make signoff` rebuilt both layouts from the RTL, gave
-SIGNOFF PASS on both levels with the record check, and passed all fourteen of
-its steps; `make views` built the views, and `make release` (`signoff run
---release` on each level) gave **SIGNOFF PASS** on vd_asap7 (29 checks) and on
-vd_ihp (30 checks), in both modes at every corner, with the committed views
-rebuilt and the record check. The routed databases were bit-identical to runs
-asap7-final-4 and ihp-final-5, which the targets below cite. `signoff/pending`
-is empty. The release notes (`doc/release.rst`) list the views handed over,
-the constraints, the run records and the known limitations, and the
-integration notes (`doc/integration.rst`) give the pins, clocks, resets, ring
-chain, scan, keep-out, power feed and views. The IHP layout is in
-`runs/pictures/vd_ihp_routed.png`.
+## Releases
+
+| Release | Levels | What it is | Built from |
+|---|---|---|---|
+| 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, and the IHP ACS-loop XNOR is cloned | this commit; build inputs of 4224107 |
+| 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
+
+Release 1.1 is the current one, and both of its levels are signed off. In a
+fresh clone, with an empty build folder and the locked limits beside it,
+release 1.0 was rebuilt bit-identical to asap7-final-4 and ihp-final-5. Then
+the four chains of `make signoff` ran: ECO 1, the views and the whole
+sign-off of every level, and the project's checks on all four databases (27
+of 28 steps passed; the whole run of vd_asap7_eco1 failed only its `rebuilt`
+check, because the clone's models were not committed yet). `signoff run
+--release` then gave **SIGNOFF PASS** on vd_asap7_eco1 (30 checks) and
+vd_ihp_eco1 (31 checks), with the frozen check against the release 1.0
+database, equivalence with the resynthesized patched RTL, the release 1.0
+LEF and the record check. One target of the ECO is missed: the ASAP7 ACS
+loop keeps +20.7 ps, against release 1.0's +23.3 ps (open items).
+
+Release 1.0 stays in the build: `make signoff` rebuilds its databases bit for
+bit (runs asap7-final-4 and ihp-final-5), signs them off and then makes ECO 1
+on them. In the clean clone of ab451ac, `make signoff` passed all fourteen of
+its steps and `make release` gave SIGNOFF PASS on vd_asap7 (29 checks) and
+vd_ihp (30 checks). The release notes (`doc/release.rst`) list the views of
+both releases, the constraints, the run records and the known limitations,
+and the integration notes (`doc/integration.rst`) give the pins, clocks,
+resets, ring chain, scan, keep-out, power feed and the release of each view.
+The IHP layout is in `runs/pictures/vd_ihp_routed.png`, and the final
+placement of every level, with the ECO's cells ringed, in
+`runs/pictures/vd_*_final.png` and `vd_*_eco1.png`.
 
 ## RTL freeze
 
 The RTL is frozen at commit a68bfc1 (the contents of `rtl/` at that commit).
 From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. ECO 1 leaves `rtl/` as it is: its change
+is `eco/eco1/rtl.patch`, which make applies to a copy in `build/eco1/src`.
 
 ## Targets and results
 
-The sign-off figures below are those of the release runs asap7-release-1.0
-and ihp-release-1.0 (`make release` in the clean clone of ab451ac), which
-read databases bit-identical to asap7-final-4 and ihp-final-5 and gave the
-same figures as those runs' whole sign-off (`runs/signoff.csv`).
+### Release 1.1
+
+Figures of the ECO levels come from the clean-clone runs asap7-release-1.1 and ihp-release-1.1 (`make signoff` and `signoff run --release`; record *ECO 1: symmetric error clamp*). Rows that the ECO cannot move
+(outline, utilization of the L, scan chains, size at synthesis) are those of
+release 1.0 below, and the frozen check shows that pins, pin order, outline
+and every start cell's place are unchanged.
+
+| Target | Requirement | vd_asap7_eco1 | vd_ihp_eco1 | Run |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +20.7 ps (ACS loop; release 1.0 +23.3 ps) | met, +0.141 ns (ACS loop) | asap7-release-1.1, ihp-release-1.1 |
+| Hold at the fast corner | 0 or better | +12.0 ps | +0.071 ns | asap7-release-1.1, ihp-release-1.1 |
+| ACS loop, slow corner | met; ASAP7 keeps +23.3 ps | +23.3 ps before, +20.7 ps after (not kept, see open items) | +0.0196 ns before, +0.141 ns after | asap7-release-1.1, ihp-release-1.1 |
+| Static IR drop per rail, at the parent's feed points | 2% / 3% | VDD 0.88%, VSS 1.63% (bumps) | VDD 0.84%, VSS 0.78% (TopMetal2 strap ends) | asap7-release-1.1, ihp-release-1.1 |
+| Port registers from the mean clock arrival | 50 ps / 300 ps | 30.8 ps | 120 ps | asap7-release-1.1, ihp-release-1.1 |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean (258 rules; no LVS deck, metal traced) | clean (862 rules; density not checked) | asap7-release-1.1, ihp-release-1.1 |
+| Power, workload at typical | | 14.6 mW | 65.7 mW | asap7-release-1.1, ihp-release-1.1 |
+| Stage balance | within 15% of the period | met, 66 ps (150) | met, 0.651 ns (0.893), error stage now the longest | `stage_balance`, routed |
+| Error clamp | -127 to 127 | every output, exact -128 and below | every output, exact -128 and below | bench `extremes` |
+| Equivalence with the patched RTL, resynthesized | proved | 3,240 of 3,240 registers, 58 of 58 outputs | 3,210 of 3,210 registers, 58 of 58 outputs | asap7-release-1.1, ihp-release-1.1 |
+| Frozen start (release 1.0 database) | no cell moved or removed | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | asap7-release-1.1, ihp-release-1.1 |
+| Cells added, nets rerouted | recorded, bounded by the ECO's own count | 36 cells, 12,702 nets (every signal net routed again; goal 26,900) | 45 cells (42 clamp, 1 clone, 2 fanout buffers), 209 nets (goal 213) | asap7-release-1.1, ihp-release-1.1 |
+| Throughput, latency | 2 bits per clock; 13 / 19 / 41 | 2.0; 13 / 19 / 41 | 2.0; 13 / 19 / 41 | bench `workload` |
+| Mutants caught | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | whole sign-off |
+| Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | whole sign-off |
+
+### Release 1.0
+
+The figures below are those of the release runs asap7-release-1.0 and
+ihp-release-1.0 (`make release` in the clean clone of ab451ac), which read
+databases bit-identical to asap7-final-4 and ihp-final-5 and gave the same
+figures as those runs' whole sign-off (`runs/signoff.csv`).
 
 | Target | Requirement | vd_asap7 | vd_ihp | Run |
 |---|---|---|---|---|
@@ -71,10 +116,17 @@ Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 Nothing is on the pending list. These stand open or weak, each also in the
 release notes:
 
-- The IHP ACS loop has +0.020 ns of setup at sign-off (the flow reads +0.285
-  ns, extracting at nominal capacitance where the sign-off takes the slow
-  corner 12% higher). An ECO round at a larger margin stopped in rebuffering
-  on the routed database (RSZ-0074).
+- Release 1.0's IHP ACS loop has +0.020 ns of setup at sign-off, which ECO 1
+  raises to +0.141 ns in release 1.1 by cloning the loaded XNOR. The flow's own
+  ECO stage of release 1.0 still times at nominal extraction.
+- ASAP7 release 1.1 does not keep the release's ACS-loop margin: +20.7 ps
+  against +23.3 ps. Its incremental route ended with 95 router markers, four
+  of them shorts, so ASAP7 routes every signal net again, and the new route
+  of the same placement lost 2.6 ps on the loop. No repair was made, because
+  resizing at this utilization would move release cells.
+- On IHP the router changed 168 nets that the ECO did not touch (29 of them
+  clock nets) to clear markers that it reports on the release database
+  itself.
 - IHP mutant 105 (`acknowledge_sync` stuck at 1) survives, as the test plan
   explains.
 - The Liberty models are functional-mode only and carry no derate; on ASAP7
@@ -99,11 +151,8 @@ Python 3. Nothing else is installed.
 `signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
-check. It took 15 minutes on this machine in a clean clone with an empty
-HOME (commit f60055b, beside a clean-clone `make signoff`; 10 of 10 steps),
-most of it the ASAP7 placement (14 minutes), which runs beside the IHP
-placement and the benches. The placed databases that it built were
-bit-identical to those of runs asap7-final-4 and ihp-final-5.
+check, and for release 1.1 the patched model's self-test and `signoff run
+--only lock,design,bench` of both ECO levels on the patched copy. @CI_LINE@
 
 | Command | What it does |
 |---|---|
@@ -113,10 +162,13 @@ bit-identical to those of runs asap7-final-4 and ihp-final-5.
 | `make place` | synthesis, floorplan, scan and placement of both kits |
 | `make early`, `make check`, `make balance` | `signoff --early`, the floorplan check and the stage balance on the placed databases |
 | `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
-| `make signoff` | both kits to GDS, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the routed databases |
 | `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner; on ASAP7 with an early twin each), netlist, SPEF at both corners and the SDC of both modes |
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
-| `make release` | `signoff run --release` on both levels, after `make signoff` and `make views` in a clean clone |
+| `make signoff` | all four levels: both kits to GDS, ECO 1 on each release database, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the four routed databases |
+| `make eco1-source`, `make eco1-cases` | the patched copy of the RTL and model in `build/eco1/src`; regenerate `tests/cases/eco1` from the patched model |
+| `make asap7-eco1`, `make ihp-eco1` | ECO 1 on a release database: nets, timing before, new cells and routing, final stage, timing after (records in `build/eco1/KIT`) |
+| `make views-eco1`, `make eco1-pictures` | hand-off views of release 1.1 in `build/views/eco1/KIT` (also part of `make views`); unit pictures of the four final placements |
+| `make release` | `signoff run --release` on all four levels, after `make signoff` and `make views` in a clean clone |
 | `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
 
 ## Layout of the repository
@@ -126,14 +178,15 @@ bit-identical to those of runs asap7-final-4 and ihp-final-5.
 | `rtl/` | the design, one module per file; `rtl/asap7` and `rtl/ihp` hold each kit's clock-gate wrapper |
 | `tb/` | the testbench and the four-state reset bench |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | bench cases written by the model (generated) |
+| `tests/cases/` | bench cases written by the model (generated); `tests/cases/eco1` by the patched model |
 | `constraints/` | SDC for the modes func and shift of each kit |
 | `flow/` | flow settings and hooks per kit, and the outline, pin and scan scripts |
 | `scripts/` | project checks: floorplan and scan, scan shift, stage balance, SLVT share, reset simulation, layout pictures, CI summary |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | plan, interface, design review, test plan, integration notes and release notes |
-| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`) |
+| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1 |
+| `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, timing and reroute scripts, make targets |
 | `runs/` | run table, run records and layout pictures |
 
 Each kit is one flat level with no partition, so no flat timing across a
