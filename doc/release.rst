@@ -54,9 +54,10 @@ Verdicts
 Both ``--release`` runs include the frozen check against the release 1.0
 database, equivalence with the resynthesized patched RTL, the committed
 views (with the release 1.0 LEF) and the record check. The whole runs of
-``make signoff`` failed only their ``rebuilt`` check on the ECO levels, run
-before the clone's models were committed; every other check passed there,
-and release 1.0 passed on both kits. The project's checks passed on both ECO
+``make signoff`` passed on release 1.0 and on vd_ihp_eco1. On vd_asap7_eco1
+it failed only its ``rebuilt`` check, because it ran before the clone's models
+were committed, and the same whole run gave SIGNOFF PASS (29 checks) after
+they were. The project's checks passed on both ECO
 databases: floorplan and scan check, stage balance, scan shift with SDF at
 slow and fast (8 chains each, 0 mismatches), SLVT share (ASAP7, 0.2%) and
 the four-state reset simulation of the patched RTL.

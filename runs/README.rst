@@ -395,7 +395,7 @@ figure.
      - eco1
    * - asap7-release-1.1
      - a68bfc1 + ECO 1
-     - clean clone: release 1.0 rebuilt bit-identical, asap7-eco1-3 made on it, whole sign-off, project checks pass, signoff run --release: SIGNOFF PASS (30 checks)
+     - clean clone: release 1.0 rebuilt bit-identical, asap7-eco1-3 made on it, whole sign-off SIGNOFF PASS (29 checks, run again after the models were committed), project checks pass, signoff run --release: SIGNOFF PASS (30 checks)
      - +20.7 (sign-off)
      - 0
      - +12.0 (sign-off)

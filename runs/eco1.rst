@@ -257,7 +257,7 @@ utilization would move release cells.
      - vd_ihp_eco1 (ihp-release-1.1)
    * - verdict
      - SIGNOFF PASS
-     - 28 checks passed; rebuilt failed until the models were committed, then SIGNOFF PASS in ``--release`` (30 checks, record 21 of 21)
+     - SIGNOFF PASS (29 checks; the first whole run failed only ``rebuilt``, before the models were committed), and in ``--release`` (30 checks, record 21 of 21)
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 checks
    * - setup, worst of both modes (slow)

@@ -23,7 +23,8 @@ release 1.0 was rebuilt bit-identical to asap7-final-4 and ihp-final-5. Then
 the four chains of `make signoff` ran: ECO 1, the views and the whole
 sign-off of every level, and the project's checks on all four databases (27
 of 28 steps passed; the whole run of vd_asap7_eco1 failed only its `rebuilt`
-check, because the clone's models were not committed yet). `signoff run
+check, because the clone's models were not committed yet, and gave SIGNOFF
+PASS when run again after they were). `signoff run
 --release` then gave **SIGNOFF PASS** on vd_asap7_eco1 (30 checks) and
 vd_ihp_eco1 (31 checks), with the frozen check against the release 1.0
 database, equivalence with the resynthesized patched RTL, the release 1.0
@@ -152,7 +153,10 @@ Python 3. Nothing else is installed.
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
 check, and for release 1.1 the patched model's self-test and `signoff run
---only lock,design,bench` of both ECO levels on the patched copy. @CI_LINE@
+--only lock,design,bench` of both ECO levels on the patched copy. In a clean
+clone of 817d842 with an empty HOME it passed 13 of 13 steps in 18 minutes,
+beside the release sign-off runs, most of it the ASAP7 placement (17
+minutes), which runs beside the IHP placement and the benches.
 
 | Command | What it does |
 |---|---|
