@@ -28,6 +28,12 @@ max = 0
 figure = "cells_added"
 max = 36
 
+# The repair step's threshold-voltage swaps, which keep each cell's place and
+# footprint: one OR3x1 on the ACS loop from LVT to SLVT (eco/eco1/repair.tcl)
+[[goal]]
+figure = "cells_resized"
+max = 1
+
 [[goal]]
 figure = "nets_rerouted"
 max = 26900

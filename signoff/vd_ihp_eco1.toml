@@ -28,6 +28,12 @@ max = 0
 figure = "cells_added"
 max = 45
 
+# The kit has one threshold voltage, and the repair step found every endpoint
+# above its target, so no cell changes its master.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[goal]]
 figure = "nets_rerouted"
 max = 213

@@ -74,6 +74,28 @@ define eco1_timing
 	  openroad -no_init -threads 4 -exit eco/eco1/timing.tcl > $(basename $(4)).log 2>&1
 endef
 
+# Setup repair of the routed ECO database (repair.tcl): every function-mode
+# endpoint at the slow corner reaches the kit's target by threshold-voltage
+# swaps that keep each cell's footprint, or the step fails. The target is the
+# release 1.0 figure of the ACS loop, which the ECO keeps (ASAP7 +23.3 ps,
+# IHP +0.0196 ns), plus 1.7 ps for what sign-off's own timing may read
+# differently. IHP's kit has one flavour, so there the step only checks.
+# $(1) kit, $(2) results, $(3) slow Liberty, $(4) fast Liberty, $(5) rules,
+# $(6) target, $(7) flavours
+ECO1_ROUTED := 5_2_eco1_route
+ECO1_TIMING_INPUTS := eco/eco1/timing.tcl eco/eco1/extract.tcl
+ECO1_REPAIR_INPUTS := eco/eco1/repair.tcl eco/eco1/extract.tcl
+ASAP7_ECO1_SETUP_TARGET := 25.0
+ASAP7_ECO1_FLAVOURS := _R _L _SL
+IHP_ECO1_SETUP_TARGET := 0.0213
+define eco1_repair
+	ECO_ODB=$(2)/$(ECO1_ROUTED).odb ECO_OUT=$(2)/5_route.odb ECO_REPORT=$(CURDIR)/build/eco1/$(1)/repair.txt \
+	  ECO_KIT=$(1) ECO_SLOW_LIBERTY="$(3)" ECO_FAST_LIBERTY="$(4)" ECO_RULES=$(5) ECO_SDC=constraints/$(1)/func.sdc \
+	  ECO_SETUP_TARGET=$(6) ECO_FLAVOURS="$(7)" ECO_MAX_SWAPS=40 \
+	  openroad -no_init -threads 4 -exit eco/eco1/repair.tcl > build/eco1/$(1)/repair.log 2>&1 && \
+	  cp $(2)/$(ECO1_ROUTED).sdc $(2)/5_route.sdc
+endef
+
 .PHONY: eco1 asap7-eco1 ihp-eco1
 
 eco1: asap7-eco1 ihp-eco1
@@ -91,7 +113,7 @@ asap7-eco1: asap7-final asap7-eco1-synth
 	$(call eco1_step,asap7,nets,$(ASAP7_STAMPS)/final,eco/eco1/find_nets.py,\
 	  openroad -python -exit eco/eco1/find_nets.py --kit asap7 --odb $(ASAP7_RELEASE)/6_final.odb \
 	    --liberty $(ASAP7_SLOW_LIBERTY) --output $(ASAP7_ECO1_REPORT)/nets.tsv,$(ASAP7_ECO1_REPORT)/nets.tsv)
-	$(call eco1_step,asap7,before,$(ECO1_STAMPS)/asap7_nets,eco/eco1/timing.tcl,\
+	$(call eco1_step,asap7,before,$(ECO1_STAMPS)/asap7_nets,$(ECO1_TIMING_INPUTS),\
 	  $(call eco1_timing,asap7,$(ASAP7_RELEASE)/6_final.odb,func,$(ASAP7_ECO1_REPORT)/release_func.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)) && \
 	  $(call eco1_timing,asap7,$(ASAP7_RELEASE)/6_final.odb,shift,$(ASAP7_ECO1_REPORT)/release_shift.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)),\
 	  $(ASAP7_ECO1_REPORT)/release_func.slow.spef)
@@ -102,11 +124,14 @@ asap7-eco1: asap7-final asap7-eco1-synth
 	    ECO1_SDC=$(CURDIR)/constraints/asap7/func.sdc ECO1_NETS=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets.tsv ECO1_GATES=$(CURDIR)/$(ASAP7_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(CURDIR)/$(ASAP7_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(CURDIR)/,$(ECO1_EDITS))" ECO1_REPORT=$(CURDIR)/$(ASAP7_ECO1_REPORT)/layout.txt \
 	    ECO1_LOG=$(CURDIR)/$(ASAP7_WORK)/logs/asap7/vd_asap7/eco1/5_eco1.log ECO1_REROUTE=$(CURDIR)/eco/eco1/asap7.reroute \
-	    ECO1_ROUTE=$(ASAP7_ECO1_ROUTE),\
+	    ECO1_ROUTE=$(ASAP7_ECO1_ROUTE) ECO1_ROUTED=$(ECO1_ROUTED),\
+	  $(ASAP7_ECO1_RESULTS)/$(ECO1_ROUTED).odb)
+	$(call eco1_step,asap7,repair,$(ECO1_STAMPS)/asap7_layout,$(ECO1_REPAIR_INPUTS),\
+	  $(call eco1_repair,asap7,$(ASAP7_ECO1_RESULTS),$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES),$(ASAP7_ECO1_SETUP_TARGET),$(ASAP7_ECO1_FLAVOURS)),\
 	  $(ASAP7_ECO1_RESULTS)/5_route.odb)
-	$(call eco1_step,asap7,final,$(ECO1_STAMPS)/asap7_layout,$(ASAP7_FINAL_INPUTS),\
+	$(call eco1_step,asap7,final,$(ECO1_STAMPS)/asap7_repair,$(ASAP7_FINAL_INPUTS),\
 	  $(ASAP7_ORFS) FLOW_VARIANT=eco1 do-final do-gds,$(ASAP7_ECO1_RESULTS)/6_final.gds)
-	$(call eco1_step,asap7,after,$(ECO1_STAMPS)/asap7_final,eco/eco1/timing.tcl eco/eco1/rerouted.py,\
+	$(call eco1_step,asap7,after,$(ECO1_STAMPS)/asap7_final,$(ECO1_TIMING_INPUTS) eco/eco1/rerouted.py,\
 	  $(call eco1_timing,asap7,$(ASAP7_ECO1_RESULTS)/6_final.odb,func,$(ASAP7_ECO1_REPORT)/eco1_func.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)) && \
 	  $(call eco1_timing,asap7,$(ASAP7_ECO1_RESULTS)/6_final.odb,shift,$(ASAP7_ECO1_REPORT)/eco1_shift.txt,$(ASAP7_SLOW_LIBERTY),$(ASAP7_FAST_LIBERTY),$(ASAP7_RULES)) && \
 	  python3 eco/eco1/rerouted.py --list $(ASAP7_RELEASE)/6_final.def $(ASAP7_ECO1_RESULTS)/6_final.def > $(ASAP7_ECO1_REPORT)/rerouted.txt,\
@@ -119,7 +144,7 @@ ihp-eco1: ihp-final ihp-eco1-synth
 	$(call eco1_step,ihp,nets,$(IHP_STAMPS)/final,eco/eco1/find_nets.py,\
 	  openroad -python -exit eco/eco1/find_nets.py --kit ihp --odb $(IHP_RELEASE)/6_final.odb \
 	    --liberty $(IHP_SLOW_LIBERTY) --output $(IHP_ECO1_REPORT)/nets.tsv,$(IHP_ECO1_REPORT)/nets.tsv)
-	$(call eco1_step,ihp,before,$(ECO1_STAMPS)/ihp_nets,eco/eco1/timing.tcl,\
+	$(call eco1_step,ihp,before,$(ECO1_STAMPS)/ihp_nets,$(ECO1_TIMING_INPUTS),\
 	  $(call eco1_timing,ihp,$(IHP_RELEASE)/6_final.odb,func,$(IHP_ECO1_REPORT)/release_func.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)) && \
 	  $(call eco1_timing,ihp,$(IHP_RELEASE)/6_final.odb,shift,$(IHP_ECO1_REPORT)/release_shift.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)),\
 	  $(IHP_ECO1_REPORT)/release_func.slow.spef)
@@ -131,11 +156,14 @@ ihp-eco1: ihp-final ihp-eco1-synth
 	    ECO1_NETS=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets.tsv ECO1_GATES=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/nets_gates.tsv ECO1_SPEF=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/release_func.slow.spef \
 	    ECO1_EDITS="$(addprefix $(IHP_ROOT)/,$(ECO1_EDITS))" ECO1_REPORT=$(IHP_ROOT)/$(IHP_ECO1_REPORT)/layout.txt \
 	    ECO1_LOG=$(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/eco1/5_eco1.log ECO1_REROUTE=$(IHP_ROOT)/eco/eco1/ihp.reroute ECO1_ROUTE=touched \
-	    ECO1_MAX_FANOUT=8 ECO1_FANOUT_BUFFER=sg13g2_buf_2 ECO1_BUFFER_MASTERS='^sg13g2_buf_',\
+	    ECO1_MAX_FANOUT=8 ECO1_FANOUT_BUFFER=sg13g2_buf_2 ECO1_BUFFER_MASTERS='^sg13g2_buf_' ECO1_ROUTED=$(ECO1_ROUTED),\
+	  $(IHP_ECO1_RESULTS)/$(ECO1_ROUTED).odb)
+	$(call eco1_step,ihp,repair,$(ECO1_STAMPS)/ihp_layout,$(ECO1_REPAIR_INPUTS),\
+	  $(call eco1_repair,ihp,$(IHP_ECO1_RESULTS),$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES),$(IHP_ECO1_SETUP_TARGET),),\
 	  $(IHP_ECO1_RESULTS)/5_route.odb)
-	$(call eco1_step,ihp,final,$(ECO1_STAMPS)/ihp_layout,$(IHP_FINAL_INPUTS),\
+	$(call eco1_step,ihp,final,$(ECO1_STAMPS)/ihp_repair,$(IHP_FINAL_INPUTS),\
 	  $(IHP_ORFS) FLOW_VARIANT=eco1 do-finish do-gds,$(IHP_ECO1_RESULTS)/6_final.gds)
-	$(call eco1_step,ihp,after,$(ECO1_STAMPS)/ihp_final,eco/eco1/timing.tcl eco/eco1/rerouted.py,\
+	$(call eco1_step,ihp,after,$(ECO1_STAMPS)/ihp_final,$(ECO1_TIMING_INPUTS) eco/eco1/rerouted.py,\
 	  $(call eco1_timing,ihp,$(IHP_ECO1_RESULTS)/6_final.odb,func,$(IHP_ECO1_REPORT)/eco1_func.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)) && \
 	  $(call eco1_timing,ihp,$(IHP_ECO1_RESULTS)/6_final.odb,shift,$(IHP_ECO1_REPORT)/eco1_shift.txt,$(IHP_SLOW_LIBERTY),$(IHP_FAST_LIBERTY),$(IHP_RULES)) && \
 	  python3 eco/eco1/rerouted.py --list $(IHP_RELEASE)/6_final.def $(IHP_ECO1_RESULTS)/6_final.def > $(IHP_ECO1_REPORT)/rerouted.txt,\

@@ -1,5 +1,6 @@
 # ECO 1 on the release 1.0 routed database: new cells in free sites,
-# incremental routing, fill
+# incremental routing, fill. The routed database is ECO1_ROUTED.odb in the
+# results folder; repair.tcl takes it from there to 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -186,8 +187,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $results/5_route.odb
-file copy -force $::env(ECO1_START_SDC) $results/5_route.sdc
+write_db $results/$::env(ECO1_ROUTED).odb
+file copy -force $::env(ECO1_START_SDC) $results/$::env(ECO1_ROUTED).sdc
 close $summary
 file rename -force $::env(ECO1_REPORT).part $::env(ECO1_REPORT)
 puts "eco1: routed database written"
