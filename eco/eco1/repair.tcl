@@ -14,6 +14,41 @@
 #   ECO_FLAVOURS ordered suffixes, slowest first (ASAP7: _R _L _SL),
 #   ECO_MAX_SWAPS, and the corner settings of extract.tcl
 
+# Extraction drops the wires' patches (the router's minimum-area fills) from
+# the database in memory, so this session only finds the swaps and writes
+# them to PREFIX.swaps. A second session of this script (ECO_APPLY set to
+# that file) reads the routed database afresh, makes the swaps and writes it.
+if {[info exists ::env(ECO_APPLY)]} {
+  read_db $::env(ECO_ODB)
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_APPLY)]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco1 repair: instance $name of the swap list is not in the database"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "eco1 repair: $name is [[$inst getMaster] getName], not $from"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      error "eco1 repair: master $to not found"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $file
+  check_placement
+  write_db $::env(ECO_OUT)
+  puts "eco1 repair: $count swaps made, [file tail $::env(ECO_OUT)] written"
+  exit
+}
+
 read_db $::env(ECO_ODB)
 set out $::env(ECO_OUT)
 set target $::env(ECO_SETUP_TARGET)
@@ -95,6 +130,7 @@ foreach path_end $below {
 }
 
 set swaps {}
+set swap_lines {}
 while {[setup_wns] < $target} {
   if {[llength $swaps] >= $max_swaps} {
     error "eco1 repair: $max_swaps swaps made and the worst setup slack is [setup_wns], under $target"
@@ -133,6 +169,7 @@ while {[setup_wns] < $target} {
   lassign $best inst from to
   swap $inst $to
   lappend swaps [$inst getName]
+  lappend swap_lines [list [$inst getName] $from $to]
   note [format "swap %s %s -> %s: setup WNS slow %.4f, hold WNS fast %.4f" \
     [$inst getName] $from $to [setup_wns] [hold_wns]]
 }
@@ -140,8 +177,11 @@ while {[setup_wns] < $target} {
 set resized [llength [lsort -unique $swaps]]
 note [format "end: setup WNS slow %.4f, hold WNS fast %.4f" [setup_wns] [hold_wns]]
 note "cells resized: $resized"
-check_placement
-write_db $out
+set file [open $prefix.swaps w]
+foreach line $swap_lines {
+  puts $file $line
+}
+close $file
+exec env ECO_APPLY=$prefix.swaps openroad -no_init -threads 1 -exit [info script] >@ stdout 2>@ stderr
 close $summary
 file rename -force $::env(ECO_REPORT).part $::env(ECO_REPORT)
-puts "eco1 repair: [file tail $out] written"
