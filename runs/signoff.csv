@@ -33,7 +33,7 @@ vd_asap7_eco1,hold_slack_ns,0.011968
 vd_asap7_eco1,max_delays_ns,1
 vd_asap7_eco1,period_ns,1
 vd_asap7_eco1,power_mw,14.6429
-vd_asap7_eco1,setup_slack_ns,0.020669
+vd_asap7_eco1,setup_slack_ns,0.027109
 vd_asap7_eco1,synth_cells,26809
 vd_asap7_eco1,timed_endpoints,13110
 vd_asap7_eco1,wire_length_um,133085
