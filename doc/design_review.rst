@@ -182,10 +182,12 @@ from the second, which worked cases through the released netlists.
    * - E5
      - Repair that resizes or removes start cells fails the frozen check.
      - medium
-     - No repair of existing cells. New cells go into free sites, and
-       legalization runs with every start cell locked and checks that none
-       moved.
-     - frozen check of both ECO levels, cells_moved and cells_removed at 0
+     - New cells go into free sites, and legalization runs with every start
+       cell locked and checks that none moved. A start cell changes its
+       master only to another threshold voltage of the same footprint, in
+       its place, with no wire changed (the ECO's repair step).
+     - frozen check of both ECO levels: cells_moved and cells_removed at 0,
+       cells_resized at the repair step's count
    * - F1
      - The forced bit must be low under the core reset. The output registers
        have the reset folded into their D logic, and the d[8] net is not
@@ -245,9 +247,10 @@ registers, measured 4.622 ns. On ASAP7 the spread is 66 ps against 150. E2
 and F4: one clone on IHP, which took the ACS loop from +0.0196 to +0.141 ns
 at sign-off. E3: IHP routed incrementally (209 nets rerouted at sign-off's
 count). ASAP7 did not close incrementally and routes every signal net again,
-and its ACS loop came out at +20.7 ps against release 1.0's +23.3 ps (record
+and its ACS loop came out at +20.7 ps against release 1.0's +23.3 ps; the
+repair step's one threshold-voltage swap brought it to +27.1 ps (record
 *ECO 1*). E5 and F2: the frozen check passed on both ECO levels, with 0 cells
-moved, removed or resized. F1 rests on the equivalence of each ECO level
+moved or removed, and 1 cell resized on ASAP7 (the swap) and none on IHP. F1 rests on the equivalence of each ECO level
 with its resynthesized patched RTL, which passed on both (every register and
 output), and on the reset simulation of the patched RTL. F3 and F6 are
 covered by the CI rehearsal and the ``rebuilt`` check of both ECO levels.

@@ -4,25 +4,37 @@ Release 1.1
 Release 1.1 is ECO 1 on the release 1.0 databases of both kits
 (``vd_asap7_eco1`` and ``vd_ihp_eco1``). The six output errors are clamped
 to -127 to 127 eighths instead of -128 to 127, so the code ``1000_0000``
-becomes ``1000_0001`` (interface, *Branch metric and errors*), and on IHP
-the XNOR on the ACS loop's worst path is cloned to split its load. Ports,
+becomes ``1000_0001`` (interface, *Branch metric and errors*). On IHP the
+XNOR on the ACS loop's worst path is cloned to split its load, and on ASAP7
+one OR3x1 of the ACS loop takes SLVT in place of LVT in its own place, so
+that the loop keeps release 1.0's margin. Ports,
 pins, outline, latency and throughput are those of release 1.0, and every
 release 1.0 cell keeps its place. The RTL and model changes are patches in
 ``eco/eco1``, which make applies to a copy, so ``rtl/`` and the release 1.0
 flow are unchanged and ``make signoff`` still rebuilds release 1.0 bit for
-bit before it makes the ECO. Its build inputs are those of commit 4224107; the commits after it up to the release change only the ECO levels' goals, the committed models and documents.
+bit before it makes the ECO. Its build inputs are those of commit 6cfde0f; the commits after it up to the release change only the sign-off record, pictures and documents.
 
-The release was made in a fresh clone with the locked limits beside it and
-nothing in ``build/``. Release 1.0 was rebuilt there from the RTL (both
-final databases bit-identical to asap7-final-4 and ihp-final-5), and then
-the four chains of ``make signoff`` ran, each kit's pair side by side as its
-release database was ready (``make -j2 -k signoff-asap7 signoff-asap7-eco1``,
-then the IHP pair): the views, the whole ``signoff run --record`` of every
-level and the project's checks on all four databases. The views of each
-level were built by those chains (the targets of ``make views``), and
-``signoff run --release`` then ran on both ECO levels after the models that
-the clone had built were committed. A first IHP build in the clone was
-thrown away after two make runs had worked on it at once.
+The first release 1.1 run was made in a fresh clone with the locked limits
+beside it and nothing in ``build/``. Release 1.0 was rebuilt there from the
+RTL (both final databases bit-identical to asap7-final-4 and ihp-final-5),
+and then the four chains of ``make signoff`` ran, each kit's pair side by
+side as its release database was ready (``make -j2 -k signoff-asap7
+signoff-asap7-eco1``, then the IHP pair): the views, the whole ``signoff
+run --record`` of every level and the project's checks on all four
+databases. A first IHP build in the clone was thrown away after two make
+runs had worked on it at once. That run left the ASAP7 ACS loop at +20.7 ps,
+under release 1.0's +23.3 ps.
+
+The ECO then gained its repair step, and the same clone was pulled to
+commit 6cfde0f. The two ECO chains of ``make signoff`` ran again, side by
+side, with release 1.0's own chains left out as unchanged (``make -k
+-o signoff-final-asap7 signoff-asap7-eco1``, and the same for IHP): make
+reran only the steps whose inputs' content had changed (the ECO's timing,
+layout, repair and final steps, the views, the whole sign-off and the
+project's checks). Both ECO layouts came out as in the first run, the ASAP7
+routed database bit-identical. The committed models equal the ones built
+there (``rebuilt``: 0 entries differ). ``signoff run --release`` then ran on
+both ECO levels.
 
 The change
 ----------
@@ -40,6 +52,11 @@ The change
   release cell, and routes: the touched nets only on IHP, every signal net
   on ASAP7, whose incremental route left markers that the router stopped
   working on.
+- Repair (``eco/eco1/repair.tcl``, a step of the same targets): every
+  function-mode endpoint at the slow corner must reach the release 1.0
+  ACS-loop figure plus 1.7 ps, by threshold-voltage swaps that keep each
+  cell's place and footprint. On ASAP7 one swap (``_46086_``, OR3x1 LVT to
+  SLVT) took the loop from +20.7 to +27.1 ps; IHP needed none.
   The run record *ECO 1: symmetric error clamp* (``runs/eco1.rst``) gives
   the steps, the tool's lines and the before-and-after figures.
 
@@ -51,16 +68,17 @@ Verdicts
    SIGNOFF PASS vd_asap7_eco1: 30 passed; not applicable: macros, antenna, levels, faults
    SIGNOFF PASS vd_ihp_eco1: 31 passed; not applicable: macros, levels, faults
 
-Both ``--release`` runs include the frozen check against the release 1.0
-database, equivalence with the resynthesized patched RTL, the committed
-views (with the release 1.0 LEF) and the record check. The whole runs of
-``make signoff`` passed on release 1.0 and on vd_ihp_eco1. On vd_asap7_eco1
-it failed only its ``rebuilt`` check, because it ran before the clone's models
-were committed, and the same whole run gave SIGNOFF PASS (29 checks) after
-they were. The project's checks passed on both ECO
-databases: floorplan and scan check, stage balance, scan shift with SDF at
-slow and fast (8 chains each, 0 mismatches), SLVT share (ASAP7, 0.2%) and
-the four-state reset simulation of the patched RTL.
+Both ``--release`` runs (at 35a8b1a, on the databases of 6cfde0f) include
+the frozen check against the release 1.0 database, equivalence with the
+resynthesized patched RTL, the committed views (with the release 1.0 LEF)
+and the record check (21 of 21 figures each). In the second run the whole
+runs gave SIGNOFF PASS on vd_asap7_eco1 (29 checks) and vd_ihp_eco1 (30
+checks); in the first, ``make signoff`` had passed on release 1.0 and on both
+ECO levels (vd_asap7_eco1 after its models were committed). The project's
+checks passed on both repaired ECO databases: floorplan and scan check,
+stage balance, scan shift with SDF at slow and fast (8 chains each, 0
+mismatches), SLVT share (ASAP7, 0.2%) and the four-state reset simulation
+of the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +87,7 @@ the four-state reset simulation of the patched RTL.
      - vd_asap7_eco1
      - vd_ihp_eco1
    * - setup, slow corner (worst of both modes); release 1.0
-     - +20.7 ps (ACS loop); +23.3 ps
+     - +27.1 ps (ACS loop); +23.3 ps
      - +0.141 ns (ACS loop); +0.0196 ns
    * - hold, fast corner
      - +12.0 ps
@@ -87,7 +105,7 @@ the four-state reset simulation of the patched RTL.
      - 36; 12,702 (every signal net routed again)
      - 45; 209 (45 new)
    * - cells moved, removed, resized
-     - 0, 0, 0
+     - 0, 0, 1 (threshold voltage)
      - 0, 0, 0
    * - stage balance spread (limit)
      - 66.4 ps (150)
@@ -100,7 +118,7 @@ Views of release 1.1
 --------------------
 
 ``make views`` builds them into ``build/views/eco1/KIT`` with the same
-commands as release 1.0. In the clone, ``make views-check-eco1`` read the
+commands as release 1.0. In the clone, in both runs, ``make views-check-eco1`` read the
 LEF back into a parent with a neighbour in the notch (0 overlaps, 95 pins
 on their sides) and compared the models with the flat ECO blocks, all
 within 1.3 ps on both kits. The Liberty models (with the ASAP7 early twins) are
@@ -126,6 +144,11 @@ Limitations of release 1.1
   them only through rare ties (test plan).
 - The IHP error stage is now the longest feed-forward stage (3.874 ns, spread
   0.651 ns against 0.893).
+- The repair step only swaps threshold voltages, so on IHP, whose kit has
+  one, it can only check its target.
+- Release 1.1 was made in the clone of its first run after a pull, so make
+  reran only the steps whose inputs had changed; release 1.0's databases and
+  its sign-off are those of that clone's first run.
 - Everything listed for release 1.0 below still holds, apart from the IHP
   ACS-loop margin.
 

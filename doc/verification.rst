@@ -1101,8 +1101,10 @@ The release test file is unchanged and still passes on the release model.
 
 ECO databases
   The whole sign-off of both ECO levels in the clean clone (runs
-  asap7-release-1.1 and ihp-release-1.1) ran the bench on the netlists of
-  the ECO databases as well (gate simulation, 24 of 24 items on each kit),
+  asap7-release-1.1 and ihp-release-1.1, and again on the repaired
+  databases in asap7-release-1.1-r2 and ihp-release-1.1-r2) ran the bench
+  on the netlists of the ECO databases as well (gate simulation, 24 of 24
+  items on each kit),
   and the four-state reset simulation of the patched RTL passed on both kits
   (``scripts/reset_xsim.py --override`` with the patched ``vd_tap.sv``). The
   scan shift simulation with SDF at slow and fast passed on both ECO

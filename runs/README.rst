@@ -395,7 +395,7 @@ figure.
      - eco1
    * - asap7-release-1.1
      - a68bfc1 + ECO 1
-     - clean clone: release 1.0 rebuilt bit-identical, asap7-eco1-3 made on it, whole sign-off SIGNOFF PASS (29 checks, run again after the models were committed), project checks pass, signoff run --release: SIGNOFF PASS (30 checks)
+     - superseded by asap7-release-1.1-r2; clean clone: release 1.0 rebuilt bit-identical, asap7-eco1-3 made on it, whole sign-off SIGNOFF PASS (29 checks, run again after the models were committed), project checks pass, signoff run --release: SIGNOFF PASS (30 checks)
      - +20.7 (sign-off)
      - 0
      - +12.0 (sign-off)
@@ -405,7 +405,47 @@ figure.
      - eco1, release notes
    * - ihp-release-1.1
      - a68bfc1 + ECO 1
-     - clean clone: release 1.0 rebuilt bit-identical, ECO as ihp-eco1-4, whole sign-off SIGNOFF PASS (30 checks), project checks pass, signoff run --release: SIGNOFF PASS (31 checks)
+     - superseded by ihp-release-1.1-r2; clean clone: release 1.0 rebuilt bit-identical, ECO as ihp-eco1-4, whole sign-off SIGNOFF PASS (30 checks), project checks pass, signoff run --release: SIGNOFF PASS (31 checks)
+     - +0.141 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 503,157 um2 routed
+     - eco1, release notes
+   * - asap7-eco1-4
+     - a68bfc1 + ECO 1
+     - repair step (threshold-voltage swaps) on the routed database of asap7-eco1-3 from the clean clone: one swap, ``_46086_`` OR3x1 LVT to SLVT; ACS loop +20.7 to +27.1 ps; DEF differs only in that master
+     - +27.1 (ECO timing)
+     - 0
+     - +12.0 (ECO timing)
+     - 
+     - 
+     - 
+     - eco1
+   * - ihp-eco1-5
+     - a68bfc1 + ECO 1
+     - clean clone at ded9035: layout rebuilt (same nets rerouted as ihp-eco1-4), repair step found nothing to do but wrote its database after extraction, which dropped the wires' patches: whole sign-off SIGNOFF FAIL on routing and DRC (minimum area on Metal2 to Metal4) and nets_rerouted 20,718; the ASAP7 chain was stopped before its sign-off
+     - +0.141 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 
+     - 25,080 M2.d markers
+     - 
+     - eco1
+   * - asap7-release-1.1-r2
+     - a68bfc1 + ECO 1
+     - the clean clone of the release 1.1 run at 6cfde0f, steps rerun where their inputs changed (ECO layout, repair, final, views): repair as asap7-eco1-4, whole sign-off SIGNOFF PASS (29 checks), project checks pass, signoff run --release: SIGNOFF PASS (30 checks, record 21 of 21)
+     - +27.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,795 um2 routed
+     - eco1, release notes
+   * - ihp-release-1.1-r2
+     - a68bfc1 + ECO 1
+     - the same clone at 6cfde0f: ECO as ihp-eco1-4 (166 untouched nets rerouted, as before), repair step: every endpoint above its target, no swap; whole sign-off SIGNOFF PASS (30 checks), project checks pass, signoff run --release: SIGNOFF PASS (31 checks, record 21 of 21)
      - +0.141 (sign-off)
      - 0
      - +0.071 (sign-off)
@@ -420,4 +460,4 @@ outline of the frozen RTL, are in the record ``resizing``. asap7-final-4
 replaced asap7-final-3 as the signed-off ASAP7 layout (record
 ``asap7_feed``); the whole sign-off figures of asap7-final-4 and ihp-final-5
 are in ``signoff.csv``, with those of the release 1.1 levels from the
-clean-clone runs asap7-release-1.1 and ihp-release-1.1 (record ``eco1``).
+clean-clone runs asap7-release-1.1-r2 and ihp-release-1.1-r2 (record ``eco1``).

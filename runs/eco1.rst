@@ -2,8 +2,10 @@ ECO 1: symmetric error clamp
 ============================
 
 ECO 1 clamps the six output errors to -127 to 127 instead of -128 to 127
-(interface, *Branch metric and errors*) and, on IHP, splits the load of the
-ACS-loop XNOR that set the release's setup margin. It is made on the release
+(interface, *Branch metric and errors*). On IHP it splits the load of the
+ACS-loop XNOR that set the release's setup margin, and on ASAP7 one gate of
+the ACS loop takes a faster threshold voltage in its own place, so that the
+loop keeps the release's margin. It is made on the release
 1.0 routed databases, which make still rebuilds bit for bit, and gives the
 levels ``vd_asap7_eco1`` and ``vd_ihp_eco1`` of release 1.1. The RTL and
 model changes are patches in ``eco/eco1``, applied to a copy in
@@ -31,10 +33,26 @@ content stamp, after the release's final stage:
    gates), legalizes with every start cell locked and checks that none moved,
    removes the wires of the touched nets only, and routes incrementally. A
    net that the router names with DRT-1231 loses its wire too, and the
-   router runs again. Filler is placed again at the end.
-4. ``final``: the flow's final stage writes the database, the SPEF and the
+   router runs again. Filler is placed again at the end, and the step writes
+   ``5_2_eco1_route.odb``.
+4. ``repair``: ``eco/eco1/repair.tcl`` times the routed ECO database in
+   function mode with sign-off's extraction and brings every endpoint at the
+   slow corner to at least the kit's target: the release 1.0 figure of the
+   ACS loop plus 1.7 ps for what sign-off's own timing may read differently
+   (ASAP7 25.0 ps, IHP 0.0213 ns). It swaps combinational cells of the
+   worst path to the next faster threshold voltage (RVT to LVT, LVT to
+   SLVT), one swap a round, the one that raises the worst slack most, and
+   refuses a swap that lowers the worst hold slack at the fast corner. The
+   flavours share each cell's LEF apart from the implant layers, so no cell
+   moves and no wire changes. The step fails if the target is not met
+   within 40 swaps or no swap on the worst path helps. Extraction drops the
+   wires' minimum-area patches from the database in memory, so a second
+   session reads the routed database afresh, makes the listed swaps and
+   writes ``5_route.odb``. IHP's kit has one flavour, so there the step
+   only checks the target.
+5. ``final``: the flow's final stage writes the database, the SPEF and the
    GDS into the flow variant ``eco1``.
-5. ``after``: the same timing on the ECO database, and
+6. ``after``: the same timing on the ECO database, and
    ``eco/eco1/rerouted.py``, which compares the routing of every net in the
    release and ECO DEF files.
 
@@ -173,10 +191,53 @@ room: the four on ``net8680`` to a buffer on that net (8 loads), the eight
 on ``net8681`` to a buffer on ``_05146_``, the inverter output that feeds
 both copies (8 loads). That run is ihp-eco1-4, with 45 new cells.
 
+ASAP7 ACS loop
+--------------
+
+The full route redrew every wire of the release placement, and the ACS loop
+came out at +20.7 ps (asap7-eco1-3), 2.6 ps short of release 1.0's
++23.3 ps. Its worst path ends in an OR3x1 (LVT) that drives 11.9 fF of wire
+to its register at 152 ps of slew. One endpoint was under 25 ps and three
+under 30 ps. The repair step on that database (asap7-eco1-4), and the same
+step in the clean clone on the database that its layout step rebuilt::
+
+   start: setup WNS slow 20.6695, hold WNS fast 11.9679, target 25.0
+   endpoints below the target: 1
+     20.6695 u_acs.gen_state[6].u_state.acs_metric[3]$_DFF_P_/D
+   swap _46086_ OR3x1_ASAP7_75t_L -> OR3x1_ASAP7_75t_SL: setup WNS slow 27.1094, hold WNS fast 11.9679
+   end: setup WNS slow 27.1094, hold WNS fast 11.9679
+   cells resized: 1
+
+The loop is now set by ``gen_state[3].acs_metric[3]`` to
+``gen_state[2].acs_metric[7]`` at +27.1 ps, the release's own worst path.
+The DEF of the repaired database differs from the routed one only in the
+master of ``_46086_``, at the same place. The step was seen to fail: with
+no swap allowed on the same database it stops with::
+
+   eco1 repair: 0 swaps made and the worst setup slack is 20.6694662212475, under 25
+
+and on the IHP ECO database with a target of 0.2 ns, where the kit has no
+other flavour::
+
+   eco1 repair: no swap on the worst path raises the worst setup slack 0.14108314915658018 toward 0.2
+
+The step's first run in the clean clone (commit ded9035) wrote the
+database from the session that had extracted it, and extraction drops the
+wires' minimum-area patches. The whole sign-off of vd_ihp_eco1 on it failed
+routing, DRC and one goal::
+
+   fail rules/Min_Area/Metal2: 8456 in build/signoff/vd_ihp_eco1/routing/violations.txt
+   fail rule/M2.d: 25080 of 'Min. Metal2 area (µm²) = 0.144'
+   fail nets_rerouted: 20718 (at most 213)
+
+The ASAP7 chain was stopped before its sign-off. The step now finds the
+swaps in one session and makes them in a second that reads the routed
+database afresh (commit 6cfde0f).
+
 Results
 -------
 
-.. list-table:: IHP (ns), release 1.0 (ihp-final-5) and ECO 1 (ihp-eco1-4)
+.. list-table:: IHP (ns), release 1.0 (ihp-final-5) and ECO 1 (ihp-eco1-4, rebuilt alike in ihp-release-1.1-r2)
    :header-rows: 1
 
    * - Figure
@@ -210,59 +271,70 @@ Results
 The timing rows are ``eco/eco1/timing.tcl`` at sign-off's extraction. On
 the release database they match the sign-off to within 3 ps.
 
-.. list-table:: ASAP7 (ps), release 1.0 (asap7-final-4) and ECO 1 (asap7-eco1-3)
+.. list-table:: ASAP7 (ps), release 1.0 (asap7-final-4), ECO 1 routed (asap7-eco1-3) and repaired (asap7-release-1.1-r2)
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - ECO 1
+     - ECO 1 routed
+     - ECO 1 repaired
    * - cells added, nets touched, nets rerouted
      - 
      - 36, 26,900 (every signal net), 13,733 (36 new, 13,697 with other wiring)
+     - the same, and 1 cell to a faster threshold voltage in its place
    * - func setup, slow / fast
      - +23.3 / +334.4
      - +20.7 / +334.2
+     - +27.1 / +334.2
    * - func hold, slow / fast
      - +32.9 / +12.0
+     - +34.2 / +12.0
      - +34.2 / +12.0
    * - shift setup, slow / fast
      - +602.9 / +782.3
      - +601.9 / +781.3
+     - +601.9 / +781.3
    * - shift hold, slow / fast
      - +33.2 / +10.8
+     - +33.0 / +10.6
      - +33.0 / +10.6
    * - ACS loop, slow
      - +23.3, ``gen_state[3].acs_metric[3]`` to ``gen_state[2].acs_metric[7]``
      - +20.7, ``gen_state[0].acs_metric[4]`` to ``gen_state[6].acs_metric[3]``
+     - +27.1, ``gen_state[3].acs_metric[3]`` to ``gen_state[2].acs_metric[7]``
    * - bit-0 error registers, setup slow / hold fast
      - +225.8 / +37.1
+     - +175.3 / +59.3
      - +175.3 / +59.3
    * - stage balance: spread (limit 150)
      - 83.9
      - 66.4 (BMU 3 762.5, BMU 2 696.0; error 730.1)
+     - 66.4 (the same stages; ACS loop 872.4 with 27.1 of slack)
 
 The full route redrew every wire of the release placement, and the ACS loop
 came out 2.6 ps short of the release's +23.3 ps: its new worst path ends in
 an OR3x1 that drives 11.9 fF of wire to its register. The router kept 13,167
-nets exactly as they were. No repair was run, because a resize at this
-utilization would move release cells.
+nets exactly as they were. The repair step swapped that OR3x1 from LVT to
+SLVT in its place, and the loop is back on the release's own worst path with
++27.1 ps. In the clean clone the ECO layout step rebuilt the routed database
+bit-identical (sha1) to asap7-eco1-3's, and the repair made the same swap.
 
 .. list-table:: Whole sign-off, release 1.0 and ECO 1
    :header-rows: 1
 
    * - Figure
      - vd_asap7 (asap7-final-4)
-     - vd_asap7_eco1 (asap7-eco1-3, asap7-release-1.1)
+     - vd_asap7_eco1 (asap7-release-1.1-r2)
      - vd_ihp (ihp-final-5)
-     - vd_ihp_eco1 (ihp-release-1.1)
+     - vd_ihp_eco1 (ihp-release-1.1-r2)
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (29 checks; the first whole run failed only ``rebuilt``, before the models were committed), and in ``--release`` (30 checks, record 21 of 21)
+     - SIGNOFF PASS (29 checks), and in ``--release`` (30 checks, record 21 of 21)
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS (30 checks), and in ``--release`` (31 checks, record 21 of 21)
    * - setup, worst of both modes (slow)
      - +23.3 ps
-     - met, +20.7 ps (ACS loop; release 1.0 +23.3 ps)
+     - +27.1 ps (ACS loop; +20.7 ps before the repair step)
      - +0.0196 ns
      - +0.141 ns
    * - hold, worst of both modes (fast)
@@ -297,7 +369,7 @@ utilization would move release cells.
      - 3,210 of 3,210 registers, 58 of 58 outputs
    * - frozen: cells moved, removed, resized, added; nets rerouted
      - 
-     - 0, 0, 0, 36; 12,702
+     - 0, 0, 1 (goal 1), 36; 12,702
      - 
      - 0, 0, 0, 45; 209
    * - mutants, coverage
@@ -309,7 +381,8 @@ utilization would move release cells.
 The project's checks on ihp-eco1-4 all passed: floorplan and scan check,
 stage balance (0.651 ns), scan shift with SDF at slow and fast (8 chains,
 0 mismatches) and the four-state reset simulation of the patched RTL on both
-kits.
+kits. In the clone at 6cfde0f they passed again on both repaired databases,
+with the SLVT share of ASAP7 (0.2%).
 
 What failed or was not checked
 ------------------------------
@@ -324,8 +397,16 @@ What failed or was not checked
 - asap7-eco1-1 and asap7-eco1-2 did not route (above). Run 2 also stopped
   after routing, because its main script was edited on disk while it ran,
   and the tool reads its main script as it goes.
-- ASAP7 release 1.1 keeps +20.7 ps on the ACS loop, 2.6 ps under release
-  1.0. That misses the ECO's own target of keeping at least +23.3 ps.
+- The first whole runs of release 1.1 (asap7-release-1.1, ihp-release-1.1)
+  passed, but ASAP7 kept +20.7 ps on the ACS loop, 2.6 ps under release 1.0,
+  and missed the ECO's own target of at least +23.3 ps. The repair step
+  (asap7-eco1-4) closed it, and release 1.1 is now made with that step
+  (asap7-release-1.1-r2, ihp-release-1.1-r2).
+- The repair step's first clean-clone run (ihp-eco1-5) wrote a database
+  without the wires' minimum-area patches (above).
+- The repair step swaps threshold voltages only. It has no sizing or
+  buffering, which would change footprints or wires; on a kit with one
+  flavour (IHP) it can only check its target.
 - The router's own markers on the IHP release database (78 in a run with no
   edit) were counted but not located.
 - On IHP the working build's ECO database and the clean clone's differ in a

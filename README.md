@@ -14,22 +14,24 @@ on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 | Release | Levels | What it is | Built from |
 |---|---|---|---|
-| 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, and the IHP ACS-loop XNOR is cloned | this commit; build inputs of 4224107 |
+| 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, the IHP ACS-loop XNOR is cloned, and one ASAP7 ACS-loop gate takes a faster threshold voltage | this commit; build inputs of 6cfde0f |
 | 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
 
-Release 1.1 is the current one, and both of its levels are signed off. In a
-fresh clone, with an empty build folder and the locked limits beside it,
-release 1.0 was rebuilt bit-identical to asap7-final-4 and ihp-final-5. Then
-the four chains of `make signoff` ran: ECO 1, the views and the whole
-sign-off of every level, and the project's checks on all four databases (27
-of 28 steps passed; the whole run of vd_asap7_eco1 failed only its `rebuilt`
-check, because the clone's models were not committed yet, and gave SIGNOFF
-PASS when run again after they were). `signoff run
---release` then gave **SIGNOFF PASS** on vd_asap7_eco1 (30 checks) and
-vd_ihp_eco1 (31 checks), with the frozen check against the release 1.0
-database, equivalence with the resynthesized patched RTL, the release 1.0
-LEF and the record check. One target of the ECO is missed: the ASAP7 ACS
-loop keeps +20.7 ps, against release 1.0's +23.3 ps (open items).
+Release 1.1 is the current one, and both of its levels are signed off. It
+was made in the clone of the first release 1.1 run, where release 1.0 had
+been rebuilt from an empty build folder bit-identical to asap7-final-4 and
+ihp-final-5, after a pull to commit 6cfde0f: make ran again only the steps
+whose inputs' content had changed (ECO 1's timing, layout, repair and final
+steps, the views and the whole sign-off of both ECO levels, with the
+project's checks on both ECO databases). Both ECO layouts came out as
+before (ASAP7 bit-identical), and the new repair step swapped one ASAP7
+OR3x1 from LVT to SLVT in its place, which takes the ACS loop from +20.7 ps
+back to +27.1 ps, above release 1.0's +23.3 ps. The whole runs gave SIGNOFF
+PASS on vd_asap7_eco1 (29 checks) and vd_ihp_eco1 (30 checks), and `signoff run
+--release` gave **SIGNOFF PASS** on vd_asap7_eco1 (30 checks) and
+vd_ihp_eco1 (31 checks), with the frozen check against the release
+1.0 database, equivalence with the resynthesized patched RTL, the release
+1.0 LEF and the record check.
 
 Release 1.0 stays in the build: `make signoff` rebuilds its databases bit for
 bit (runs asap7-final-4 and ihp-final-5), signs them off and then makes ECO 1
@@ -54,25 +56,25 @@ is `eco/eco1/rtl.patch`, which make applies to a copy in `build/eco1/src`.
 
 ### Release 1.1
 
-Figures of the ECO levels come from the clean-clone runs asap7-release-1.1 and ihp-release-1.1 (`make signoff` and `signoff run --release`; record *ECO 1: symmetric error clamp*). Rows that the ECO cannot move
+Figures of the ECO levels come from the clean-clone runs asap7-release-1.1-r2 and ihp-release-1.1-r2 (the ECO chains of `make signoff` and `signoff run --release`; record *ECO 1: symmetric error clamp*). Rows that the ECO cannot move
 (outline, utilization of the L, scan chains, size at synthesis) are those of
 release 1.0 below, and the frozen check shows that pins, pin order, outline
 and every start cell's place are unchanged.
 
 | Target | Requirement | vd_asap7_eco1 | vd_ihp_eco1 | Run |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +20.7 ps (ACS loop; release 1.0 +23.3 ps) | met, +0.141 ns (ACS loop) | asap7-release-1.1, ihp-release-1.1 |
-| Hold at the fast corner | 0 or better | +12.0 ps | +0.071 ns | asap7-release-1.1, ihp-release-1.1 |
-| ACS loop, slow corner | met; ASAP7 keeps +23.3 ps | +23.3 ps before, +20.7 ps after (not kept, see open items) | +0.0196 ns before, +0.141 ns after | asap7-release-1.1, ihp-release-1.1 |
-| Static IR drop per rail, at the parent's feed points | 2% / 3% | VDD 0.88%, VSS 1.63% (bumps) | VDD 0.84%, VSS 0.78% (TopMetal2 strap ends) | asap7-release-1.1, ihp-release-1.1 |
-| Port registers from the mean clock arrival | 50 ps / 300 ps | 30.8 ps | 120 ps | asap7-release-1.1, ihp-release-1.1 |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean (258 rules; no LVS deck, metal traced) | clean (862 rules; density not checked) | asap7-release-1.1, ihp-release-1.1 |
-| Power, workload at typical | | 14.6 mW | 65.7 mW | asap7-release-1.1, ihp-release-1.1 |
+| Core clock, setup at the slow corner | 1.0 ns / 5.952 ns | met, +27.1 ps (ACS loop; release 1.0 +23.3 ps) | met, +0.141 ns (ACS loop) | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Hold at the fast corner | 0 or better | +12.0 ps | +0.071 ns | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| ACS loop, slow corner | met; ASAP7 keeps +23.3 ps | +23.3 ps before, +27.1 ps after (+20.7 ps routed, before the repair step) | +0.0196 ns before, +0.141 ns after | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Static IR drop per rail, at the parent's feed points | 2% / 3% | VDD 0.88%, VSS 1.63% (bumps) | VDD 0.84%, VSS 0.78% (TopMetal2 strap ends) | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Port registers from the mean clock arrival | 50 ps / 300 ps | 30.8 ps | 120 ps | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean (258 rules; no LVS deck, metal traced) | clean (862 rules; density not checked) | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Power, workload at typical | | 14.6 mW | 65.7 mW | asap7-release-1.1-r2, ihp-release-1.1-r2 |
 | Stage balance | within 15% of the period | met, 66 ps (150) | met, 0.651 ns (0.893), error stage now the longest | `stage_balance`, routed |
 | Error clamp | -127 to 127 | every output, exact -128 and below | every output, exact -128 and below | bench `extremes` |
-| Equivalence with the patched RTL, resynthesized | proved | 3,240 of 3,240 registers, 58 of 58 outputs | 3,210 of 3,210 registers, 58 of 58 outputs | asap7-release-1.1, ihp-release-1.1 |
-| Frozen start (release 1.0 database) | no cell moved or removed | 0 moved, 0 removed, 0 resized | 0 moved, 0 removed, 0 resized | asap7-release-1.1, ihp-release-1.1 |
-| Cells added, nets rerouted | recorded, bounded by the ECO's own count | 36 cells, 12,702 nets (every signal net routed again; goal 26,900) | 45 cells (42 clamp, 1 clone, 2 fanout buffers), 209 nets (goal 213) | asap7-release-1.1, ihp-release-1.1 |
+| Equivalence with the patched RTL, resynthesized | proved | 3,240 of 3,240 registers, 58 of 58 outputs | 3,210 of 3,210 registers, 58 of 58 outputs | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Frozen start (release 1.0 database) | no cell moved or removed | 0 moved, 0 removed, 1 resized (threshold voltage, same footprint) | 0 moved, 0 removed, 0 resized | asap7-release-1.1-r2, ihp-release-1.1-r2 |
+| Cells added, nets rerouted | recorded, bounded by the ECO's own count | 36 cells, 12,702 nets (every signal net routed again; goal 26,900) | 45 cells (42 clamp, 1 clone, 2 fanout buffers), 209 nets (goal 213) | asap7-release-1.1-r2, ihp-release-1.1-r2 |
 | Throughput, latency | 2 bits per clock; 13 / 19 / 41 | 2.0; 13 / 19 / 41 | 2.0; 13 / 19 / 41 | bench `workload` |
 | Mutants caught | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | whole sign-off |
 | Coverage | 90% lines and branches | 100% / 100% | 100% / 100% | whole sign-off |
@@ -120,12 +122,12 @@ release notes:
 - Release 1.0's IHP ACS loop has +0.020 ns of setup at sign-off, which ECO 1
   raises to +0.141 ns in release 1.1 by cloning the loaded XNOR. The flow's own
   ECO stage of release 1.0 still times at nominal extraction.
-- ASAP7 release 1.1 does not keep the release's ACS-loop margin: +20.7 ps
-  against +23.3 ps. Its incremental route ended with 95 router markers, four
-  of them shorts, so ASAP7 routes every signal net again, and the new route
-  of the same placement lost 2.6 ps on the loop. No repair was made, because
-  resizing at this utilization would move release cells.
-- On IHP the router changed 168 nets that the ECO did not touch (29 of them
+- ASAP7's incremental ECO route ended with 95 router markers, four of them
+  shorts, whose cause was not found, so ASAP7 routes every signal net again
+  and release 1.1's ASAP7 margins come from a new route of the release
+  placement. That route lost 2.6 ps on the ACS loop, which the repair step
+  won back with one threshold-voltage swap.
+- On IHP the router changed 166 nets that the ECO did not touch (29 of them
   clock nets) to clear markers that it reports on the release database
   itself.
 - IHP mutant 105 (`acknowledge_sync` stuck at 1) survives, as the test plan
@@ -170,7 +172,7 @@ minutes), which runs beside the IHP placement and the benches.
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
 | `make signoff` | all four levels: both kits to GDS, ECO 1 on each release database, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the four routed databases |
 | `make eco1-source`, `make eco1-cases` | the patched copy of the RTL and model in `build/eco1/src`; regenerate `tests/cases/eco1` from the patched model |
-| `make asap7-eco1`, `make ihp-eco1` | ECO 1 on a release database: nets, timing before, new cells and routing, final stage, timing after (records in `build/eco1/KIT`) |
+| `make asap7-eco1`, `make ihp-eco1` | ECO 1 on a release database: nets, timing before, new cells and routing, setup repair by threshold-voltage swaps, final stage, timing after (records in `build/eco1/KIT`) |
 | `make views-eco1`, `make eco1-pictures` | hand-off views of release 1.1 in `build/views/eco1/KIT` (also part of `make views`); unit pictures of the four final placements |
 | `make release` | `signoff run --release` on all four levels, after `make signoff` and `make views` in a clean clone |
 | `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
@@ -190,7 +192,7 @@ minutes), which runs beside the IHP placement and the benches.
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | plan, interface, design review, test plan, integration notes and release notes |
 | `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1 |
-| `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, timing and reroute scripts, make targets |
+| `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, repair, timing and reroute scripts, make targets |
 | `runs/` | run table, run records and layout pictures |
 
 Each kit is one flat level with no partition, so no flat timing across a
