@@ -156,9 +156,10 @@ self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
 check, and for release 1.1 the patched model's self-test and `signoff run
 --only lock,design,bench` of both ECO levels on the patched copy. In a clean
-clone of 817d842 with an empty HOME it passed 13 of 13 steps in 18 minutes,
-beside the release sign-off runs, most of it the ASAP7 placement (17
-minutes), which runs beside the IHP placement and the benches.
+clone of 1ad3698 with an empty HOME, on a new machine with nothing else
+running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
+placement (6 minutes), which runs beside the IHP placement and the benches.
+Beside the release sign-off runs (clone of 817d842) it took 18 minutes.
 
 | Command | What it does |
 |---|---|
