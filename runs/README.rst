@@ -453,6 +453,27 @@ figure.
      - 0 router markers, DRC clean
      - 503,157 um2 routed
      - eco1, release notes
+   * - asap7-release-1.1-r3
+     - a68bfc1 + ECO 1
+     - new machine, checkout of 7a1b339 with an empty build folder: make -j4 signoff rebuilt release 1.0 and ECO 1 (repair as asap7-eco1-4), all 28 steps pass, runs/signoff.csv rewritten unchanged; signoff run --release: SIGNOFF PASS (30 checks, record 21 of 21)
+     - +27.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,795 um2 routed
+     - project_checks, eco1
+   * - ihp-release-1.1-r3
+     - a68bfc1 + ECO 1
+     - the same run: ECO as ihp-eco1-4 (209 nets rerouted), whole sign-off SIGNOFF PASS (30 checks), signoff run --release: SIGNOFF PASS (31 checks, record 21 of 21)
+     - +0.141 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 503,157 um2 routed
+     - project_checks, eco1
+
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
 ``project_checks``. Those on asap7-final-3 and ihp-final-5, the layouts on the

@@ -272,3 +272,66 @@ to those of asap7-final-4 and ihp-final-5, and the LEF and the Liberty models
 that the clone built equal the committed ones byte for byte (five files on
 ASAP7, three on IHP). ``make views`` and ``make release`` followed in the same
 clone (release notes).
+
+Release 1.1: ``make signoff`` on a new machine
+-----------------------------------------------
+
+``make -j4 signoff`` ran on a new machine (15 cores, 48 GB) in a checkout of
+commit 7a1b339 with an empty build folder, nothing else running, the flows'
+thread counts pinned as committed (ASAP7 six, IHP five). With ``--record``
+the whole sign-off runs write their figures into ``runs/signoff.csv``, and
+the file came out unchanged for all four levels. It took 85 minutes (ASAP7 to
+GDS 30 minutes, IHP 27, the ASAP7 ECO layout with its repair step 27), and
+all 28 steps of its summary passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - vd_asap7
+     - vd_ihp
+     - vd_asap7_eco1
+     - vd_ihp_eco1
+   * - final or ECO
+     - pass, 1,820 s
+     - pass, 1,623 s
+     - pass, 1,628 s; repair: one swap, ``_46086_`` OR3x1 LVT to SLVT, +20.7 to +27.1 ps
+     - pass, 670 s
+   * - views
+     - pass, 101 s
+     - pass, 39 s
+     - pass, 101 s
+     - pass, 37 s
+   * - signoff (whole run, ``--record``)
+     - SIGNOFF PASS, 28 checks, rebuilt 5 of 5, 361 s
+     - SIGNOFF PASS, 29 checks, rebuilt 3 of 3, 786 s
+     - SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 13 of 13, 280 s
+     - SIGNOFF PASS, 30 checks, frozen 4 of 4, goals 13 of 13, 761 s
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - 
+     - 
+     - 36, 0, 1, 0; 12,702
+     - 45, 0, 0, 0; 209
+   * - floorplan and scan check
+     - pass, 60.2% of the L core
+     - pass, 66.3%
+     - pass, 60.2%
+     - pass, 66.4%
+   * - stage balance, scan shift with SDF
+     - pass (83.9 ps; 8 chains, slow and fast)
+     - pass (0.473 ns; 8 chains)
+     - pass (66.4 ps; 8 chains)
+     - pass (0.651 ns; 8 chains)
+   * - SLVT share, reset simulation
+     - pass (0.2%), pass
+     - pass (reset simulation)
+     - pass (0.2%), pass (patched RTL)
+     - pass (patched RTL)
+
+``make -j2 -k release`` then gave SIGNOFF PASS on all four levels, each with
+its record check 21 of 21 against ``runs/signoff.csv``: vd_asap7 29 checks,
+vd_ihp 30, vd_asap7_eco1 30 and vd_ihp_eco1 31, in 30 minutes. ``make
+views-check`` passed on both releases (largest difference between model and
+flat timing 1.3 ps). Database hashes of the earlier clone were not kept, so
+the runs are compared by their figures and by the ECO repair's log, which is
+the same line for line as in asap7-eco1-4.

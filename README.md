@@ -33,6 +33,12 @@ vd_ihp_eco1 (31 checks), with the frozen check against the release
 1.0 database, equivalence with the resynthesized patched RTL, the release
 1.0 LEF and the record check.
 
+On a new machine, a checkout of 7a1b339 with an empty build folder rebuilt
+all four levels with `make -j4 signoff` in 85 minutes (28 of 28 steps, the
+rewritten `runs/signoff.csv` unchanged), and `make release` gave SIGNOFF
+PASS on all four (runs asap7-release-1.1-r3 and ihp-release-1.1-r3, record
+*Project checks on the routed databases*).
+
 Release 1.0 stays in the build: `make signoff` rebuilds its databases bit for
 bit (runs asap7-final-4 and ihp-final-5), signs them off and then makes ECO 1
 on them. In the clean clone of ab451ac, `make signoff` passed all fourteen of
