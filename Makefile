@@ -16,6 +16,7 @@ comma := ,
 include flow/asap7/flow.mk
 include flow/ihp/flow.mk
 include eco/eco1/eco1.mk
+include flow/asap7/grade_1g2.mk
 
 ASAP7_PLACED = $(ASAP7_RESULTS)/3_place.odb
 IHP_PLACED = $(IHP_RESULTS)/3_place.odb
@@ -33,7 +34,7 @@ test:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	-@$(MAKE) --no-print-directory -j 4 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp
 	@python3 scripts/ci_summary.py $(CI_LOG) model bench-asap7 bench-ihp place-asap7 place-ihp \
-		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1
+		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1 bench-asap7-1g2
 
 # One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
 define ci_step
@@ -56,6 +57,7 @@ ci-function-asap7:
 	$(call ci_step,reset-xsim,python3 scripts/reset_xsim.py)
 	$(call ci_step,model-eco1,python3 $(ECO1_SOURCE)/model/test_model.py)
 	$(call ci_step,bench-asap7-eco1,$(CI_ECO1_BENCH))
+	$(call ci_step,bench-asap7-1g2,signoff run signoff/vd_asap7_1g2.toml --only $(CI_ECO1_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_asap7_1g2 && python3 scripts/require_checks.py build/signoff/ci_asap7_1g2/report.json $(subst $(comma), ,$(CI_ECO1_CHECKS)))
 
 ci-function-ihp:
 	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp && python3 scripts/require_checks.py build/signoff/ci_ihp/report.json $(subst $(comma), ,$(CI_CHECKS)))
@@ -133,12 +135,14 @@ IHP_ECO1_FINAL = $(IHP_ECO1_RESULTS)/6_final.odb
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp signoff-asap7-eco1 signoff-ihp-eco1
+	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp signoff-asap7-eco1 signoff-ihp-eco1 \
+		signoff-asap7-1g2
 	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp views-asap7 views-ihp signoff-asap7 signoff-ihp \
 		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim \
 		eco1-asap7 eco1-ihp views-asap7-eco1 views-ihp-eco1 signoff-asap7-eco1 signoff-ihp-eco1 \
 		floorplan-asap7-eco1 floorplan-ihp-eco1 balance-asap7-eco1 balance-ihp-eco1 scan-asap7-eco1 scan-ihp-eco1 \
-		vt-asap7-eco1 reset-xsim-eco1
+		vt-asap7-eco1 reset-xsim-eco1 \
+		final-asap7-1g2 views-asap7-1g2 signoff-asap7-1g2 floorplan-asap7-1g2 balance-asap7-1g2 scan-asap7-1g2 vt-asap7-1g2
 
 # Release 1.0 of each kit is built once, and its sign-off and its ECO then run
 # side by side.
@@ -164,6 +168,23 @@ signoff-asap7-eco1: signoff-final-asap7
 	$(call ci_step,vt-asap7-eco1,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_ECO1_FINAL))
 	$(call ci_step,reset-xsim-eco1,python3 scripts/reset_xsim.py --override $(ECO1_SOURCE)/rtl/vd_tap.sv --build build/reset_xsim_eco1)
 
+# The 1.2 GHz grade is built beside the releases. Its sign-off compares its
+# outline and pins with release 1.1's routed database, so it waits for ECO 1.
+ASAP7_1G2_FINAL = $(ASAP7_1G2_RESULTS)/6_final.odb
+ASAP7_1G2_CHECK_START = --start-odb $(ASAP7_1G2_RESULTS)/2_floorplan.odb --start-range 0.55 0.65
+
+.PHONY: signoff-final-asap7-1g2 signoff-asap7-1g2
+signoff-final-asap7-1g2: eco1-source
+	$(call ci_step,final-asap7-1g2,$(MAKE) --no-print-directory -j1 asap7-1g2)
+
+signoff-asap7-1g2: signoff-final-asap7-1g2 signoff-asap7-eco1
+	$(call ci_step,views-asap7-1g2,$(MAKE) --no-print-directory -j1 views-asap7-1g2)
+	$(call ci_step,signoff-asap7-1g2,signoff run signoff/vd_asap7_1g2.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/vd_asap7_1g2)
+	$(call ci_step,floorplan-asap7-1g2,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_1G2_FINAL) $(ASAP7_1G2_CHECK_START))
+	$(call ci_step,balance-asap7-1g2,VD_CORE_PERIOD_PS=$(ASAP7_1G2_PERIOD_PS) openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_1G2_FINAL) --spef $(ASAP7_1G2_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-asap7-1g2,python3 scripts/scan_shift.py --kit asap7 --odb $(ASAP7_1G2_FINAL) --build build/ver3/scan_asap7_1g2)
+	$(call ci_step,vt-asap7-1g2,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_1G2_FINAL))
+
 signoff-final-ihp:
 	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)
 
@@ -184,8 +205,8 @@ signoff-ihp-eco1: signoff-final-ihp
 
 # Release: the release bars of each level, after make signoff and make views
 # on a clean clone. Each run has its own output folder.
-.PHONY: release release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1
-release: release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1
+.PHONY: release release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2
+release: release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2
 release-asap7:
 	signoff run signoff/vd_asap7.toml --release -j 8 --out build/signoff/release_asap7
 release-ihp:
@@ -194,6 +215,8 @@ release-asap7-eco1:
 	signoff run signoff/vd_asap7_eco1.toml --release -j 8 --out build/signoff/release_asap7_eco1
 release-ihp-eco1:
 	signoff run signoff/vd_ihp_eco1.toml --release -j 6 --out build/signoff/release_ihp_eco1
+release-asap7-1g2:
+	signoff run signoff/vd_asap7_1g2.toml --release -j 8 --out build/signoff/release_asap7_1g2
 
 # Hand-off views
 include flow/common/views.mk

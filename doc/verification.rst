@@ -1139,3 +1139,100 @@ What the bench does not cover
 - Clock ratios other than the nominal ones and exactly four are not run.
   At a ratio of exactly four the ring edges keep one phase against the core
   clock, so other phases at that ratio are not run either.
+
+1.2 GHz ASAP7 grade
+-------------------
+
+The grade (level ``vd_asap7_1g2``, ``designs/vd_asap7_1g2.json``) is release
+1.1's function, the patched RTL in ``build/eco1/src``, at a core period of
+828 ps. Its bench is release 1.1's: the same twelve runs and checks, on cases
+generated for the new period.
+
+Cases
+  ``tests/cases/asap7_1g2`` holds the eleven release cases at 828 ps and a
+  10 ns ring clock, and ``tests/cases/asap7_1g2_ratio4`` holds ``min_ratio``
+  at 828 ps and 3312 ps, exactly four core periods. The model and the bench
+  put every edge on a whole picosecond, need a core period that is a
+  multiple of 4 ps, and stop if a core edge meets a ring edge or a ring input
+  change. 833 ps is not a multiple of 4, and at 832 ps core edge 156 falls on
+  the input change of ring line 13. At 828 ps the core edges fall on even
+  picoseconds and every ring event on an odd one, at both ring periods. The
+  model took 828 ps without complaint, and every check of the generator
+  passed on both sets.
+
+  The kits ``asap7_1g2`` and ``asap7_1g2_ratio4`` of ``model/make_cases.py``
+  are written only when ``--kit`` names them. The default run, into a scratch
+  folder, still gives the release tree byte for byte (``diff -r`` against
+  ``tests/cases``), and ``eco/eco1/*.patch`` still applies, with offsets and
+  no fuzz. The grade's cases come from the patched generator, in a copy made
+  as ``make eco1-source`` makes it (``build/bench_1g2/src``, identical to
+  ``build/eco1/src``); ``make asap7-1g2-cases`` rebuilds both folders, and a
+  second generation gave the same files. ``extremes`` carries ECO 1's clamp
+  probes, at lines 2725, 2791 and 2857. ``min_ratio`` counts in core clocks,
+  so its four case files are those of ``asap7_ratio4`` byte for byte; only
+  ``clocks.hex`` differs. The README of ``tests/cases/asap7_1g2`` lists the
+  case sizes.
+
+  Where the ring paces a case, the case takes more core clocks at 828 ps.
+  The eleven cases have 29,616 core clocks, 10% more than the 26,823 of
+  release 1.1 at 1 ns:
+
+  .. list-table:: Core clocks per case
+     :header-rows: 1
+
+     * - Case
+       - Release 1.1, 1 ns
+       - Grade, 828 ps
+     * - workload, gaps, core_reset
+       - 2075, 5638, 1472
+       - 2161, 5727, 1570
+     * - ring_reset, update_in_reset, update_traffic
+       - 1385, 1189, 1405
+       - 1598, 1319, 1574
+     * - update_spacing, extremes, ties_wrap
+       - 1655, 2771, 2235
+       - 1945, 2950, 2365
+     * - ring_shift, ring_reset_min, min_ratio
+       - 4753, 2245, 13108
+       - 5749 (+21%), 2658 (+18%), 13108
+
+Bench
+  ``signoff run signoff/vd_asap7_1g2.toml --only lock,design,bench -j 3
+  --out build/signoff/bench_asap7_1g2``: lock 3 of 3, design 14 of 14, bench
+  16 of 16. All twelve runs print ``BENCH PASS``, the runs applied 0.828 ns
+  to ``clk`` and 10.0 and 3.312 ns to ``ring_clk``, and the workload prints
+  2.0 bits per clock, latencies 13, 19 and 41 and 32 survivor steps. The
+  bench prints no clock-count FIGURE; the counts above are from its
+  ``core cycles`` lines.
+
+  The twelve runs together took 0.49 s of processor time (0.50 s in a first
+  run), against the 40 s that all runs together may take, and the
+  largest, ``min_ratio`` and ``ring_shift``, 0.09 and 0.07 s. The bench
+  check, with Verilator's build, took 19.8 s and the whole command 21.5 s
+  with the machine loaded by other jobs. The ECO 1 level's bench, run just
+  after on the same machine, took 0.56 s and 28.8 s, so the 10% more clocks do not show
+  above the noise. The 39 s of the ECO 1 record above is the bench check,
+  build included, not the runs. The design file's ``seconds`` is 20, the
+  grade's bench check rounded up, as release 1.1's 40 came from its 39 s.
+
+Mutants and coverage
+  ``signoff run signoff/vd_asap7_1g2.toml --only mutants -j 3 --out
+  build/signoff/mutants_asap7_1g2``: 30 of 30 and 20 of 20 caught, with one
+  more proved equivalent (104, ``u_shallow.rebuild_count[1]`` stuck at 0,
+  ``vd_tap.sv`` line 119) and no survivor, in 65 s. The draw is ECO 1's on
+  ASAP7 with seed 1, mutant for mutant, since the RTL is the same. With
+  ``--only coverage`` (``build/signoff/coverage_asap7_1g2``), 245 of 245
+  lines and 79 of 79 branches, in 22 s, release 1.1's figures.
+
+Reset simulation
+  ``scripts/reset_xsim.py`` reads only ``designs/vd_asap7.json`` and
+  ``vd_ihp.json``, so its ``run_kit`` was called by hand with the grade's
+  files and periods (``build/bench_1g2/reset_xsim``): ``RESET XSIM PASS``,
+  1205 core and 97 ring clocks checked, 0 failures.
+
+What was not run
+  Gate simulation and every layout check wait for the grade's netlists.
+  Mutants with another seed were not drawn. No ring period other than 10 ns
+  and exactly four core periods is run, so the grade's ratio of about 12.08
+  and ratio 4 are the only ones, and at ratio 4 only one phase of the ring
+  edges against the core clock.

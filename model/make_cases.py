@@ -17,6 +17,30 @@ KITS = {"asap7": (1000, 10000), "ihp": (5952, 40000)}
 # Ring clock at exactly a quarter of the core clock, the slowest core clock that the interface allows
 MINIMUM_RATIO_KITS = {"asap7_ratio4": (1000, 4000), "ihp_ratio4": (5952, 23808)}
 
+# Speed grades, generated only when named with --kit, so that the default run writes the release cases
+# alone. The 1.2 GHz ASAP7 grade takes 828 ps, the longest multiple of 4 ps under 833 ps whose core edges
+# (on even picoseconds) miss every ring edge and ring input change (on odd ones) at both ring periods.
+GRADE_KITS = {"asap7_1g2": (828, 10000)}
+GRADE_MINIMUM_RATIO_KITS = {"asap7_1g2_ratio4": (828, 3312)}
+
+
+def kit_periods(kit):
+    return {**KITS, **MINIMUM_RATIO_KITS, **GRADE_KITS, **GRADE_MINIMUM_RATIO_KITS}[kit]
+
+
+def minimum_ratio_kit(kit):
+    return kit in MINIMUM_RATIO_KITS or kit in GRADE_MINIMUM_RATIO_KITS
+
+
+class Arguments(argparse.ArgumentParser):
+    """The parser of main, whose --kit also takes the speed grades' kits."""
+
+    def add_argument(self, *names, **options):
+        if names == ("--kit",):
+            options["choices"] = list(options["choices"]) + sorted(GRADE_KITS) + sorted(GRADE_MINIMUM_RATIO_KITS)
+        return super().add_argument(*names, **options)
+
+
 # Targets in eighths, g0 first
 MAIN_TARGET = (10, 7, 4, 2)
 SECOND_TARGET = (8, 11, 3, -2)
@@ -59,7 +83,7 @@ class Case:
         self.name = name
         self.kit = kit
         self.steps = steps
-        self.core_period, self.ring_period = {**KITS, **MINIMUM_RATIO_KITS}[kit]
+        self.core_period, self.ring_period = kit_periods(kit)
         self.rng = random.Random(seed)
         self.channel = Channel(self.rng)
         self.core = []
@@ -1178,7 +1202,7 @@ PHASE_SEGMENTS = {
 
 def chain_cases(kit, steps):
     """Generate each case of CHAINED at the kit's periods and play them one after another as one case."""
-    core_period, ring_period = MINIMUM_RATIO_KITS[kit]
+    core_period, ring_period = kit_periods(kit)
     assert ring_period % core_period == 0, f"{kit}: the ring period is not a whole number of core periods"
     ratio = ring_period // core_period
     chained = Case("min_ratio", kit, steps, seed=0)
@@ -1363,7 +1387,7 @@ def readme(kits, summaries, steps, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = Arguments(description=__doc__)
     parser.add_argument("--steps", type=int, default=None, help="SURVIVOR_STEPS (default: rtl/vd_pkg.sv or 24)")
     parser.add_argument("--kit", choices=sorted(KITS) + sorted(MINIMUM_RATIO_KITS), action="append")
     parser.add_argument("--case", choices=sorted(CASES), action="append")
@@ -1378,10 +1402,10 @@ def main():
     for kit in kits:
         folder = args.out / kit
         folder.mkdir(parents=True, exist_ok=True)
-        core_period, ring_period = {**KITS, **MINIMUM_RATIO_KITS}[kit]
+        core_period, ring_period = kit_periods(kit)
         (folder / "clocks.hex").write_text(f"{core_period:08x}\n{ring_period:08x}\n")
 
-        if kit in MINIMUM_RATIO_KITS:
+        if minimum_ratio_kit(kit):
             chained = chain_cases(kit, steps)
             for case, core_start, ring_start in chained.segments:
                 print(f"{summary_line(kit, case)} from core {core_start} ring {ring_start}", flush=True)

@@ -166,6 +166,10 @@ def check_core(block, dbu, notch, box, settings, arguments, report):
                 f"{100 * utilization:.1f}% of the L core ({cells} cells, {cell_area / dbu / dbu:.0f} um2), "
                 f"range {100 * low:.0f}% to {100 * high:.0f}%")
 
+    if arguments.start_odb:
+        check_start(arguments, settings, report)
+        return
+
     start = re.search(r"utilization\s+([0-9.]+)%", settings.get("#outline", ""))
     if start is None:
         report.item("start", False, "the outline fragment gives no starting utilization")
@@ -173,6 +177,39 @@ def check_core(block, dbu, notch, box, settings, arguments, report):
         value = float(start.group(1)) / 100
         report.item("start", abs(value - arguments.start) <= 0.01,
                     f"{100 * value:.1f}% of the scan-inserted synthesis, target {100 * arguments.start:.0f}%")
+
+
+def logic_area(block):
+    cells = 0
+    area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical(master):
+            continue
+        cells += 1
+        area += master.getWidth() * master.getHeight()
+    return cells, area
+
+
+# A build that keeps another netlist's outline starts from its own netlist:
+# the cells of its floorplan database over the rows of the L.
+def check_start(arguments, settings, report):
+    if not arguments.start_odb.exists():
+        report.item("start", False, f"{arguments.start_odb} is missing")
+        return
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(arguments.start_odb))
+    block = database.getChip().getBlock()
+    row_area = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows())
+    cells, area = logic_area(block)
+    value = area / row_area if row_area else 0.0
+    low, high = arguments.start_range
+    sized = re.search(r"utilization\s+([0-9.]+)%", settings.get("#outline", ""))
+    sized_text = f", outline sized for {sized.group(1)}%" if sized else ""
+    report.item("start", row_area > 0 and low <= value <= high,
+                f"{100 * value:.1f}% of the L core at the floorplan ({cells} cells, "
+                f"{area / block.getDbUnitsPerMicron() ** 2:.0f} um2), range {100 * low:.0f}% to {100 * high:.0f}%"
+                f"{sized_text}")
 
 
 def check_keepouts(block, dbu, notch, box, report):
@@ -487,6 +524,10 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=(0.55, 0.70), metavar=("LOW", "HIGH"),
                         help="allowed cell utilization of the L core once placed")
     parser.add_argument("--start", type=float, default=0.58, help="starting utilization of the outline")
+    parser.add_argument("--start-odb", type=Path,
+                        help="floorplan database whose own cells give the starting utilization, in place of the outline's figure")
+    parser.add_argument("--start-range", nargs=2, type=float, default=(0.55, 0.65), metavar=("LOW", "HIGH"),
+                        help="allowed starting utilization with --start-odb")
     parser.add_argument("--synchronizer", default=r"sync", help="names of flops that may not end a chain")
     parser.add_argument("--pending", type=Path, help="pending list; default signoff/pending")
     parser.add_argument("--signal-top", help="highest signal routing layer allowed; default the plan's")

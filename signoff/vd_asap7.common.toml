@@ -1,13 +1,5 @@
-# Modes, crossings, port budgets and feed points of Indigobird-VD on ASAP7,
-# shared by release 1.0 and ECO 1
-
-[[mode]]
-name = "func"
-sdc = ["constraints/asap7/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/asap7/shift.sdc"]
+# Crossings, port budgets and feed points of Indigobird-VD on ASAP7, shared
+# by release 1.0, ECO 1 and the 1.2 GHz grade
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]

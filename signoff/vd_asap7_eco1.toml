@@ -3,6 +3,14 @@
 include = ["signoff/vd_asap7.limits.toml", "signoff/vd_asap7.common.toml"]
 design = "designs/vd_asap7_eco1.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/asap7/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asap7/shift.sdc"]
+
 [files]
 synth = "build/asap7/results/asap7/vd_asap7/eco1/1_2_yosys.v"
 odb = "build/asap7/results/asap7/vd_asap7/eco1/6_final.odb"

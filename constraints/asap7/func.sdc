@@ -1,7 +1,12 @@
 # Indigobird-VD functional mode on ASAP7, in ps and fF
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The 1.2 GHz grade sets VD_CORE_PERIOD_PS to 828 (flow and sign-off alike).
+set core_period 1000
+if {[info exists ::env(VD_CORE_PERIOD_PS)]} {
+  set core_period $::env(VD_CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -68,8 +73,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 # unrelated clocks through two-flop synchronizers, and the holding register is
 # stable while the core samples it. Bound each crossing to one core period to
 # keep the synchronizers' settling time.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The same crossings have no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -78,7 +83,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Both resets are asynchronous at the pins and enter their domains through
 # synchronizers, so their only bound is the wire to the first stage. This
 # replaces their setup check against the clock of their input delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # The reset pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -24,6 +24,13 @@ $(ECO1_SOURCE)/.patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv rtl/FILE
 eco1-cases: eco1-source
 	python3 $(ECO1_SOURCE)/model/make_cases.py --case extremes --kit asap7 --kit ihp --out tests/cases/eco1
 
+# The 1.2 GHz ASAP7 grade has release 1.1's function, so its cases (core
+# period 828 ps, ring 10 ns and a quarter of a core clock's) come from the
+# patched model too. They are committed; this rebuilds both folders.
+.PHONY: asap7-1g2-cases
+asap7-1g2-cases: eco1-source
+	python3 $(ECO1_SOURCE)/model/make_cases.py --kit asap7_1g2 --kit asap7_1g2_ratio4 --out tests/cases
+
 # synthesis of the patched RTL, the netlist that equivalence takes
 ASAP7_ECO1_RESULTS := $(ASAP7_WORK)/results/asap7/vd_asap7/eco1
 ASAP7_ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(ASAP7_RTL))
