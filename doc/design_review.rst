@@ -236,6 +236,89 @@ from the second, which worked cases through the released netlists.
        database with the committed release 1.0 LEF.
      - rebuilt check of both ECO levels
 
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The plan for the 1.2 GHz ASAP7 grade and its draft limits were read against
+the requirements and the released project by a reviewer with no part in the
+plan, who worked cases through them. The plan's grade section and the
+specification's grade limits carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench and the model cannot run at 0.833 ns. The model needs a
+       core period that is a multiple of 4 ps, and with that relaxed, core
+       edge 624 meets ring line 52's input change inside every case. 832 ps
+       meets ring line 13. The ratio-4 cases hold 1,000 ps, which the bench
+       refuses at another period.
+     - high
+     - SDC, design file and bench at 828 ps (even core edges, odd ring
+       edges), with two case sets at 828/10,000 ps and 828/3,312 ps. The
+       limit stays at 0.833 ns.
+     - bench of vd_asap7_1g2, all twelve runs, with its time measured
+   * - G2
+     - The VSS drop misses 2% at the grade's power: 11.4 mV (1.63%) at
+       14.63 mW scales to 2.00% at 18 mW and 2.11% at 19 mW, and wider M8
+       (asap7-grid-1) gained only 4%.
+     - high
+     - The grid is settled first, on a copy of release 1.1's database with
+       sign-off's IR check, to at most 1.54% VSS at 14.63 mW. M9 changes
+       would be listed LEF differences.
+     - sign-off IR of the grid trials and of vd_asap7_1g2 at the parent's
+       feed points
+   * - G3
+     - ``outline.py`` sizes the L from the grade's netlist, which moves every
+       pin and the notch, and the 58% start check then fails or reads the
+       release's comment line.
+     - high
+     - The die and core are release 1.1's, a ``[frozen]`` table keeps pins,
+       pin order and outline against release 1.1's database, and the start
+       utilization is measured on the grade's own floorplan. The placed
+       range of 55 to 70% holds, and above 65% at the start the job stops.
+     - frozen check of vd_asap7_1g2 and the floorplan check with
+       ``--start-odb``
+   * - G4
+     - The draft limits held neither a power budget nor the feed points, and
+       the 2% IR limit depends on where the parent feeds the block (1.03%
+       fed at every supply pin, 3.33% at the parent's points on
+       asap7-final-3).
+     - high
+     - A power goal of at most 19 mW in the grade's limits. The feed points
+       stay in the project's configuration, printed from the routed database
+       by ``scripts/feed_points.py``.
+     - whole sign-off of vd_asap7_1g2
+   * - G5
+     - The loop's budget was overstated, and the feed-forward stages were
+       said not to fit.
+     - low
+     - 1000 - 30 - 23.3 = 946.7 ps against 798 ps of room is a loss of
+       149 ps (16%). The routed stages took 677 to 761 ps, which fit, so
+       they stay in RVT and LVT.
+     - placed and routed timing of the grade, with the ACS loop and each
+       stage reported
+   * - G6
+     - Release 1.2 had no definition if the period is missed.
+     - low
+     - After three different attempts that miss, release 1.2 is not made,
+       and the README says that the grade is not signed off, with its best
+       period and limiting path.
+     - README and run table
+   * - G7
+     - The bench may not keep to its time guideline at the new ratio, since
+       ring-driven cases take up to 20% more core clocks.
+     - low
+     - The grade's bench time is measured and the design file's figure set
+       from it.
+     - bench of vd_asap7_1g2 in CI
+
 Status of the covering runs
 ---------------------------
 

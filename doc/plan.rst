@@ -383,3 +383,124 @@ Port budgets
 Budgets count from the mean clock arrival at the registers, in func mode.
 Every port is driven by ``BUFx2_ASAP7_75t_R`` (ASAP7) or ``sg13g2_buf_2``
 (IHP) and loaded with 3 fF or 10 fF.
+
+1.2 GHz ASAP7 grade
+-------------------
+
+The next nearline drive runs its channel at 2.4 Gb/s, so its SoC needs the
+detector at 1.2 GHz. The grade is the level ``vd_asap7_1g2``, an ASAP7 build
+only. It has release 1.1's function (the frozen RTL with the clamp patch of
+ECO 1), its latency in clocks (13, 19 and 41), its outline, its pins and the
+parent's feed points, so it drops into release 1.1's slot. The RTL does not
+change, because the ACS loop is one clock by definition and both kits sign
+off from one RTL. At 828 ps the latencies are 10.8, 15.7 and 33.9 ns.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement is 1.2 GHz, a period of at most 0.833 ns at SS, 0.63 V,
+100 C, and the specification's limit stays at 0.833 ns. The SDC, the design
+file and the bench all run at 828 ps. The bench and the model put every edge
+on a whole picosecond and need a core period that is a multiple of 4 ps whose
+edges never meet a ring edge or a ring input change. 833 ps is not a multiple
+of 4, and at 832 ps core edge 156 falls on the input change of ring line 13,
+inside every case. At 828 ps the core edges fall on even picoseconds and the
+ring's on odd ones, both for the 10 ns ring and for the ratio-4 set at
+3,312 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1
+     - Grade
+   * - ``clk`` in ``func``
+     - 1,000 ps
+     - 828 ps
+   * - ``ring_clk``, ``shift`` mode
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 30 and 8 ps
+     - 30 and 8 ps
+   * - Port budgets
+     - samples 400 ps, shallow 450 ps, mid and deep 500 ps, ring 5 ns
+     - the same
+   * - Crossing and reset bounds
+     - one core period
+     - one core period (828 ps)
+   * - Stage balance, 15% of the period
+     - 150 ps
+     - 124 ps
+   * - Port-register skew, 5% of the period
+     - 50 ps
+     - 41 ps
+
+The period comes from one grade setting, ``VD_CORE_PERIOD_PS``, which
+``constraints/asap7/func.sdc`` reads (default 1,000 ps). The flow passes it
+from ``flow/asap7/grade_1g2.mk``, and the grade's sign-off configuration
+passes it as a variable of its ``func`` mode. The uncertainties stay as they
+are, because jitter and the clock's distribution do not shrink with the
+period. The port budgets stay in nanoseconds, because the neighbours'
+clock-to-output and wire delays do not scale with our clock.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 1.0 GHz the ACS loop signed off at +23.3 ps, so its path with
+clock-to-output and setup took 1000 - 30 - 23.3 = 946.7 ps. At 828 ps the
+room is 798 ps, so the loop must lose about 149 ps (16%). Release 1.0's cells
+are 82% RVT, 18% LVT and 0.2% SLVT, and synthesis at 828 ps gives the same
+netlist as at 1,000 ps (26,809 cells, byte for byte equal). We therefore map
+the loop's add-compare-select to SLVT right after synthesis
+(``flow/asap7/acs_slvt.tcl``, the ``POST_SYNTH_TCL`` of the grade). Its gates
+are found by query, as those in the fan-out of the 96 path-metric registers
+and in their fan-in at once: 6,668 gates, 24.9% of the synthesized cells.
+
+The routed feed-forward stages took 677 to 761 ps at 1.0 GHz, which fits
+798 ps with a small margin, so they stay in RVT and LVT. SLVT is added
+elsewhere only on paths that timing repair names, and the SLVT share of the
+final database must stay within the specification's 28%
+(``scripts/vt_share.py``). Faster cells shorten hold paths, so hold at FF is
+repaired after the clock tree and the hold buffers are counted.
+
+If cell choice, placement and clock skew cannot reach 0.833 ns after three
+different attempts, the best period and its limiting path are recorded, the
+target stays pending and release 1.2 is not made.
+
+Outline
+~~~~~~~
+
+The grade keeps release 1.1's outline exactly. ``config.mk`` reads the same
+``outline.mk``, so the die and core are the release's and are not sized again
+from the grade's netlist, and the grade's sign-off configuration has a
+``[frozen]`` table that keeps pins, pin order and outline against release
+1.1's routed database (placement is free). The starting utilization of the L
+is measured on the grade's own floorplan database by the floorplan check
+(``--start-odb``). Because synthesis gave the release's netlist, it starts
+where release 1.0 started (58.3%), not at the 59 to 61% that a larger
+netlist would give. The placed range of 55 to 70% holds. Above 65% at the
+start the grade would need another outline.
+
+Power and IR
+~~~~~~~~~~~~
+
+Switching power scales with the clock and leakage rises with LVT and SLVT, so
+release 1.1's 14.6 mW at typical becomes about 18 mW. The budget is 19 mW at
+typical with release 1.1's workload, with leakage reported on its own. The
+VSS drop of 1.63% at 14.63 mW is set by the three VSS feed points, and it
+scales with the current to 2.0% at 18 mW and 2.1% at 19 mW, against the 2%
+limit. The grid is therefore settled first, on a copy of release 1.1's routed
+database with sign-off's IR check, to at most 1.54% VSS at 14.63 mW, which
+is 2% at 19 mW.
+
+The trials (run record *1.2 GHz ASAP7 grade*) showed that the drop was not
+set by the via stacks. Half of it came from rails fed from one side at the
+east ends of both arms, where the regular M5 pattern stops 5 um short of the
+core's edge, and a third from M8, because a VDD strap lay under the two
+southern VSS bumps. The grade's grid (``flow/asap7/grid_1g2.tcl``) therefore
+shifts the M8 pattern so that a VSS strap runs under every VSS bump, doubles
+the M7 straps to a 5.4 um pitch (M7 carries almost no signal wire), and adds
+a pair of M5 straps inside each east edge and of M6 straps inside each top
+edge of the L. On release 1.1's database it gives VSS 1.05% and VDD 1.03% at
+14.64 mW. M9 and the supply pins do not move.

@@ -473,6 +473,46 @@ figure.
      - 0 router markers, DRC clean
      - 503,157 um2 routed
      - project_checks, eco1
+   * - asap7-1g2-grid-0
+     - a68bfc1 + ECO 1
+     - grade grid trial on a copy of release 1.1's routed database: the released grid rebuilt, sign-off power and IR only: VSS 1.630%, VDD 0.880% (release 1.1 figures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - asap7_1g2
+   * - asap7-1g2-grid-1
+     - a68bfc1 + ECO 1
+     - the same copy, M8 shifted under the VSS bumps, M7 at 5.4 um, M5 pairs at the east edges: VSS 1.052%, VDD 1.037%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - asap7_1g2
+   * - asap7-1g2-grid-2
+     - a68bfc1 + ECO 1
+     - as grid-1 with M6 pairs at the top edges, the grade's grid: VSS 1.046%, VDD 1.034% (14.64 mW); DRC passed with the signal wires removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - asap7_1g2
+   * - asap7-1g2-1
+     - a68bfc1 + ECO 1
+     - grade at 828 ps, repairs aiming at zero: routed to 0 markers; ECO round read -10.8 ps, repaired to +12.3 ps, and its incremental route ended with 148 markers
+     - -10.8 (flow, extracted)
+     - 
+     - +10.5 (flow)
+     - 0
+     - 148 router markers after the ECO route
+     - 3,436 um2
+     - asap7_1g2
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record

@@ -408,8 +408,206 @@ What failed or was not checked
   buffering, which would change footprints or wires; on a kit with one
   flavour (IHP) it can only check its target.
 - The router's own markers on the IHP release database (78 in a run with no
-  edit) were counted but not located.
+  edit) were located and classified after release 1.1 (below). None breaks
+  a rule of the kit.
 - On IHP the working build's ECO database and the clean clone's differ in a
   few wires. Their timing agrees to 0.1 ps and their models to 0.05 ps,
   so the committed models are the clone's. On ASAP7 the clone's is the only
   full-route ECO database.
+
+Router markers on the IHP release 1.0 database
+----------------------------------------------
+
+When the detailed router starts on the release 1.0 database with nothing
+changed, its first pass reports 78 spacing markers. We located them on a
+copy of ``build/ihp/results/ihp-sg13g2/vd_ihp/base/6_final.odb`` and
+measured each one in the release GDS. Every marker lies over a clock
+buffer (73 over ``sg13g2_buf_16``, 5 over the clock gates ``sg13g2_slgcp_1``)
+and names one of the 41 clock nets that carry a non-default rule from the
+clock tree step (``CTS_NDR_0`` to ``CTS_NDR_12``, default width, spacing
+0.36 um on Metal1 and 0.42 um on Metal2). The router's first pass::
+
+   [INFO DRT-0199]   Number of violations = 78.
+   Viol/Layer      Metal1 Metal2
+   Metal Spacing       58     20
+
+None of them breaks a rule of the kit. The gaps are 0.18 to 0.30 um on
+Metal1 and 0.275 to 0.28 um on Metal2, so they meet M1.b (0.18 um) and M2.b
+(0.21 um) of the SG13G2 Layout Rules, sections 5.16 Metal1 and 5.17
+Metal(n=2-5). The wide-metal rules M1.e (0.22 um beside a line wider than
+0.30 um over more than 1.0 um) and M2.e (0.24 um, 0.39 um) do not apply at
+any marker. The markers break only the clock nets' own rule, which the kit's
+deck has no way of knowing, so the deck is right to pass them.
+
+Cause
+~~~~~
+
+Where the release route brings a rule net into a pin, it draws the last
+segments at default width and spacing and writes them with the ``TAPER``
+keyword. Every marker lies within 0.9 um of such a segment of its clock net.
+When the router reads the database back it holds those segments to the
+rule's spacing. Three runs show this:
+
+- The first pass leaves the geometry of all 41 rule nets as it was, but the
+  DEF that it writes has lost every ``TAPER`` keyword on them
+  (``taper_first_pass.txt``).
+- With the rule removed from the 41 nets before the route, the same pass
+  reports ``Number of violations = 0``.
+- ``drt::check_drc`` over the whole die reports no marker, with the filler
+  in place or removed. The full-die checker does not hold these shapes to
+  the rule's spacing.
+
+.. list-table:: Markers of the release 1.0 database, router's first pass
+   :header-rows: 1
+
+   * - Class
+     - Count
+     - Router rule
+     - Layer
+     - Example place (um)
+     - Nets and cells
+     - Gap (um)
+     - Verdict
+   * - Clock via to supply
+     - 56
+     - Metal Spacing, 0.36 um
+     - Metal1
+     - (110.57, 737.94)
+     - 27 rule nets against VDD (39) or VSS (17), at Via1 landings on
+       ``sg13g2_buf_16`` and ``sg13g2_slgcp_1`` pins
+     - 0.18 to 0.30
+     - router only, meets M1.b and M1.e
+   * - Clock via to cell pin
+     - 2
+     - Metal Spacing, 0.36 um
+     - Metal1
+     - (979.33, 43.98)
+     - ``clknet_0_u_mid.out_clk`` against the output pin of
+       ``clkbuf_2_1__f_u_mid.out_clk``
+     - 0.25 to 0.30
+     - router only, meets M1.b
+   * - Clock wire to signal wire
+     - 14
+     - Metal Spacing, 0.42 um
+     - Metal2
+     - (326.64, 648.06)
+     - ``clknet_0_u_shadow.level_previous_clk``, ``clknet_0_u_deep.out_clk``
+       and ``clknet_1_1_2_clk_regs`` against ``net2536``, ``net2523``,
+       ``_15996_``, ``_23923_``, ``_24861_`` and
+       ``clknet_5_30__leaf_u_shadow.level_previous_clk`` on the next track
+     - 0.275 to 0.28
+     - router only, meets M2.b and M2.e
+   * - Notch in one clock net
+     - 6
+     - Metal Spacing, 0.42 um
+     - Metal2
+     - (121.20, 739.18)
+     - ``ring_clk_regs``, ``clknet_0_u_ring.ring_holding_clk``,
+       ``clknet_0_u_shadow.level_previous_clk`` (3),
+       ``clknet_2_2_1_clk_regs``, between a Via1 pad and its own wire
+     - 0.28
+     - router only, meets M2.b
+
+The gap is the smallest gap of that layer that touches the marker's box in
+the GDS. Where it is 0.18 um, it lies inside the buffer's own layout,
+between a supply finger and the clock pin. Every marker with its place,
+nets, gap and distance to the nearest ``TAPER`` point is in
+``markers_release_1.0.tsv``, and the router's report is ``route_iter0.rpt``.
+
+How ECO 1 met them
+~~~~~~~~~~~~~~~~~~
+
+The ECO's incremental route (``5_eco1.log`` of the current build) kept 58
+Metal1 markers, as many as the release database shows, through its first
+three passes and cleared them in the fourth::
+
+   [INFO DRT-0199]   Number of violations = 383.
+   Metal Spacing       58     49      2      0      0
+   ...
+   [INFO DRT-0199]   Number of violations = 193.
+   Metal Spacing       58     40      0      0
+   [INFO DRT-0199]   Number of violations = 1.
+
+It did so by rerouting the rule nets at the markers and their neighbours.
+Of the 166 nets whose DEF routing differs between release 1.0 and 1.1, 153
+have new geometry and 13 differ only in the ``TAPER`` keyword, all 13 of
+them rule nets. Of the 29 rule nets named in the markers, 27 have new
+geometry, ``delaynet_5_clk`` differs only in the keyword and ``clk_regs``
+came out as it was. The six signal nets beside the Metal2 markers all have
+new geometry.
+
+The release 1.1 database, read back the same way, gives 46 markers of the
+same classes (30 clock via to supply, 15 clock wire to signal wire and 1
+notch), all at ``TAPER`` segments and all within the kit's spacing
+(``markers_release_1.1.tsv``)::
+
+   [INFO DRT-0199]   Number of violations = 46.
+   Viol/Layer      Metal1 Metal2
+   Metal Spacing       30     16
+
+An incremental route on release 1.1 will therefore again reroute clock nets
+that its edits do not touch.
+
+Commands
+~~~~~~~~
+
+The scripts are in ``eco/eco1/markers``. From a work folder ``build/ihp_markers``, with
+OpenROAD 26Q2 and the KLayout Python module of ``$PYTHON_EXE``
+(``M=../../eco/eco1/markers``)::
+
+   M=../../eco/eco1/markers
+   cp ../ihp/results/ihp-sg13g2/vd_ihp/base/6_final.odb release_1.0.odb
+   MARKER_ODB=release_1.0.odb MARKER_FILLER=keep MARKER_REPORT=drc_with_filler.rpt \
+     openroad -no_init -threads 3 -exit $M/check.tcl > check_with_filler.log
+   MARKER_ODB=release_1.0.odb MARKER_FILLER=remove MARKER_REPORT=drc_without_filler.rpt \
+     openroad -no_init -threads 3 -exit $M/check.tcl > check_without_filler.log
+
+   cp release_1.0.odb /tmp/route_copy.odb
+   MARKER_ODB=/tmp/route_copy.odb MARKER_REPORT=$PWD/route_iter0.rpt MARKER_NDR=keep \
+     MARKER_DEF=/tmp/route_iter0.def openroad -no_init -threads 3 -exit $M/route_no_edit.tcl > route_iter0.log
+   mv /tmp/route_iter0.def first_pass.def
+   cp release_1.0.odb /tmp/route_copy.odb
+   MARKER_ODB=/tmp/route_copy.odb MARKER_REPORT=$PWD/route_iter0_no_ndr.rpt MARKER_NDR=drop MARKER_DEF= \
+     openroad -no_init -threads 3 -exit $M/route_no_edit.tcl > route_iter0_no_ndr.log
+   cp ../ihp/results/ihp-sg13g2/vd_ihp/eco1/6_final.odb /tmp/eco1_copy.odb
+   MARKER_ODB=/tmp/eco1_copy.odb MARKER_REPORT=$PWD/route_iter0_release_1.1.rpt MARKER_NDR=keep MARKER_DEF= \
+     openroad -no_init -threads 3 -exit $M/route_no_edit.tcl > route_iter0_release_1.1.log
+
+   MARKER_ODB=release_1.0.odb MARKER_LIST=ndr_nets.txt openroad -no_init -threads 3 -exit $M/ndr_nets.tcl > ndr_nets.log
+   sort -o ndr_nets.txt ndr_nets.txt
+   G=../ihp/results/ihp-sg13g2/vd_ihp
+   $PYTHON_EXE $M/measure.py $G/base/6_final.gds route_iter0.rpt $G/base/6_final.def ndr_nets.txt > markers_release_1.0.tsv
+   $PYTHON_EXE $M/measure.py $G/eco1/6_final.gds route_iter0_release_1.1.rpt $G/eco1/6_final.def ndr_nets.txt > markers_release_1.1.tsv
+   python3 $M/taper.py $G/base/6_final.def first_pass.def ndr_nets.txt > taper_first_pass.txt
+   python3 $M/taper.py $G/base/6_final.def $G/eco1/6_final.def ndr_nets.txt > taper_release_1.1.txt
+
+``route_no_edit.tcl`` repeats the ECO's route (filler removed, global route
+started and ended incrementally, ``detailed_route -or_seed 1``) with no
+edit and ``-droute_end_iter 0``, which runs the first pass only. The
+OpenROAD build has no ``check_drc`` command at top level, so ``check.tcl``
+calls ``drt::check_drc``. A test shape of VSS placed 0.10 um from a Metal2
+wire was reported by it as ``Metal Spacing`` (in a scratch copy, not kept).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The first pass is the router's own view and may rewrite wires. Here it
+  kept every wire's geometry but dropped the ``TAPER`` keyword of the 41
+  rule nets, on the scratch copy only.
+- The route was run without the ECO's Liberty, SDC and parasitics setup,
+  which the detailed router does not read.
+- That the router drops the taper when it reads a database back is read
+  from the DEF it writes and from the run without the rule. The router's
+  source was not read.
+- The kit's deck was not run again on the marker windows. The spacing
+  rules M1.b, M1.e, M2.b and M2.e were measured at each marker as the deck
+  writes them, and sign-off's DRC passed ``vd_ihp`` and ``vd_ihp_eco1`` as
+  a whole. The
+  45-degree rules, enclosure and minimum area were not measured at the
+  markers.
+- The markers' effect on timing was not estimated. Sign-off extracts the
+  wires as drawn, so the coupling at the tapers is in its timing.
+- The ECO log of the rebuild on the current machine (run ihp-release-1.1-r3)
+  gives 383, 195, 193, 1 and 0 markers over the five passes, where the
+  routing section above quotes 339, 204, 194, 1 and 0 from the earlier
+  build. Both end clean with the same 209 nets counted rerouted.

@@ -26,3 +26,14 @@ gds = "build/asap7/results/asap7/vd_asap7/1g2/6_final.gds"
 start = "build/asap7/results/asap7/vd_asap7/eco1/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade replaces release 1.1 in the same slot of the parent"
+
+# Hand-off views of release 1.2, committed by make views-update and rebuilt by
+# make views. Pins, outline and supply pins are release 1.1's, so the abstract
+# is release 1.0's.
+[[rebuilt]]
+committed = "views/asap7/indigobird_vd.lef"
+built = "build/views/1g2/asap7/indigobird_vd.lef"
+
+[[rebuilt]]
+committed = "views/1g2/asap7/indigobird_vd_*.lib"
+built = "build/views/1g2/asap7/indigobird_vd_*.lib"

@@ -19,6 +19,11 @@ ASAP7_1G2_SETTINGS = FLOW_VARIANT=1g2 \
 	POST_SYNTH_TCL=$(CURDIR)/flow/asap7/acs_slvt.tcl \
 	PDN_TCL=$(CURDIR)/flow/asap7/grid_1g2.tcl
 
+# From the clock tree on, the repairs aim at a setup margin, because the first
+# routed grade (asap7-1g2-1) came out 10.8 ps below zero after repairs that
+# aimed at zero.
+ASAP7_1G2_BACKEND = $(ASAP7_1G2_SETTINGS) SETUP_SLACK_MARGIN=25
+
 ASAP7_1G2_SYNTH_INPUTS = $(ASAP7_1G2_RTL) $(filter-out $(ASAP7_RTL),$(ASAP7_SYNTH_INPUTS)) \
 	flow/asap7/grade_1g2.mk flow/asap7/acs_slvt.tcl
 ASAP7_1G2_FLOORPLAN_INPUTS = $(ASAP7_FLOORPLAN_INPUTS) flow/asap7/grid_1g2.tcl
@@ -38,21 +43,22 @@ asap7-1g2-place: asap7-1g2-floorplan
 	$(call asap7_stage,1g2_place,1g2_floorplan,$(ASAP7_PLACE_INPUTS),do-place,$(ASAP7_1G2_RESULTS)/3_place.odb,$(ASAP7_1G2_SETTINGS))
 
 asap7-1g2-cts: asap7-1g2-place
-	$(call asap7_stage,1g2_cts,1g2_place,$(ASAP7_CTS_INPUTS),do-cts,$(ASAP7_1G2_RESULTS)/4_cts.odb,$(ASAP7_1G2_SETTINGS))
+	$(call asap7_stage,1g2_cts,1g2_place,$(ASAP7_CTS_INPUTS),do-cts,$(ASAP7_1G2_RESULTS)/4_cts.odb,$(ASAP7_1G2_BACKEND))
 
 asap7-1g2-route: asap7-1g2-cts
-	$(call asap7_stage,1g2_route,1g2_cts,$(ASAP7_ROUTE_INPUTS),do-route,$(ASAP7_1G2_RESULTS)/5_route.odb,$(ASAP7_1G2_SETTINGS))
+	$(call asap7_stage,1g2_route,1g2_cts,$(ASAP7_ROUTE_INPUTS),do-route,$(ASAP7_1G2_RESULTS)/5_route.odb,$(ASAP7_1G2_BACKEND))
 
-ASAP7_1G2_ECO = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+# The ECO round routes only the nets whose pins it changed.
+ASAP7_1G2_ECO = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco VD_ECO_ROUTE=touched \
 	VD_ECO_IN=$(CURDIR)/$(ASAP7_1G2_RESULTS)/5_3_fillcell.odb VD_ECO_SDC=$(CURDIR)/$(ASAP7_1G2_RESULTS)/5_route.sdc \
 	VD_ECO_OUT=$(CURDIR)/$(ASAP7_1G2_RESULTS)/5_route.odb VD_ECO_REPORT=$(CURDIR)/$(ASAP7_1G2_REPORTS)/5_4_eco.txt \
 	VD_ECO_SETUP_MARGIN=$(ASAP7_ECO_SETUP_MARGIN) VD_ECO_HOLD_MARGIN=$(ASAP7_ECO_HOLD_MARGIN)
 
 asap7-1g2-eco: asap7-1g2-route
-	$(call asap7_stage,1g2_eco,1g2_route,$(ASAP7_ECO_INPUTS),$(ASAP7_1G2_ECO) && test -s $(ASAP7_1G2_REPORTS)/5_4_eco.txt,$(ASAP7_1G2_REPORTS)/5_4_eco.txt,$(ASAP7_1G2_SETTINGS))
+	$(call asap7_stage,1g2_eco,1g2_route,$(ASAP7_ECO_INPUTS),$(ASAP7_1G2_ECO) && test -s $(ASAP7_1G2_REPORTS)/5_4_eco.txt,$(ASAP7_1G2_REPORTS)/5_4_eco.txt,$(ASAP7_1G2_BACKEND))
 
 asap7-1g2-final: asap7-1g2-eco
-	$(call asap7_stage,1g2_final,1g2_eco,$(ASAP7_FINAL_INPUTS),do-final do-gds,$(ASAP7_1G2_RESULTS)/6_final.gds,$(ASAP7_1G2_SETTINGS))
+	$(call asap7_stage,1g2_final,1g2_eco,$(ASAP7_FINAL_INPUTS),do-final do-gds,$(ASAP7_1G2_RESULTS)/6_final.gds,$(ASAP7_1G2_BACKEND))
 
 asap7-1g2: asap7-1g2-final
 

@@ -17,14 +17,38 @@ set setup_margin $::env(VD_ECO_SETUP_MARGIN)
 set hold_margin $::env(VD_ECO_HOLD_MARGIN)
 set summary [open $::env(VD_ECO_REPORT).part w]
 
+# The releases route every signal net again from fresh guides. Rerouting only
+# the nets whose pins changed left the release router with guides that no
+# longer matched the kept wires ("pin not visited", then a crash in its
+# connectivity check). The 1.2 GHz grade routes only those nets
+# (VD_ECO_ROUTE = touched).
+set route_mode [expr {[info exists ::env(VD_ECO_ROUTE)] ? $::env(VD_ECO_ROUTE) : "all"}]
+if {$route_mode ni {all touched}} {
+  error "eco: VD_ECO_ROUTE is $route_mode, not all or touched"
+}
+
 # Extracted parasitics, as the final report reads them
-# Extraction drops the router's patches, so nothing is written from the
-# database after it.
-proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction drops the router's min-area patches from the wires in memory, so
+# nothing is written from the database after it. An incremental route keeps
+# most wires, so there the routed database is extracted in a session of its
+# own (separate = 1).
+proc eco_extract {{separate 0}} {
   set spef [file join $::env(OBJECTS_DIR) eco.spef]
-  write_spef $spef
+  if {$separate} {
+    set script [file join $::env(OBJECTS_DIR) eco_extract.tcl]
+    set channel [open $script w]
+    puts $channel "read_db $::env(VD_ECO_IN)"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $channel "write_spef $spef"
+    close $channel
+    exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
+    file delete $script
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   read_spef $spef
   file delete $spef
 }
@@ -41,7 +65,7 @@ proc eco_figures {label} {
   puts $::summary $line
 }
 
-eco_extract
+eco_extract [expr {$route_mode eq "touched"}]
 eco_figures before
 set repair_setup [expr {[eco_slack max] < $setup_margin}]
 set repair_hold [expr {[eco_slack min] < $hold_margin}]
@@ -107,9 +131,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Every signal net is routed again from fresh guides. Rerouting only the nets
-# whose pins changed left the router with guides that no longer matched the
-# kept wires ("pin not visited", then a crash in its connectivity check).
+# nets to route again
 set after [eco_net_pins]
 set changed 0
 set rerouted 0
@@ -118,11 +140,12 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {$touched} {
     incr changed
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ($touched || $route_mode eq "all")} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
@@ -131,6 +154,23 @@ puts "eco: $changed nets changed, $rerouted nets to route again"
 puts $summary "nets changed: $changed, nets routed again: $rerouted"
 
 global_route -end_incremental
+
+# The router reads the tapered pin ends of the clock nets back as wires of
+# their non-default rule, and reports them against the rails and their
+# neighbours although they keep the kit's spacing (record eco1, router
+# markers). For an incremental route the rule is taken off and put back
+# afterwards, so the clock wires keep their geometry.
+set lifted {}
+if {$route_mode eq "touched"} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend lifted $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: non-default rule lifted from [expr {[llength $lifted] / 2}] nets"
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -139,11 +179,69 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$route_args
+
+# On a routed database the router can stop with DRT-1231, a pin without an
+# access point on a net that the ECO did not touch. In an incremental route
+# that net loses its wire too and the router runs again. The pin is named
+# only in the log.
+proc eco_route {route_args} {
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$::route_mode ne "touched" || $round == 4 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set log [open [file join $::env(LOG_DIR) 5_4_eco.log]]
+    set text [read $log]
+    close $log
+    set names {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: instance of pin $pin not found"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend names [$net getName]
+      }
+    }
+    if {![llength $names]} {
+      error "eco: DRT-1231 with no new net to route again"
+    }
+    puts "eco: router round $round stopped with DRT-1231, wires removed from [llength $names] more nets: $names"
+    puts $::summary "router round $round: DRT-1231, nets routed again: $names"
+  }
+}
+
+# Markers left by an incremental route
+proc eco_markers {} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  return [regexp -all {violation type:} $text]
+}
+
+eco_route $route_args
+
+# The router leaves some markers of an incremental route alone through every
+# later pass (148 on asap7-1g2-1, none of them cleared by routing the nets
+# that they name again), so the stage fails on any marker left.
+if {$route_mode eq "touched"} {
+  set count [eco_markers]
+  if {$count > 0} {
+    error "eco: $count router markers left by the incremental route"
+  }
+}
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  eco_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+foreach {net rule} $lifted {
+  $net setNonDefaultRule $rule
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

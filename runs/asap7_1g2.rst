@@ -1,0 +1,212 @@
+1.2 GHz ASAP7 grade
+===================
+
+The grade ``vd_asap7_1g2`` is release 1.1's RTL hardened again on ASAP7 for a
+core period of 828 ps, in release 1.1's outline and with its pins. The flow is
+the release's, with the grade settings of ``flow/asap7/grade_1g2.mk``:
+the period (``VD_CORE_PERIOD_PS``), the ACS loop in SLVT from synthesis on
+(``flow/asap7/acs_slvt.tcl``) and the grade's grid
+(``flow/asap7/grid_1g2.tcl``). Every stage runs on 6 threads, in the flow
+variant ``1g2`` beside the release results.
+
+Grid trial
+----------
+
+The grid was settled first, on copies of release 1.1's routed database. Each
+trial rebuilt the grid on the copy (``pdngen -ripup``, then the grid file and
+``pdngen``) and ran sign-off's power and IR checks on it with the parent's
+feed points of ``signoff/vd_asap7.common.toml`` (``signoff run TRIAL --only
+power,ir``, 14.64 mW). Trial 0, the released grid rebuilt, gave release 1.1's
+own figures, so the method adds nothing of its own::
+
+   pass drop/VSS: 1.6301 % (at most 2), 11.4 mV at clkbuf_0_clk (64.962, 38.34)
+
+The 11.4 mV of that worst VSS pin splits along its current path as 4.71 mV in
+the M1 and M2 rails, 0.85 mV in the stack up to M5, 1.04 mV in M5 and M6,
+0.25 mV in V6, M7 and V7, 0.31 mV in V8, 3.87 mV in M8 and 0.39 mV in M9. We
+read this from the IR check's own resistor network, dumped with
+``write_pg_spice`` from a rerun of its OpenROAD script and solved against its
+``VSS.voltage.csv`` (the currents agreed to 0.5 uA). The via stacks are not
+what limits the drop, so more cuts, which the plan proposed, would gain
+little. Three things set it:
+
+- The upper arm's rows end at x = 65.88 um, but its last VSS strap on M5 is
+  at 60.78 um, so the last 5.1 um of every rail is fed from one side. The
+  clock root buffer (``clkbuf_0_clk``, a BUFx24) sits at that end. The lower
+  arm's east end repeats this (10.13 mV at (127.98, 22.14)).
+- A VDD strap on M8 (y = 15.48 to 17.08 um) lies under the two southern VSS
+  bumps, so their 6.3 and 7.4 mA run along M9 first. The M8 beside them sits
+  at 1.67 and 2.29 mV, against 0.19 mV at the northern bump.
+- M9 reaches 7.13 mV east of the bump at (89.48, 16.74).
+
+.. list-table:: Static drop at the parent's feed points, on copies of release 1.1 (14.64 mW)
+   :header-rows: 1
+
+   * - Run
+     - Change from the released grid
+     - VDD
+     - VSS
+   * - asap7-1g2-grid-0
+     - none
+     - 0.880% (6.16 mV)
+     - 1.630% (11.4 mV)
+   * - asap7-1g2-grid-1
+     - M8 shifted so that a VSS strap covers each VSS bump, M7 at 5.4 um,
+       an M5 pair inside both east edges
+     - 1.037% (7.26 mV)
+     - 1.052% (7.36 mV)
+   * - asap7-1g2-grid-2
+     - as grid-1, and an M6 pair inside both top edges
+     - 1.034% (7.23 mV)
+     - 1.046% (7.32 mV)
+
+Grid-2 is the grade's grid. VSS is at 1.046% against the target of 1.54%,
+which scales to 1.36% at 19 mW. VDD rose by 0.15 points, because its bumps now
+fall between M8 straps, which its eight feed points can afford. No M8 pattern
+serves both nets' bumps, since the two bump rows are 6.2 strap pitches apart.
+The three changes of grid-1 were tried together and were not separated. The
+M6 pair of grid-2 barely moved the worst pin but took the top rows of the
+upper arm from 5.84 and 6.41 mV to 4.40 and 5.24 mV (VDD and VSS).
+
+``pdn.tcl`` stays as it is, because releases 1.0 and 1.1 rebuild from it.
+``grid_1g2.tcl`` sources it with its M8 line skipped and then draws M8 again
+at the new offset. M9 and the supply pins do not move, so the LEF's supply
+pins are release 1.0's, and ``scripts/feed_points.py`` prints the same 8 VDD
+and 3 VSS points on the trial databases.
+
+The deck and the short check failed on the grid-2 copy (98 markers in 9
+rules, 137 shorts such as ``VSS to _09779_ on M3 at 65.243 7.020 um``), all
+at the new M5 and M6 pairs, where release 1.1's signal wires already ran.
+With the signal wires removed, the same copy passed the deck (0 judged
+markers). The grade routes after its grid is built, so its own DRC and short
+check judge the grid. The M5 pair at x = 130.1 um fell in none of the 36
+windows that the deck ran.
+
+Synthesis
+---------
+
+Synthesis at 828 ps (ABC with ``-D 828``) gave the netlist of release 1.1's
+synthesis at 1,000 ps byte for byte: 26,809 cells, 20,786 RVT and 6,023 LVT,
+3,240 flops. ABC's delay script maps this design the same way at either
+period, so the grade's extra speed has to come from threshold voltages,
+placement and repair. ``acs_slvt.tcl`` then found 6,668 gates in both the
+fan-out and the fan-in of the 96 path-metric registers and swapped all of
+them to SLVT in place::
+
+   [INFO FLW-0952] ACS loop: 96 metric registers, 6668 gates, 6668 swapped to SLVT, 0 already SLVT or without a flavour.
+
+That is 24.9% of the synthesized cells. At synthesis, with ideal clocks and
+no wires, the loop's worst arrival went from 656 ps (release netlist, RVT and
+LVT) off the list of the three worst endpoints, which became BMU 3 at 628 ps.
+
+Floorplan and placement
+-----------------------
+
+The floorplan is release 1.1's outline, so the floorplan check on the grade's
+own floorplan database reads the same start as the release::
+
+   PASS  start          58.3% of the L core at the floorplan (26816 cells, 3673 um2), range 55% to 65%, outline sized for 58.3%
+
+The plan expected 59 to 61% from a larger netlist, but synthesis did not grow
+it. Placement took 7 minutes. After detailed placement, with ideal clocks and
+placement parasitics, every stage had positive slack and the stages spread
+106 ps against the limit of 124 ps (``scripts/stage_balance.py``):
+
+.. list-table:: Worst path of each stage (slow corner, 828 ps)
+   :header-rows: 1
+
+   * - Stage
+     - Placed, ideal clocks
+     - After the tree and repair
+   * - BMU 1
+     - 673.7 ps, +71.1 ps
+     - 683.1 ps, +2.9 ps
+   * - BMU 2
+     - 701.9 ps, +55.4 ps
+     - 711.2 ps, +5.7 ps
+   * - BMU 3
+     - 714.4 ps, +38.7 ps
+     - 712.4 ps, +1.2 ps
+   * - finder 1
+     - 719.2 ps, +31.9 ps
+     - 716.5 ps, +10.0 ps
+   * - finder 2
+     - 667.8 ps, +97.0 ps
+     - 671.0 ps, +54.4 ps
+   * - select
+     - 692.7 ps, +45.7 ps
+     - 700.8 ps, +29.1 ps
+   * - rebuild
+     - 613.2 ps, +136.8 ps
+     - 627.0 ps, +79.5 ps
+   * - error
+     - 644.4 ps, +91.7 ps
+     - 670.0 ps, +37.8 ps
+   * - ACS loop
+     - 695.2 ps, +39.9 ps
+     - 706.0 ps, +4.1 ps
+   * - row load
+     - 489.5 ps, +264.5 ps
+     - 499.2 ps, +213.5 ps
+   * - Spread of the stages
+     - 106.0 ps
+     - 89.5 ps
+
+The placement by unit is ``runs/pictures/vd_asap7_1g2_placed.png``. The ACS,
+its guide and the other units sit as in release 1.0.
+
+Clock tree and global route
+---------------------------
+
+After the tree, the hook's repair found 6 endpoints below zero and mended
+them with 4 threshold-voltage swaps, and it inserted 512 hold buffers for
+505 hold endpoints below the 15 ps margin at FF. The flow then read +1.2 ps
+of setup and +14.9 ps of hold with estimated parasitics. The skew that the tree adds eats
+the margin that placement showed (the ACS loop lost 36 ps), and the repair
+only aims at zero. Global routing had no overflow (M2 47%, M3 39%, M4 25% of
+the tracks, 23.6% in all) and its repair mended 53 setup endpoints with 16
+threshold-voltage swaps and 3 upsizings, and 22 hold endpoints with 22 hold
+buffers, to +0.09 ps in the flow's estimate. Detailed routing closed to zero
+markers in 25 minutes on 6 threads.
+
+Attempt 1: the ECO round on the routed database
+-----------------------------------------------
+
+Extracted as the final report extracts it, the routed database of
+asap7-1g2-1 read::
+
+   eco: before  setup  -10.8377  hold   10.5468  slew   24  cap    0
+
+The ECO round repaired it in the flow's timing with one buffer for slew and
+nine threshold-voltage swaps, to +12.3 ps of setup and +10.5 ps of hold. The
+grade's ECO round routes only the nets whose pins changed (35), where the
+releases route every net again, and it met two things on the way:
+
+- The router reads the tapered pin ends of the clock nets back as wires of
+  their non-default rule, as on IHP (record *ECO 1*, router markers). The
+  first router pass on the routed database with no edit reported 104
+  markers at 90% of the die with the rule in place and none with the rule
+  taken off the 29 clock nets that carry it. This is also the likely cause
+  of most of ECO 1's 95 ASAP7 markers, which lay between clock nets and the
+  rails. ``flow/common/eco.tcl`` now takes the rule off for an incremental
+  route and puts it back after it, and the clock wires keep their geometry.
+- Both runs then stopped at the end of the first pass with::
+
+     [ERROR DRT-1231] Pin u_survivor.survivor_row\[154\]$_DFF_P_/SE does not have access point
+
+  on ``net2295``, a scan-enable buffer net that the ECO did not touch. The
+  round removes that net's wire and routes again, as ECO 1's layout step
+  does.
+
+Extraction drops the router's min-area patches from the wires in memory
+(record *ECO 1*). The first incremental run extracted in the ECO session
+itself and its router started the kept wires with 669,749 markers, so the
+grade extracts the routed database in a session of its own.
+
+The second round then closed to 148 markers in four passes and left them
+alone through the 60 passes after (76 shorts, 52 end-of-line keep-outs and
+spacing on M2 to M4, each between a rerouted net and a kept one). Routing
+the 90 nets that they name again, kept nets included, gave the same 148
+markers twice. Their cause was not found. The ECO round therefore fails on
+any marker left by an incremental route, and the grade does not reroute
+every net. Instead, attempt 2 removes the need for the ECO's repair.
