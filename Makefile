@@ -142,7 +142,8 @@ signoff:
 		eco1-asap7 eco1-ihp views-asap7-eco1 views-ihp-eco1 signoff-asap7-eco1 signoff-ihp-eco1 \
 		floorplan-asap7-eco1 floorplan-ihp-eco1 balance-asap7-eco1 balance-ihp-eco1 scan-asap7-eco1 scan-ihp-eco1 \
 		vt-asap7-eco1 reset-xsim-eco1 \
-		final-asap7-1g2 views-asap7-1g2 signoff-asap7-1g2 floorplan-asap7-1g2 balance-asap7-1g2 scan-asap7-1g2 vt-asap7-1g2
+		final-asap7-1g2 views-asap7-1g2 signoff-asap7-1g2 floorplan-asap7-1g2 balance-asap7-1g2 scan-asap7-1g2 vt-asap7-1g2 \
+		reset-xsim-1g2
 
 # Release 1.0 of each kit is built once, and its sign-off and its ECO then run
 # side by side.
@@ -182,8 +183,20 @@ signoff-asap7-1g2: signoff-final-asap7-1g2 signoff-asap7-eco1
 	$(call ci_step,signoff-asap7-1g2,signoff run signoff/vd_asap7_1g2.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/vd_asap7_1g2)
 	$(call ci_step,floorplan-asap7-1g2,openroad -python -exit scripts/check_floorplan.py --kit asap7 --odb $(ASAP7_1G2_FINAL) $(ASAP7_1G2_CHECK_START))
 	$(call ci_step,balance-asap7-1g2,VD_CORE_PERIOD_PS=$(ASAP7_1G2_PERIOD_PS) openroad -python -exit scripts/stage_balance.py --kit asap7 --odb $(ASAP7_1G2_FINAL) --spef $(ASAP7_1G2_RESULTS)/6_final.spef --clock-tree)
-	$(call ci_step,scan-asap7-1g2,python3 scripts/scan_shift.py --kit asap7 --odb $(ASAP7_1G2_FINAL) --build build/ver3/scan_asap7_1g2)
+	$(call ci_step,scan-asap7-1g2,python3 scripts/scan_shift.py --kit asap7 --odb $(ASAP7_1G2_FINAL) --report $(ASAP7_1G2_REPORTS)/scan_chains.txt --build build/ver3/scan_asap7_1g2)
 	$(call ci_step,vt-asap7-1g2,openroad -python -exit scripts/vt_share.py --odb $(ASAP7_1G2_FINAL))
+	$(call ci_step,reset-xsim-1g2,python3 scripts/reset_xsim.py --kit asap7_1g2 --build build/reset_xsim_1g2)
+
+# Pictures of the grade: routed layers M2 to M7 from the GDS, and the final
+# placement by unit
+ASAP7_1G2_PICTURES := build/asap7/pictures/1g2
+.PHONY: asap7-1g2-pictures
+asap7-1g2-pictures:
+	@mkdir -p $(ASAP7_1G2_PICTURES)
+	$(PYTHON_EXE) scripts/layout_picture.py $(ASAP7_1G2_RESULTS)/6_final.gds $(ASAP7_1G2_PICTURES)/vd_asap7_1g2_routed.png 900 20,30,40,50,60,70
+	VD_PICTURE_ODB=$(ASAP7_1G2_FINAL) VD_PICTURE_DUMP=$(ASAP7_1G2_PICTURES)/final.dump openroad -no_init -exit flow/common/unit_dump.tcl
+	$(PYTHON_EXE) flow/common/unit_picture.py $(ASAP7_1G2_PICTURES)/final.dump $(ASAP7_1G2_PICTURES)/vd_asap7_1g2_final.png \
+	  --title "vd_asap7_1g2 release 1.2 final placement"
 
 signoff-final-ihp:
 	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)

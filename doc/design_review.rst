@@ -339,6 +339,18 @@ output), and on the reset simulation of the patched RTL. F3 and F6 are
 covered by the CI rehearsal and the ``rebuilt`` check of both ECO levels.
 
 
+For the grade (run asap7-1g2-2, record *1.2 GHz ASAP7 grade*): G1, the
+grade's bench passes all twelve runs at 828 ps with both case sets. G2, the
+grid trials took VSS from 1.63% to 1.05% at 14.64 mW on release 1.1's
+database, and the grade reads VDD 1.12% and VSS 1.16% at 18.39 mW at its
+own sign-off. G3, the frozen check passes with 0 changes to pins, pin order
+and outline, and the floorplan check reads 58.3% at the start on the grade's
+own floorplan, the same as the release, because synthesis at 828 ps gave the
+release's netlist. G4, the power goal passes at 18.39 mW. G5, the ACS loop
+has +21.2 ps and the stages spread 58.1 ps on the routed database. G6 did not
+arise, since the second attempt met the period. G7, the bench's runs took
+0.49 s and the bench check 19.8 s with its build.
+
 Every bench run named above passes on both kits at 32 survivor steps, with
 every output compared on every clock and the latency of every pair checked.
 The four-state reset simulation finds no unknown output after reset on either

@@ -461,6 +461,51 @@ outputs. With both, every port agrees with the flat block within 1.3 ps at
 both corners (run asap7-final-4). IHP's cells have no such ranges, and one
 model per corner serves both.
 
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+``vd_asap7_1g2`` replaces release 1.1 on ASAP7 in the same slot. The parent
+keeps its floorplan, pin connections and bump feed, since the outline, the
+pins, the pin order, the supply pins and the feed points are release 1.1's
+and the LEF is release 1.0's byte for byte. What changes for the parent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` in functional mode
+     - 1.0 ns
+     - 0.828 ns (at most 0.833 ns)
+   * - ``ring_clk``, scan shift
+     - 10 ns, 10 ns
+     - 10 ns, 10 ns
+   * - Port budgets
+     - samples 400 ps, shallow 450 ps, mid and deep 500 ps, ring 5 ns
+     - the same
+   * - Latency, shallow / mid / deep
+     - 13 / 19 / 41 ns
+     - 10.8 / 15.7 / 33.9 ns (13 / 19 / 41 clocks)
+   * - Power, workload at TT
+     - 14.6 mW
+     - 18.4 mW (leakage 0.08 mW)
+   * - Static drop inside the block
+     - VDD 0.88%, VSS 1.63%
+     - VDD 1.12%, VSS 1.16%
+   * - LEF
+     - release 1.0's
+     - release 1.0's, unchanged
+   * - Models
+     - ``views/eco1/asap7``
+     - ``views/1g2/asap7``
+
+The ring clock may still run at most a quarter of the ``clk`` frequency, so
+at 828 ps the ratio-4 ring period is 3.312 ns. The grade's grid differs from
+release 1.1 below M9 only (M8 moved, M7 at twice the density, edge straps on
+M5 and M6), inside the block's obstruction. The SDC copies in the views carry
+``set core_period 828``.
+
 Pin positions
 -------------
 

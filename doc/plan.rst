@@ -504,3 +504,7 @@ the M7 straps to a 5.4 um pitch (M7 carries almost no signal wire), and adds
 a pair of M5 straps inside each east edge and of M6 straps inside each top
 edge of the L. On release 1.1's database it gives VSS 1.05% and VDD 1.03% at
 14.64 mW. M9 and the supply pins do not move.
+
+The second attempt met the period (run asap7-1g2-2): +17.6 ps of setup at
+SS, +7.3 ps of hold at FF, 18.39 mW at TT and 24.1% SLVT. The first attempt,
+whose repairs aimed at zero, came out 10.8 ps short after routing.

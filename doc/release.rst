@@ -1,3 +1,74 @@
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz ASAP7 grade, ``vd_asap7_1g2``, for the nearline
+drive whose channel runs at 2.4 Gb/s. It has release 1.1's function, the
+frozen RTL with ECO 1's clamp patch, and its latency in clocks (13, 19 and
+41), its outline, pins, pin order and the parent's feed points. It was
+implemented afresh from that RTL through the release's flow, with the grade
+settings of ``flow/asap7/grade_1g2.mk``. Releases 1.0 and 1.1 are unchanged,
+and ``make signoff`` builds them as before and the grade beside them.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Core clock in ``func``
+     - 1.0 ns
+     - 0.828 ns (limit 0.833 ns)
+   * - ACS loop cells
+     - RVT and LVT, one SLVT gate
+     - add-compare-select in SLVT from synthesis on (6,668 gates)
+   * - Grid
+     - ``pdn.tcl``
+     - ``grid_1g2.tcl``: M8 shifted under the VSS bumps, M7 at 5.4 um, edge
+       straps on M5 and M6; M9 and the supply pins unchanged
+   * - Repairs from the clock tree on
+     - setup margin 0
+     - setup margin 25 ps
+   * - Bench cases
+     - ``tests/cases/asap7``, ``asap7_ratio4``, ``eco1/asap7``
+     - ``tests/cases/asap7_1g2`` (828 ps, 10 ns ring) and
+       ``asap7_1g2_ratio4`` (828 ps, 3,312 ps)
+
+Sign-off
+--------
+
+Run asap7-1g2-2 gave SIGNOFF PASS in a whole ``signoff run --record``
+(29 checks): setup +17.6 ps at SS, hold +7.3 ps at FF, port-register skew
+22.8 ps (limit 41.4 ps), IR VDD 1.12% and VSS 1.16% at the parent's feed
+points, 18.39 mW at TT with the workload (limit 19 mW, leakage 0.080 mW),
+SLVT 24.1% (limit 28%), the frozen check against release 1.1's routed
+database and equivalence with the synthesized patched RTL. The project's
+checks passed on the routed database (floorplan and scan, stage balance
+58.1 ps against 124.2 ps, scan shift with SDF at SS and FF, SLVT share,
+four-state reset simulation). The record is *1.2 GHz ASAP7 grade*.
+
+Views
+-----
+
+``make views`` builds the grade's views into ``build/views/1g2/asap7``: GDS,
+LEF, Liberty at SS and FF with their early twins, netlist, SPEF and both
+SDCs with the period written in as 828 ps. The models are committed in
+``views/1g2/asap7``. The LEF equals release 1.0's byte for byte, so the grade
+has no abstract of its own, and ``make views-check`` passes on the grade's
+models (within 1.2 ps of the flat block).
+
+Known limitations
+-----------------
+
+- Hold at FF is +7.3 ps, on a scan input, against release 1.1's +12.0 ps.
+- The grade's ECO round routes incrementally and fails on any router marker
+  left. In the first attempt that route left 148 markers whose cause was not
+  found. The released grade needed no ECO repair.
+- ASAP7 DRC runs on 36 of 98 windows with the stock-block classes not
+  judged, and ASAP7 has no LVS deck. The models are functional-mode only.
+
 Release 1.1
 ===========
 

@@ -513,6 +513,16 @@ figure.
      - 148 router markers after the ECO route
      - 3,436 um2
      - asap7_1g2
+   * - asap7-1g2-2
+     - a68bfc1 + ECO 1
+     - grade at 828 ps, repairs aiming at 25 ps of setup from the tree on: routed to 0 markers, ECO round found nothing to repair; whole sign-off SIGNOFF PASS (29 checks), project checks pass
+     - +17.6 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,804 um2 routed
+     - asap7_1g2
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
@@ -522,3 +532,5 @@ replaced asap7-final-3 as the signed-off ASAP7 layout (record
 ``asap7_feed``); the whole sign-off figures of asap7-final-4 and ihp-final-5
 are in ``signoff.csv``, with those of the release 1.1 levels from the
 clean-clone runs asap7-release-1.1-r2 and ihp-release-1.1-r2 (record ``eco1``).
+The whole sign-off figures of the 1.2 GHz grade in ``signoff.csv`` are those
+of asap7-1g2-2 (record ``asap7_1g2``).

@@ -209,4 +209,201 @@ spacing on M2 to M4, each between a rerouted net and a kept one). Routing
 the 90 nets that they name again, kept nets included, gave the same 148
 markers twice. Their cause was not found. The ECO round therefore fails on
 any marker left by an incremental route, and the grade does not reroute
-every net. Instead, attempt 2 removes the need for the ECO's repair.
+every net. Attempt 2 instead removes the cause of the ECO's repair: the
+routed slack sat at zero because every repair before it aimed at zero.
+
+Attempt 2: repairs with a setup margin
+--------------------------------------
+
+From the clock tree on, the repairs of asap7-1g2-2 aim at 25 ps of setup
+(``SETUP_SLACK_MARGIN``, ``ASAP7_1G2_BACKEND`` in ``grade_1g2.mk``). Synthesis,
+floorplan and placement are those of attempt 1. After the tree the hook's
+repair swapped 40 cells to a faster threshold voltage for 49 endpoints and
+inserted 516 hold buffers for 510 hold endpoints at FF, for +25.2 ps of setup
+and +12.7 ps of hold in the flow. Global routing had no overflow (23.6% of
+the tracks) and its repair made 45 threshold-voltage swaps and 2 upsizings
+for 82 endpoints and added 30 hold buffers, to +25.0 ps. Detailed routing
+closed to zero markers in 23 minutes, and the ECO round found nothing below
+its margins::
+
+   eco: before  setup   17.5936  hold   10.8415  slew    0  cap    0
+   eco: nothing to repair, database copied unchanged
+
+The whole flow took 29 minutes from the tree to GDS on 6 threads. The hold
+buffers count 546 (516 after the tree, 30 at global route), against 534 in
+attempt 1.
+
+.. list-table:: Attempts
+   :header-rows: 1
+
+   * - Figure
+     - asap7-1g2-1
+     - asap7-1g2-2
+   * - Setup target of the repairs
+     - 0
+     - 25 ps
+   * - Setup after the tree, flow
+     - +1.2 ps
+     - +25.2 ps
+   * - Setup at global route, flow
+     - +0.1 ps
+     - +25.0 ps
+   * - Routed, extracted, flow's ECO round
+     - -10.8 ps
+     - +17.6 ps
+   * - Hold buffers
+     - 534
+     - 546
+   * - ECO round
+     - 1 buffer, 9 swaps, incremental route left 148 markers
+     - nothing to repair
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/vd_asap7_1g2.toml --record`` on the database
+of asap7-1g2-2 gave **SIGNOFF PASS** (29 checks). A first whole run failed two
+checks. ``sdc`` read the shift mode's crossing bound of 1 ns against the
+specification's ``max_delay_ns`` of 0.833 ns::
+
+   fail limits/shift: set_max_delay: 1 (at most 0.833)
+
+``shift.sdc`` now bounds its crossings by the same grade setting as
+``func.sdc``, and the grade's ``shift`` mode passes 828 ps. ``rebuilt`` had no
+committed grade models yet.
+
+.. list-table:: vd_asap7_1g2 at sign-off (asap7-1g2-2)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +17.6 ps
+     - +123.6 ps
+     - +171.8 ps
+   * - Setup, shift
+     - +454.8 ps
+     - +566.5 ps
+     - +626.1 ps
+   * - Hold, func and shift
+     - +25.1 ps
+     - +15.8 ps
+     - +7.3 ps
+   * - Port registers from the mean, ``clk`` (limit 41.4 ps)
+     - 22.8 ps
+     - 13.9 ps
+     - 9.3 ps
+
+The worst setup path runs from a path metric to a decision register of the
+same state, through the compare's SLVT XNOR chain and an RVT inverter and
+NAND2 at the decision register, which lie outside the loop's cone::
+
+   u_acs.gen_state[0].u_state.acs_metric[6]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)   0.4525
+   place2186/Y (BUFx6f_ASAP7_75t_L)                                           0.5063
+   _48779_/Y (AND4x1_ASAP7_75t_SL)                                            0.8974
+   _36691_/Y (NAND2x1_ASAP7_75t_R)                                            1.0088
+   u_acs.gen_state[0].u_state.acs_decision[3]$_DFF_P_/D                       1.0143
+   slack (MET)                                                                0.0176
+
+The worst hold path is a scan input at FF (``scan_in[6]`` to
+``u_sample_line.sample_line[345]``, +7.3 ps), in both modes. The ACS loop
+itself (metric to metric) has +21.2 ps by ``scripts/stage_balance.py`` on the
+routed database with its SPEF, and the feed-forward stages spread 58.1 ps
+(finder 1 697.6 ps, BMU 1 639.4 ps) against the limit of 124.2 ps.
+
+Other figures of the run: power 18.39 mW at TT with the workload (limit
+19 mW), of which leakage 0.080 mW, switching 6.65 mW, internal 11.66 mW and
+the clock 3.89 mW; IR at the parent's feed points VDD 1.12% (7.87 mV) and
+VSS 1.16% (8.14 mV), against 2%; clock-pin slew 27.6 ps at TT (60 ps);
+frozen pins, pin order and outline against release 1.1's routed database, 0
+changes each; equivalence with the synthesized patched RTL, 3,240 of 3,240
+registers and 58 of 58 outputs; DRC clean on 258 rules (36 of 98 windows,
+48,101 markers in the 18 rules that stock blocks break too, not judged); 0
+opens and 0 shorts; mutants 30 of 30 and 20 of 20; coverage 245 of 245 lines
+and 79 of 79 branches; gate-level simulation of every run on both netlists.
+The feed points printed by ``scripts/feed_points.py`` from the grade's routed
+database equal those of ``signoff/vd_asap7.common.toml``.
+
+.. list-table:: Cell mix of the routed database (``scripts/vt_share.py``)
+   :header-rows: 1
+
+   * - Flavour
+     - Share of 27,064 cells
+   * - RVT
+     - 65.5%
+   * - LVT
+     - 10.4%
+   * - SLVT
+     - 24.1% (limit 28%)
+
+Against release 1.1 (asap7-release-1.1-r2), the grade keeps 9.5 ps less
+setup slack at a 17% shorter period and 4.7 ps less hold at FF, and takes
+26% more power:
+
+.. list-table:: Release 1.1 and the grade
+   :header-rows: 1
+
+   * - Figure
+     - vd_asap7_eco1
+     - vd_asap7_1g2
+   * - Core period
+     - 1,000 ps
+     - 828 ps
+   * - Setup, SS
+     - +27.1 ps
+     - +17.6 ps
+   * - Hold, FF
+     - +12.0 ps
+     - +7.3 ps
+   * - Power at TT (leakage)
+     - 14.64 mW (0.009 mW)
+     - 18.39 mW (0.080 mW)
+   * - IR, VDD and VSS
+     - 0.88%, 1.63%
+     - 1.12%, 1.16%
+   * - Port-register skew, SS
+     - 30.8 ps (limit 50)
+     - 22.8 ps (limit 41.4)
+   * - SLVT share
+     - 0.2%
+     - 24.1%
+   * - Utilization of the L, routed
+     - 60.2%
+     - 60.4%
+
+The project's checks on the routed database, with the commands of
+``make signoff``: the floorplan and scan check passed every item (60.4% of
+the L routed, start 58.3% on the grade's own floorplan, 8 chains of 456 x 6,
+451 and 53 flops); the stage balance passed (58.1 ps, limit 124.2 ps); the
+scan shift with SDF passed all 8 chains at SS and FF with 0 mismatches; the
+SLVT share passed (24.1%); the four-state reset simulation of the grade's
+RTL at its periods passed (1,205 core and 97 ring clocks). The scan shift
+failed once, when it compared the chains with release 1.0's scan report
+(``traced order differs from scan_chains.txt at position 0``), and passes
+with the grade's own report (``--report``). The views were built by ``make
+views-asap7-1g2``: the abstract equals release 1.0's LEF byte for byte, and
+``make views-check-asap7-1g2`` passed, every model within 1.2 ps of the flat
+block.
+
+Pictures: ``pictures/vd_asap7_1g2_routed.png`` (M2 to M7 from the GDS),
+``pictures/vd_asap7_1g2_final.png`` (final placement by unit) and
+``pictures/vd_asap7_1g2_placed.png`` (placement by unit with the guides).
+
+What failed or was not checked
+------------------------------
+
+- The incremental route of attempt 1's ECO round left 148 markers whose
+  cause was not found. The grade closed without an ECO repair, so its ECO
+  round copied the database, and the incremental route is untested on a
+  database that closes.
+- The three grid changes of grid-1 were not separated, and the grid trials
+  used release 1.1's placement and workload.
+- DRC ran on 36 of 98 windows, ASAP7 has no LVS deck, and the stock-block
+  rule classes are not judged.
+- The hold margin at FF (+7.3 ps, on a scan input) is below release 1.1's
+  +12.0 ps. Block hold inside a parent read 4 to 6 ps worse in flat timing
+  on another design, so the parent must keep that margin in view.
+- The Liberty models are functional-mode only, without derate, as for the
+  releases.

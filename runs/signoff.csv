@@ -18,6 +18,25 @@ vd_asap7,setup_slack_ns,0.023331
 vd_asap7,synth_cells,26802
 vd_asap7,timed_endpoints,13110
 vd_asap7,wire_length_um,132628
+vd_asap7_1g2,bench_bits_per_clock,2
+vd_asap7_1g2,bench_latency_deep,41
+vd_asap7_1g2,bench_latency_mid,19
+vd_asap7_1g2,bench_latency_shallow,13
+vd_asap7_1g2,bench_survivor_steps,32
+vd_asap7_1g2,cell_area_um2,3803.7
+vd_asap7_1g2,core_area_um2,8398.08
+vd_asap7_1g2,deep_latency_over_depth,9
+vd_asap7_1g2,die_area_um2,8822.65
+vd_asap7_1g2,excepted_endpoints,120
+vd_asap7_1g2,exceptions,14
+vd_asap7_1g2,hold_slack_ns,0.007322
+vd_asap7_1g2,max_delays_ns,0.828
+vd_asap7_1g2,period_ns,0.828
+vd_asap7_1g2,power_mw,18.3889
+vd_asap7_1g2,setup_slack_ns,0.017594
+vd_asap7_1g2,synth_cells,26809
+vd_asap7_1g2,timed_endpoints,13110
+vd_asap7_1g2,wire_length_um,131314
 vd_asap7_eco1,bench_bits_per_clock,2
 vd_asap7_eco1,bench_latency_deep,41
 vd_asap7_eco1,bench_latency_mid,19

@@ -17,7 +17,7 @@ RUN_SECONDS = 120
 
 def cell_models(kit):
     """Kit Verilog that models the clock gate cell, read in place from the platform or PDK."""
-    if kit == "asap7":
+    if kit.startswith("asap7"):
         flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         return [Path(flow_home) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"]
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -113,7 +113,8 @@ def run_kit(kit, build, overrides, core_clocks, ring_clocks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--kit", choices=("asap7", "ihp"), action="append")
+    # asap7_1g2 is the 1.2 GHz grade: the ASAP7 cells with the grade's design file and periods
+    parser.add_argument("--kit", choices=("asap7", "ihp", "asap7_1g2"), action="append")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "reset_xsim")
     parser.add_argument("--override", type=Path, action="append", default=[],
                         help="use this file in place of the design file of the same name")

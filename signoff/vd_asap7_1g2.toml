@@ -11,9 +11,12 @@ name = "func"
 sdc = ["constraints/asap7/func.sdc"]
 vars = { VD_CORE_PERIOD_PS = "828" }
 
+# Shift mode runs at 10 ns, and its crossings keep the bound of one
+# functional core period.
 [[mode]]
 name = "shift"
 sdc = ["constraints/asap7/shift.sdc"]
+vars = { VD_CORE_PERIOD_PS = "828" }
 
 [files]
 synth = "build/asap7/results/asap7/vd_asap7/1g2/1_2_yosys.v"

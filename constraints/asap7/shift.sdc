@@ -68,9 +68,14 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # The two clocks stay unrelated while shifting, and no chain changes clock.
 # Paths that still cross, through the handshake and the ring reset
-# synchronizers, are bounded to one core period as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# synchronizers, are bounded to one functional core period as in functional
+# mode: 1000 ps, or 828 ps in the 1.2 GHz grade (VD_CORE_PERIOD_PS).
+set core_period 1000
+if {[info exists ::env(VD_CORE_PERIOD_PS)]} {
+  set core_period $::env(VD_CORE_PERIOD_PS)
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The same crossings have no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -79,7 +84,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Both resets are asynchronous at the pins and enter their domains through
 # synchronizers, so their only bound is the wire to the first stage. This
 # replaces their setup check against the clock of their input delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # The reset pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,4 +1,7 @@
 # Hand-off views of both kits and their read-back checks
+#
+# A speed grade passes its period as VD_CORE_PERIOD_PS, which the SDC copies
+# for the parent then carry as a number.
 
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS_OUT ?= build/views
@@ -86,6 +89,8 @@ define write_views
 	$(if $(VIEWS_EARLY_$(1)),$(call write_early,$(1),$(2),fast,$(4)))
 	cp $(2)/6_final.gds $(VIEWS_OUT)/$(1)/$(VIEWS_NAME).gds
 	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(VIEWS_OUT)/$(1)/
+	$(if $(VD_CORE_PERIOD_PS),sed -i 's/^set core_period 1000$$/set core_period $(VD_CORE_PERIOD_PS)/' \
+		$(VIEWS_OUT)/$(1)/func.sdc $(VIEWS_OUT)/$(1)/shift.sdc)
 	rm $(VIEWS_OUT)/$(1)/model.sdc
 endef
 

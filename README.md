@@ -14,11 +14,27 @@ on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 | Release | Levels | What it is | Built from |
 |---|---|---|---|
+| 1.2 | `vd_asap7_1g2` | the 1.2 GHz ASAP7 grade: release 1.1's function, latency in clocks, outline, pins and feed points, implemented afresh for a core period of 828 ps | this commit |
 | 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, the IHP ACS-loop XNOR is cloned, and one ASAP7 ACS-loop gate takes a faster threshold voltage | this commit; build inputs of 6cfde0f |
 | 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
 
-Release 1.1 is the current one, and both of its levels are signed off. It
-was made in the clone of the first release 1.1 run, where release 1.0 had
+Release 1.2 adds the 1.2 GHz ASAP7 grade for the 2.4 Gb/s channel,
+`vd_asap7_1g2`, beside releases 1.0 and 1.1, which stay as they are. It is
+release 1.1's RTL (the frozen RTL with ECO 1's clamp patch) through the same
+flow with grade settings (`flow/asap7/grade_1g2.mk`): the core period of
+828 ps, the ACS loop's add-compare-select in SLVT from synthesis on, a grid
+that brings the VSS drop at the parent's feed points from 1.63% to 1.05% at
+release 1.1's power, and repairs that aim at 25 ps of setup from the clock
+tree on. The SDC, the design file and the bench run at 828 ps, the longest
+period under the specification's 0.833 ns at which the bench's and model's
+edges stay on whole picoseconds and apart from the ring's. The grade keeps
+release 1.1's outline and pins (the frozen check against release 1.1's
+routed database passes) and its LEF is release 1.0's byte for byte. The
+whole `signoff run --record` gave SIGNOFF PASS (29 checks) on run
+asap7-1g2-2, with +17.6 ps of setup at SS, +7.3 ps of hold at FF and
+18.39 mW at TT (record *1.2 GHz ASAP7 grade*).
+
+Release 1.1 is signed off on both kits. It was made in the clone of the first release 1.1 run, where release 1.0 had
 been rebuilt from an empty build folder bit-identical to asap7-final-4 and
 ihp-final-5, after a pull to commit 6cfde0f: make ran again only the steps
 whose inputs' content had changed (ECO 1's timing, layout, repair and final
@@ -59,6 +75,30 @@ failing test, named in its commit. ECO 1 leaves `rtl/` as it is: its change
 is `eco/eco1/rtl.patch`, which make applies to a copy in `build/eco1/src`.
 
 ## Targets and results
+
+### Release 1.2
+
+Figures of `vd_asap7_1g2` come from run asap7-1g2-2 (whole sign-off and the
+project's checks on its routed database; record *1.2 GHz ASAP7 grade*).
+
+| Target | Requirement | vd_asap7_1g2 | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.2 GHz, at most 0.833 ns; signed off at 0.828 ns | met, +17.6 ps (ACS metric to decision register); shift mode +454.8 ps | asap7-1g2-2 |
+| Hold at FF | 0 or better | +7.3 ps (scan input), func and shift | asap7-1g2-2 |
+| ACS loop, SS | one clock | +21.2 ps | `stage_balance`, routed |
+| Stage balance | within 15% of the period (124 ps) | met, 58.1 ps | `stage_balance`, routed |
+| Port registers from the mean clock arrival | 5% of the period (41.4 ps) | 22.8 ps | asap7-1g2-2 |
+| Static IR drop per rail, at the parent's feed points | 2% | VDD 1.12%, VSS 1.16% | asap7-1g2-2 |
+| Power, workload at typical | at most 19 mW | 18.39 mW, leakage 0.080 mW | asap7-1g2-2 |
+| SLVT share | at most 28% | 24.1% (RVT 65.5%, LVT 10.4%) | `vt_share`, routed |
+| Outline, pins, pin order | release 1.1's | 0 changes each (frozen check); LEF equal to release 1.0's | asap7-1g2-2 |
+| Utilization of the L | start measured, placed 55% to 70% | 58.3% at the floorplan, 60.4% routed | floorplan check |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean (258 rules; no LVS deck, metal traced) | asap7-1g2-2 |
+| Equivalence with the patched RTL | proved | 3,240 of 3,240 registers, 58 of 58 outputs | asap7-1g2-2 |
+| Throughput, latency | 2 bits per clock; 13 / 19 / 41 clocks | 2.0; 13 / 19 / 41 (10.8 / 15.7 / 33.9 ns) | bench `workload` |
+| Scan shift with SDF | every chain at SS and FF | 8 chains, 0 mismatches | `scan_shift`, routed |
+| Mutants, coverage | 85% / 70%; 90% | 30 of 30, 20 of 20; 100% / 100% | asap7-1g2-2 |
+| Bench time | all runs under 40 s | 0.49 s of runs, 19.8 s with the build | bench of vd_asap7_1g2 |
 
 ### Release 1.1
 
@@ -128,14 +168,25 @@ release notes:
 - Release 1.0's IHP ACS loop has +0.020 ns of setup at sign-off, which ECO 1
   raises to +0.141 ns in release 1.1 by cloning the loaded XNOR. The flow's own
   ECO stage of release 1.0 still times at nominal extraction.
-- ASAP7's incremental ECO route ended with 95 router markers, four of them
-  shorts, whose cause was not found, so ASAP7 routes every signal net again
-  and release 1.1's ASAP7 margins come from a new route of the release
-  placement. That route lost 2.6 ps on the ACS loop, which the repair step
-  won back with one threshold-voltage swap.
-- On IHP the router changed 166 nets that the ECO did not touch (29 of them
-  clock nets) to clear markers that it reports on the release database
-  itself.
+- ASAP7's incremental ECO route of release 1.1 ended with 95 router markers,
+  so ASAP7 routes every signal net again and release 1.1's ASAP7 margins come
+  from a new route of the release placement. That route lost 2.6 ps on the
+  ACS loop, which the repair step won back with one threshold-voltage swap.
+  Most of those markers come from the router reading the clock nets' tapered
+  pin ends back under their non-default rule (shown on the grade: 104
+  markers in the first pass with the rule, none without). The grade's ECO
+  round lifts the rule for its incremental route, but in its first attempt
+  that route still left 148 markers between rerouted and kept nets, whose
+  cause was not found. The grade closed without an ECO repair, so its
+  incremental route is untested on the released database.
+- On IHP the router changed 166 nets that the ECO did not touch to clear 78
+  markers that it reports on the release 1.0 database itself. They are now
+  located and classified (record *ECO 1*, router markers): every one is a
+  clock net's own non-default spacing at a tapered pin end, read back by the
+  router, and every gap meets the kit's spacing rules, so none is a
+  violation that the sign-off deck misses.
+- The grade's hold at FF is +7.3 ps (a scan input), below release 1.1's
+  +12.0 ps.
 - IHP mutant 105 (`acknowledge_sync` stuck at 1) survives, as the test plan
   explains.
 - The Liberty models are functional-mode only and carry no derate; on ASAP7
@@ -160,8 +211,9 @@ Python 3. Nothing else is installed.
 `signoff run --only lock,design,bench,mutants,coverage`, the reference model's
 self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
-check, and for release 1.1 the patched model's self-test and `signoff run
---only lock,design,bench` of both ECO levels on the patched copy. In a clean
+check, for release 1.1 the patched model's self-test and `signoff run
+--only lock,design,bench` of both ECO levels on the patched copy, and the
+same of the 1.2 GHz grade. In a clean
 clone of 1ad3698 with an empty HOME, on a new machine with nothing else
 running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
 placement (6 minutes), which runs beside the IHP placement and the benches.
@@ -177,11 +229,13 @@ Beside the release sign-off runs (clone of 817d842) it took 18 minutes.
 | `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
 | `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner; on ASAP7 with an early twin each), netlist, SPEF at both corners and the SDC of both modes |
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
-| `make signoff` | all four levels: both kits to GDS, ECO 1 on each release database, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the four routed databases |
+| `make signoff` | all five levels: both kits to GDS, ECO 1 on each release database, the 1.2 GHz grade, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the five routed databases |
+| `make asap7-1g2`, `make asap7-1g2-pictures` | the 1.2 GHz grade from synthesis to GDS in the flow variant `1g2` (stages `asap7-1g2-synth` to `asap7-1g2-final`); its routed and final-placement pictures |
+| `make views-asap7-1g2`, `make asap7-1g2-cases` | the grade's views in `build/views/1g2/asap7` (also part of `make views`); regenerate `tests/cases/asap7_1g2*` from the patched model |
 | `make eco1-source`, `make eco1-cases` | the patched copy of the RTL and model in `build/eco1/src`; regenerate `tests/cases/eco1` from the patched model |
 | `make asap7-eco1`, `make ihp-eco1` | ECO 1 on a release database: nets, timing before, new cells and routing, setup repair by threshold-voltage swaps, final stage, timing after (records in `build/eco1/KIT`) |
 | `make views-eco1`, `make eco1-pictures` | hand-off views of release 1.1 in `build/views/eco1/KIT` (also part of `make views`); unit pictures of the four final placements |
-| `make release` | `signoff run --release` on all four levels, after `make signoff` and `make views` in a clean clone |
+| `make release` | `signoff run --release` on all five levels, after `make signoff` and `make views` in a clean clone |
 | `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
 
 ## Layout of the repository
@@ -191,15 +245,15 @@ Beside the release sign-off runs (clone of 817d842) it took 18 minutes.
 | `rtl/` | the design, one module per file; `rtl/asap7` and `rtl/ihp` hold each kit's clock-gate wrapper |
 | `tb/` | the testbench and the four-state reset bench |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | bench cases written by the model (generated); `tests/cases/eco1` by the patched model |
+| `tests/cases/` | bench cases written by the model (generated); `tests/cases/eco1` and `tests/cases/asap7_1g2*` by the patched model |
 | `constraints/` | SDC for the modes func and shift of each kit |
 | `flow/` | flow settings and hooks per kit, and the outline, pin and scan scripts |
 | `scripts/` | project checks: floorplan and scan, scan shift, stage balance, SLVT share, reset simulation, layout pictures, CI summary |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | plan, interface, design review, test plan, integration notes and release notes |
-| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1 |
-| `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, repair, timing and reroute scripts, make targets |
+| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1, `views/1g2/asap7` those of release 1.2 |
+| `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, repair, timing and reroute scripts, make targets; `markers/` the scripts that located the IHP router markers |
 | `runs/` | run table, run records and layout pictures |
 
 Each kit is one flat level with no partition, so no flat timing across a
