@@ -217,7 +217,9 @@ same of the 1.2 GHz grade. In a clean
 clone of 1ad3698 with an empty HOME, on a new machine with nothing else
 running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
 placement (6 minutes), which runs beside the IHP placement and the benches.
-Beside the release sign-off runs (clone of 817d842) it took 18 minutes.
+Beside the release sign-off runs (clone of 817d842) it took 18 minutes. With
+the grade's bench added, a clean clone of aa13853 passed 14 of 14 steps in
+8 minutes 19 seconds, with `make signoff` running in another clone beside it.
 
 | Command | What it does |
 |---|---|
