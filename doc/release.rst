@@ -49,6 +49,15 @@ checks passed on the routed database (floorplan and scan, stage balance
 58.1 ps against 124.2 ps, scan shift with SDF at SS and FF, SLVT share,
 four-state reset simulation). The record is *1.2 GHz ASAP7 grade*.
 
+The release runs were made from clean checkouts with empty build folders.
+In asap7-release-1.2 (a clone of 1371f04 pulled to f871b27) and again in
+asap7-release-1.2-r2 (a checkout of f871b27 on a new machine), ``make
+signoff`` passed 36 of 36 steps with ``runs/signoff.csv`` unchanged, and
+after ``make views``, ``signoff run --release`` gave SIGNOFF PASS on all
+five levels: vd_asap7 (29 checks), vd_ihp (30), vd_asap7_eco1 (30),
+vd_ihp_eco1 (31) and vd_asap7_1g2 (30, the record check included). Release
+1.2 is built from the build inputs of f871b27.
+
 Views
 -----
 

@@ -523,6 +523,26 @@ figure.
      - 0 router markers, DRC clean
      - 3,804 um2 routed
      - asap7_1g2
+   * - asap7-release-1.2
+     - a68bfc1 + ECO 1
+     - clean clone of 1371f04, empty build folder: make -j4 signoff built all five levels in 94 minutes, databases equal to the working build's, 34 of 35 steps (grade scan shift lacked its chain report at 1371f04); pulled to f871b27, make -j5 signoff 36 of 36 with nothing rebuilt and runs/signoff.csv unchanged; make views, then signoff run --release: SIGNOFF PASS on vd_asap7 (29 checks), vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30)
+     - +17.6 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,804 um2 routed
+     - asap7_1g2
+   * - asap7-release-1.2-r2
+     - a68bfc1 + ECO 1
+     - new machine, checkout of f871b27 with an empty build folder: make -j4 signoff 36 of 36 steps in 78 minutes, runs/signoff.csv unchanged; make views (models unchanged); make -j3 release: SIGNOFF PASS on the same five levels with the same check counts, record 21 of 21
+     - +17.6 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 3,804 um2 routed
+     - asap7_1g2
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
@@ -533,4 +553,5 @@ replaced asap7-final-3 as the signed-off ASAP7 layout (record
 are in ``signoff.csv``, with those of the release 1.1 levels from the
 clean-clone runs asap7-release-1.1-r2 and ihp-release-1.1-r2 (record ``eco1``).
 The whole sign-off figures of the 1.2 GHz grade in ``signoff.csv`` are those
-of asap7-1g2-2 (record ``asap7_1g2``).
+of asap7-1g2-2 (record ``asap7_1g2``), which the release runs
+asap7-release-1.2 and asap7-release-1.2-r2 gave again.

@@ -407,3 +407,48 @@ What failed or was not checked
   on another design, so the parent must keep that margin in view.
 - The Liberty models are functional-mode only, without derate, as for the
   releases.
+
+Release 1.2 in a clean clone
+----------------------------
+
+Run asap7-release-1.2: a fresh clone of 1371f04 with the locked limits beside
+it and an empty build folder ran ``make -j4 signoff``. It built all five
+levels in 94 minutes, the grade beside releases 1.0 and 1.1. Every database
+came out sha1-identical to the working build's: release 1.0 and ECO 1 of
+both kits, and the grade's equal to asap7-1g2-2. The GDS files differ from
+the working build's only in the dates of their BGNLIB and BGNSTR records.
+That run failed one of its 35 steps, the grade's scan shift, because 1371f04
+did not yet give it the grade's own chain report. The clone was then pulled
+to f871b27, whose changes since 1371f04 touch no stage input (the
+Makefile's grade steps, the shift-mode crossing bound, the views' SDC copies,
+the reset simulation's grade option, the grade's sign-off configuration and
+documents), and ``make -j5 signoff`` rebuilt nothing and passed 36 of 36
+steps in 22 minutes, with ``runs/signoff.csv``, rewritten by ``--record``,
+unchanged. ``make views`` and ``make -j3 release`` followed, and
+``signoff run --release`` gave SIGNOFF PASS on all five levels: vd_asap7
+(29 checks), vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31) and
+vd_asap7_1g2 (30, the record check included).
+
+Run asap7-release-1.2-r2: on a new machine, a checkout of f871b27 with an
+empty build folder ran ``make -j4 signoff`` in 78 minutes, 36 of 36 steps
+passed, and ``runs/signoff.csv`` came out unchanged, so every level's
+whole sign-off figures equal those recorded. The sha1 sums of the first
+clone's databases were not kept, so equality with them is shown by those
+figures only; the routed databases of release 1.0 on both kits and of the
+grade have the sums that an earlier rebuild on another machine gave, which
+did not finish. This run's sums, for later rebuilds to compare with::
+
+   cdee6ef48c9a7dd436dc4f502acb1336e3ede455  asap7/vd_asap7/base/6_final.odb
+   6bfdc906dfe4b9b49f810d9753ff02261c897907  asap7/vd_asap7/eco1/6_final.odb
+   106d1b65b58a560653039dc864d3efe616c9ba8b  asap7/vd_asap7/1g2/6_final.odb
+   3a10bab00e4def9d0e66b3f0d4a8f4c71bddb094  ihp-sg13g2/vd_ihp/base/6_final.odb
+   d4e97582913bb0e9c5566e251053970d978d5f72  ihp-sg13g2/vd_ihp/eco1/6_final.odb
+
+``make views`` took 6 minutes
+and left every committed model unchanged, and ``make -j3 release`` took 14
+minutes and gave SIGNOFF PASS on the same five levels with the same check
+counts. The grade's release run read the figures of asap7-1g2-2 (setup
++17.594 ps, hold +7.322 ps, 18.389 mW, 26,809 cells at synthesis) and
+passed the record check, 21 of 21 items, with mutants 30 of 30 and 20 of
+20. The IHP release 1.1 run named its known survivor, control mutant 105
+(``u_ring.acknowledge_sync`` stuck at 1), and passed with 19 of 20.

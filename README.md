@@ -14,7 +14,7 @@ on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 | Release | Levels | What it is | Built from |
 |---|---|---|---|
-| 1.2 | `vd_asap7_1g2` | the 1.2 GHz ASAP7 grade: release 1.1's function, latency in clocks, outline, pins and feed points, implemented afresh for a core period of 828 ps | this commit |
+| 1.2 | `vd_asap7_1g2` | the 1.2 GHz ASAP7 grade: release 1.1's function, latency in clocks, outline, pins and feed points, implemented afresh for a core period of 828 ps | this commit; build inputs of f871b27 |
 | 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, the IHP ACS-loop XNOR is cloned, and one ASAP7 ACS-loop gate takes a faster threshold voltage | this commit; build inputs of 6cfde0f |
 | 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
 
@@ -33,6 +33,20 @@ routed database passes) and its LEF is release 1.0's byte for byte. The
 whole `signoff run --record` gave SIGNOFF PASS (29 checks) on run
 asap7-1g2-2, with +17.6 ps of setup at SS, +7.3 ps of hold at FF and
 18.39 mW at TT (record *1.2 GHz ASAP7 grade*).
+
+Release 1.2 is signed off. In a clean clone of 1371f04 pulled to f871b27
+(run asap7-release-1.2), `make signoff` built all five levels from an empty
+build folder and passed 36 of 36 steps with `runs/signoff.csv` unchanged,
+and after `make views`, `make release` gave SIGNOFF PASS on vd_asap7 (29
+checks), vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31) and
+vd_asap7_1g2 (30, with the frozen check against release 1.1's routed
+database, the power goal, equivalence with the patched RTL and the record
+check). On a new machine, a checkout of f871b27 with an empty build folder
+did the same again (run asap7-release-1.2-r2): `make -j4 signoff` 36 of 36
+steps in 78 minutes, `runs/signoff.csv` unchanged, the committed models
+unchanged by `make views`, and SIGNOFF PASS on all five levels from `make
+release` in 14 minutes. The commits after f871b27 change only records and
+documents.
 
 Release 1.1 is signed off on both kits. It was made in the clone of the first release 1.1 run, where release 1.0 had
 been rebuilt from an empty build folder bit-identical to asap7-final-4 and
@@ -79,7 +93,8 @@ is `eco/eco1/rtl.patch`, which make applies to a copy in `build/eco1/src`.
 ### Release 1.2
 
 Figures of `vd_asap7_1g2` come from run asap7-1g2-2 (whole sign-off and the
-project's checks on its routed database; record *1.2 GHz ASAP7 grade*).
+project's checks on its routed database; record *1.2 GHz ASAP7 grade*); the
+release runs asap7-release-1.2 and asap7-release-1.2-r2 gave them again.
 
 | Target | Requirement | vd_asap7_1g2 | Run |
 |---|---|---|---|
