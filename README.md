@@ -234,7 +234,9 @@ running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
 placement (6 minutes), which runs beside the IHP placement and the benches.
 Beside the release sign-off runs (clone of 817d842) it took 18 minutes. With
 the grade's bench added, a clean clone of aa13853 passed 14 of 14 steps in
-8 minutes 19 seconds, with `make signoff` running in another clone beside it.
+8 minutes 19 seconds, with `make signoff` running in another clone beside it,
+and a clean clone of 5485993 (release 1.2's records) on a new machine, with
+nothing else running, passed 14 of 14 in 8 minutes 45 seconds.
 
 | Command | What it does |
 |---|---|
