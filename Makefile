@@ -17,6 +17,7 @@ include flow/asap7/flow.mk
 include flow/ihp/flow.mk
 include eco/eco1/eco1.mk
 include flow/asap7/grade_1g2.mk
+include flow/ihp/lp.mk
 
 ASAP7_PLACED = $(ASAP7_RESULTS)/3_place.odb
 IHP_PLACED = $(IHP_RESULTS)/3_place.odb
