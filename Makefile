@@ -35,7 +35,8 @@ test:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	-@$(MAKE) --no-print-directory -j 4 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp
 	@python3 scripts/ci_summary.py $(CI_LOG) model bench-asap7 bench-ihp place-asap7 place-ihp \
-		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1 bench-asap7-1g2
+		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1 bench-asap7-1g2 \
+		bench-ihp-lp
 
 # One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
 define ci_step
@@ -63,6 +64,9 @@ ci-function-asap7:
 ci-function-ihp:
 	$(call ci_step,bench-ihp,signoff run signoff/vd_ihp.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp && python3 scripts/require_checks.py build/signoff/ci_ihp/report.json $(subst $(comma), ,$(CI_CHECKS)))
 	$(call ci_step,bench-ihp-eco1,$(CI_ECO1_BENCH))
+	$(call ci_step,bench-ihp-lp,$(MAKE) --no-print-directory eco1-source && \
+	  signoff run signoff/vd_ihp_lp.toml --only $(CI_ECO1_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_ihp_lp && \
+	  python3 scripts/require_checks.py build/signoff/ci_ihp_lp/report.json $(subst $(comma), ,$(CI_ECO1_CHECKS)))
 
 ci-flow-asap7:
 	$(call ci_step,place-asap7,$(MAKE) --no-print-directory -j1 asap7-place)
@@ -137,14 +141,15 @@ IHP_ECO1_FINAL = $(IHP_ECO1_RESULTS)/6_final.odb
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	-@$(MAKE) --no-print-directory -k CI_LOG=$(SIGNOFF_LOG) signoff-asap7 signoff-ihp signoff-asap7-eco1 signoff-ihp-eco1 \
-		signoff-asap7-1g2
+		signoff-asap7-1g2 signoff-ihp-lp
 	@python3 scripts/ci_summary.py $(SIGNOFF_LOG) final-asap7 final-ihp views-asap7 views-ihp signoff-asap7 signoff-ihp \
 		floorplan-asap7 floorplan-ihp balance-asap7 balance-ihp scan-asap7 scan-ihp vt-asap7 reset-xsim \
 		eco1-asap7 eco1-ihp views-asap7-eco1 views-ihp-eco1 signoff-asap7-eco1 signoff-ihp-eco1 \
 		floorplan-asap7-eco1 floorplan-ihp-eco1 balance-asap7-eco1 balance-ihp-eco1 scan-asap7-eco1 scan-ihp-eco1 \
 		vt-asap7-eco1 reset-xsim-eco1 \
 		final-asap7-1g2 views-asap7-1g2 signoff-asap7-1g2 floorplan-asap7-1g2 balance-asap7-1g2 scan-asap7-1g2 vt-asap7-1g2 \
-		reset-xsim-1g2
+		reset-xsim-1g2 \
+		final-ihp-lp views-ihp-lp signoff-ihp-lp floorplan-ihp-lp balance-ihp-lp scan-ihp-lp reset-xsim-lp
 
 # Release 1.0 of each kit is built once, and its sign-off and its ECO then run
 # side by side.
@@ -199,6 +204,23 @@ asap7-1g2-pictures:
 	$(PYTHON_EXE) flow/common/unit_picture.py $(ASAP7_1G2_PICTURES)/final.dump $(ASAP7_1G2_PICTURES)/vd_asap7_1g2_final.png \
 	  --title "vd_asap7_1g2 release 1.2 final placement"
 
+# The IHP power-recovery level is built beside the releases. Its sign-off
+# compares its outline and pins with release 1.1's routed database, so it
+# waits for ECO 1.
+IHP_LP_FINAL = $(IHP_LP_RESULTS)/6_final.odb
+
+.PHONY: signoff-final-ihp-lp signoff-ihp-lp
+signoff-final-ihp-lp: eco1-source
+	$(call ci_step,final-ihp-lp,$(MAKE) --no-print-directory -j1 ihp-lp)
+
+signoff-ihp-lp: signoff-final-ihp-lp signoff-ihp-eco1
+	$(call ci_step,views-ihp-lp,$(MAKE) --no-print-directory -j1 views-ihp-lp)
+	$(call ci_step,signoff-ihp-lp,signoff run signoff/vd_ihp_lp.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/vd_ihp_lp)
+	$(call ci_step,floorplan-ihp-lp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_LP_FINAL))
+	$(call ci_step,balance-ihp-lp,openroad -python -exit scripts/stage_balance.py --kit ihp --odb $(IHP_LP_FINAL) --spef $(IHP_LP_RESULTS)/6_final.spef --clock-tree)
+	$(call ci_step,scan-ihp-lp,python3 scripts/scan_shift.py --kit ihp --odb $(IHP_LP_FINAL) --report $(IHP_LP_REPORTS)/scan_chains.txt --build build/ver3/scan_ihp_lp)
+	$(call ci_step,reset-xsim-lp,python3 scripts/reset_xsim.py --kit ihp --override $(ECO1_SOURCE)/rtl/vd_tap.sv --build build/reset_xsim_lp)
+
 signoff-final-ihp:
 	$(call ci_step,final-ihp,$(MAKE) --no-print-directory -j1 ihp-final)
 
@@ -219,8 +241,8 @@ signoff-ihp-eco1: signoff-final-ihp
 
 # Release: the release bars of each level, after make signoff and make views
 # on a clean clone. Each run has its own output folder.
-.PHONY: release release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2
-release: release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2
+.PHONY: release release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2 release-ihp-lp
+release: release-asap7 release-ihp release-asap7-eco1 release-ihp-eco1 release-asap7-1g2 release-ihp-lp
 release-asap7:
 	signoff run signoff/vd_asap7.toml --release -j 8 --out build/signoff/release_asap7
 release-ihp:
@@ -231,6 +253,8 @@ release-ihp-eco1:
 	signoff run signoff/vd_ihp_eco1.toml --release -j 6 --out build/signoff/release_ihp_eco1
 release-asap7-1g2:
 	signoff run signoff/vd_asap7_1g2.toml --release -j 8 --out build/signoff/release_asap7_1g2
+release-ihp-lp:
+	signoff run signoff/vd_ihp_lp.toml --release -j 6 --out build/signoff/release_ihp_lp
 
 # Hand-off views
 include flow/common/views.mk

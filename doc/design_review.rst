@@ -319,6 +319,72 @@ specification's grade limits carry each fix.
        from it.
      - bench of vd_asap7_1g2 in CI
 
+Review of the IHP power recovery plan
+------------------------------------
+
+The plan for the IHP power-recovery level and its draft limits were read
+against the requirements, the plan's section and the released project, and
+cases were worked through them. The limits
+add only the power goal to ``vd_ihp``'s; IR, area, feed points, the LEF
+promise, the frozen keep list and the comparability of the workload figure
+gave no failing case. The plan's section *IHP power recovery* carries each
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The levers that the plan named account for well under the 6.68 mW
+       needed. The tree already clusters eight sinks, the kit's fanout
+       limit, and only its 41 trunk nets carry the non-default rule, so
+       neither saves anything; the draft's "73 sg13g2_buf_16" counted router
+       markers, not buffers, and about 2.7 mW was priced in all.
+     - high
+     - A breakdown of release 1.1's database comes first (tree by master,
+       register clock pins, logic by unit, hold and repair buffers, each by
+       internal, switching and leakage), and each lever is priced from it.
+       If the priced levers fall short of 6.68 mW, the job stops before any
+       implementation attempt and reports.
+     - breakdown of release 1.1 in the run record *IHP power recovery*,
+       adding up to sign-off's 65.68 mW
+   * - P2
+     - A fresh flow cannot hold the ACS loop at release 1.1's +0.141 ns,
+       which came from ECO 1's XNOR clone; the same flow reached +0.020 and
+       +0.057 ns at sign-off, and rebuffering the XNOR stopped
+       repair_timing (RSZ-0075, RSZ-0074).
+     - high
+     - The ACS-loop split runs in the level's flow before routing, found by
+       query as in ECO 1. The loop keeps at least +0.020 ns and aims at
+       +0.141 ns, and the levers leave its cells alone.
+     - sign-off ACS-loop slack of vd_ihp_lp, before and after the split,
+       with the path
+   * - P3
+     - Clock latency was named as a lever although nothing bounds it, and
+       the parent times against it: the port budgets count from the mean
+       register arrival, so a tree 0.5 ns later moves every arc at all
+       sixteen instances while every block check passes.
+     - medium
+     - Latency is not a lever. The mean arrival at slow and fast is
+       reported against release 1.1's, and a change of more than 0.1 ns is
+       listed for the parent with the rebuilt Liberty models.
+     - clock report of vd_ihp_lp against release 1.1's, in the integration
+       notes
+   * - P4
+     - The draft withheld release 1.3 after three misses, against the
+       requirements, which let the release go on from the best routed
+       database with the miss listed.
+     - medium
+     - After three well-founded misses the power goal stays pending with
+       its best figure and cause, release 1.3 is made from the best routed
+       database, and the README says that it is not signed off.
+     - README and run table of release 1.3
+
 Status of the covering runs
 ---------------------------
 

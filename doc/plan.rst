@@ -508,3 +508,163 @@ edge of the L. On release 1.1's database it gives VSS 1.05% and VDD 1.03% at
 The second attempt met the period (run asap7-1g2-2): +17.6 ps of setup at
 SS, +7.3 ps of hold at FF, 18.39 mW at TT and 24.1% SLVT. The first attempt,
 whose repairs aimed at zero, came out 10.8 ps short after routing.
+
+IHP power recovery
+------------------
+
+The tape drive's read-channel ASIC carries sixteen instances of the IHP build,
+one per track, so release 1.1's 65.68 mW at typical with the workload becomes
+1.05 W there, and every milliwatt saved counts sixteen times. The level
+``vd_ihp_lp`` hardens release 1.1's function again for less power and ends in
+release 1.3. It keeps release 1.1's RTL (the frozen RTL with the clamp patch of
+ECO 1), its latency in clocks, its clocks, modes, uncertainties and port
+budgets, and its outline, pins, pin order, supply pins and the parent's feed
+points, so it drops into the same slot. The RTL does not change, because both
+kits sign off from one RTL. Releases 1.0, 1.1 and 1.2 stay as they are.
+
+Target
+~~~~~~
+
+At most 59.0 mW at typical with release 1.1's workload, measured by
+sign-off's power check as for the releases (whole-run activity of the
+workload, typical corner, sign-off's extraction). That is 6.68 mW or 10%
+below release 1.1, and 0.94 W for sixteen instances. Leakage is reported on
+its own. Every other limit of ``vd_ihp`` holds unchanged: setup at slow with
+sign-off's extraction, hold at fast, stage balance within 0.893 ns,
+port-register skew within 300 ps, IR drop within 3% per rail at the parent's
+feed points, chains of at most 500 flops, clock gating on the configuration
+and output registers, DRC and LVS clean.
+
+Breakdown
+~~~~~~~~~
+
+Before any change, release 1.1's routed database was split into parts from
+sign-off's own per-cell power (run record *IHP power recovery*, ``make
+ihp-lp-breakdown``). The parts add up to sign-off's 65.68 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - mW
+   * - Clock tree (693 ``sg13g2_buf_16``, 174 dummy loads, 9 clock gates)
+     - 876
+     - 20.97 (internal 14.20, switching 6.77, of it 2.20 on wire)
+   * - Registers (3,048 ``sdfrbpq_1``, 162 ``sdfrbpq_2``)
+     - 3,210
+     - 29.74 (16.28 of it the clock pins' own internal power)
+   * - Logic (ACS 4.58, BMU 3.72, survivor 1.50, taps 0.88, finder 0.16)
+     - 23,118
+     - 10.84
+   * - Repair buffers (2,118 from placement, 93 fanout, 607 setup, 95 port)
+     - 2,913
+     - 4.11
+   * - Hold buffers
+     - 24
+     - 0.03
+
+Leakage is 7.0 uW in all. The registers' clock pins are fixed by the
+function: every register but those behind the nine clock gates is clocked
+every cycle.
+
+Levers
+~~~~~~
+
+Each lever was priced on release 1.1's routed wires, placement and activity
+by swapping masters in a timer session and reading the total again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Priced
+     - Limit at risk
+     - Used
+   * - Clock tree of smaller buffers: buf_4 at the sink clusters, buf_8 in
+       the trunk, buf_16 at the root only
+     - 10.78 mW
+     - clock slew at slow, skew and so hold at fast, the mean arrival
+     - yes
+   * - No dummy loads at the tree's leaves
+     - 0.26 mW
+     - skew between clusters
+     - yes
+   * - Registers of drive 2 at drive 1
+     - 0.24 mW at most
+     - setup where repair upsized them
+     - if needed
+   * - Logic downsized toward drive 1, stage targets set again from the
+       balanced figure
+     - 1.16 mW at most (every logic cell); about 1 mW for the targets in
+       the records
+     - stage balance, setup, the ACS loop
+     - if needed
+   * - Repair buffers at drive 1
+     - 0.61 mW at most
+     - setup, slew
+     - if needed
+   * - Unit guides off (21% less legalized wire)
+     - 0.91 mW at most (4.35 mW of signal-wire switching)
+     - stage balance, setup, congestion
+     - if needed
+   * - Hold repair
+     - 0.03 mW (24 buffers)
+     - hold at fast
+     - no
+
+The tree's masters alone are priced at 10.78 mW, above the 6.68 mW needed,
+so the level changes the tree first and leaves the rest of the flow as the
+release's. The tree builder of the release characterized only
+``sg13g2_buf_16`` and used it everywhere, 13.5 mW of internal power in all; a
+cluster of eight register clock pins (24 fF) and its wire needs no more than
+``sg13g2_buf_4``. The tree's depth follows from the buffer distance (100 um)
+and the fanout limit of 8, which stay. The levers held back are priced for a
+later attempt if the first one misses.
+
+ACS loop
+~~~~~~~~
+
+Release 1.1's +0.141 ns came from ECO 1's clone of the loop's most loaded
+compare XNOR; repair cannot make it, because the XNOR has one size and
+rebuffering it stopped repair_timing (RSZ-0075, RSZ-0074). The same query
+(``eco/eco1/acs_split.tcl``) runs in the level's flow before global routing,
+on placement parasitics at the slow corner, with the critical bar raised by
+the 0.27 ns that the flow's nominal parasitics read the loop above sign-off.
+The loop is reported before and after the split. It must keep at least
+release 1.0's +0.020 ns at sign-off and aims at +0.141 ns. No lever touches
+its cells: the tree lever changes only clock buffers.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The port budgets count from the mean register arrival, so a different tree
+changes what the parent times against even where every block check passes.
+The mean arrival at slow and fast is reported against release 1.1's, and a
+change of more than 0.1 ns is listed for the parent in the integration notes
+with the rebuilt Liberty models. Latency is not a lever. Release 1.1's
+sign-off reads a mean ``clk`` arrival of 1.962 ns at slow and 0.839 ns at
+fast (``clock_arrival`` figures of ``vd_ihp_eco1``). The 1.713 ns in the
+record *IHP route* is the sign-off figure of an earlier release 1.0 run, not
+release 1.1's; the comparison uses sign-off's figures of both levels, and
+the flow's clock report (``6_clock_arrivals.txt``) of both as a second
+reading (release 1.1: 1.911 ns at slow, 0.838 ns at fast).
+
+Implementation
+~~~~~~~~~~~~~~
+
+``vd_ihp_lp`` runs release 1.1's patched RTL through the release's scripts in
+the flow variant ``lp`` (``flow/ihp/lp.mk``), whose settings are the tree's
+arguments and the ACS split before global routing. Synthesis gives release
+1.1's netlist. The outline is release 1.1's (``outline.mk``, read, not
+recomputed), and the sign-off configuration has a ``[frozen]`` table that
+keeps pins, pin order and outline against release 1.1's routed database. The
+grid and supply pins are release 1.1's. The SDC files are the release's. The
+bench is ``vd_ihp_eco1``'s. The ECO stage runs on the routed database with
+sign-off's extraction and routes only the nets that it touched. The LEF must
+equal release 1.0's, or each difference is listed for the parent.
+
+If three different, well-founded attempts miss 59 mW with every other limit
+met, the goal stays pending with its best figure and what limits it, release
+1.3 is made from the best routed database, and the README says that it is not
+signed off.

@@ -84,3 +84,22 @@ ihp-lp-pictures:
 	VD_PICTURE_ODB=$(IHP_LP_RESULTS)/6_final.odb VD_PICTURE_DUMP=$(IHP_LP_PICTURES)/final.dump openroad -no_init -exit flow/common/unit_dump.tcl
 	$(PYTHON_EXE) flow/common/unit_picture.py $(IHP_LP_PICTURES)/final.dump $(IHP_LP_PICTURES)/vd_ihp_lp_final.png \
 	  --title "vd_ihp_lp final placement" --unit ns
+
+# Hand-off views, committed under views/lp by make views-update
+IHP_LP_VIEWS = $(MAKE) --no-print-directory -f flow/common/views.mk VIEWS_OUT=build/views/lp \
+	IHP_RESULTS=$(IHP_LP_RESULTS)
+
+.PHONY: views-ihp-lp views-check-ihp-lp views-update-ihp-lp
+views-ihp-lp: ihp-lp
+	$(IHP_LP_VIEWS) views-ihp
+views-check-ihp-lp:
+	$(IHP_LP_VIEWS) views-check-ihp
+# Only the models: the abstract is release 1.0's (views/ihp), which the level
+# compares against.
+views-update-ihp-lp:
+	mkdir -p views/lp/ihp && rm -f views/lp/ihp/indigobird_vd_*.lib
+	cp build/views/lp/ihp/indigobird_vd_*.lib views/lp/ihp/
+
+views: views-ihp-lp
+views-check: views-check-ihp-lp
+views-update: views-update-ihp-lp
