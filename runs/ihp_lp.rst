@@ -188,3 +188,137 @@ The sum check of ``scripts/power_breakdown.py`` was seen to fail on bad
 input: with the rows of ``clkbuf_leaf_1*`` taken out of a copy of the table
 it stopped with "the parts add up to 62.120 mW, sign-off read 65.681 mW",
 and on a malformed row with "unparsed line in instances.tsv".
+
+Attempt 1: tree of buf_4 and buf_8 (run ihp-lp-1)
+-------------------------------------------------
+
+Settings (``flow/ihp/lp_settings.mk`` as first committed): the tree builder
+picks from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, ``sg13g2_buf_4`` at the sink
+clusters, ``sg13g2_buf_16`` as root buffer, no dummy loads; the rest is
+release 1.1's flow. Synthesis gave release 1.1's netlist byte for byte
+(``1_2_yosys.v`` equal to the ECO 1 synthesis that equivalence reads, 32,537
+cells), so the placement's input is release 1.1's.
+
+Judged after the tree and at global route, each with the workload's activity
+from release 1.1's sign-off on the pins that the two databases share
+(``scripts/power_estimate.tcl``; new buffers get propagated activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0 database
+     - Attempt 1
+   * - After the tree, placement parasitics
+     - 65.61 mW (tree 21.10)
+     - 56.22 mW (tree 10.94)
+   * - At global route, its parasitics
+     - 68.31 mW (tree 21.87)
+     - 58.94 mW (tree 11.69)
+   * - Mean ``clk`` arrival after the tree, slow / fast (flow report)
+     - 2.076 / 0.999 ns
+     - 2.169 / 1.005 ns
+   * - Setup repair at global route
+     - 489 buffers
+     - 471 buffers, 847 cells sized up
+
+The release database's estimate at global route is 2.6 mW above what
+sign-off read on its routed successor (68.31 against 65.68 mW), so the
+estimate runs about 4% high. The tree builder still put ``sg13g2_buf_16`` on
+215 of its 697 buffers: every buffer of H-tree levels 0, 5 and 6 and some of
+levels 1 and 2, the 12 delay buffers and the two register-tree roots, 3.57 mW
+at global route. It takes the root buffer for those, so the root buffer
+setting reaches far beyond the root.
+
+Global routing: no overflow, 30.2% of the resources, 1,923k um.
+
+The ACS-loop split ran before global routing and found no gate to clone::
+
+   acs_split: 589 compare gates, 1 above 50 fF or 600 ps with less than 570 ps of slack
+   acs_split: _30573_ (42.4 fF, 611 ps, slack 475 ps) left as it is, a clone would gain 11 ps
+   acs_split: 0 clones, 0 nets to route again
+
+In release 1.0's routed database the gate that ECO 1 cloned carried 76 fF and
+1,028 ps of slew through two loads 90 um apart. Here the loop's worst path at
+global route (+0.226 ns, flow parasitics, after repair) starts at the metric
+register and crosses four fanout buffers of the metric bit
+(``place9385`` to ``place9381``, 1.3 ns) before its XOR; no compare gate
+carries a load that a clone would relieve. The same query run on the
+global-route database with its parasitics also found none (``_31705_``,
+50.2 fF, gain 1 ps; ``_31886_``, 54.5 fF, gain -142 ps).
+
+Attempt 1 routed (12.4 min of detailed routing on 5 threads, 0 markers).
+Its ECO round, on the flow's nominal extraction with the release's margins
+(0.25 ns setup, 0.03 ns hold), read +0.179 ns of setup and +0.070 ns of
+hold, and repaired nothing: the worst endpoints were the scan-enable pins
+that the flow leaves free (``u_ring.ring_holding[19]/SCE``), whose fanout
+buffers ``place9426`` to ``place9429`` repair could not rebuffer
+(RSZ-0075), and sign-off does not time those paths at this period. The
+whole ``signoff run`` of that database (output folder
+``build/signoff/vd_ihp_lp_a1``, views not yet built) failed setup, besides
+the views and the record::
+
+   fail setup/func/slow_1p08V_125C: -0.064894 ns (at least 0), u_acs.gen_state[3].u_state.acs_metric[10]$_DFF_P_/Q to u_acs.gen_state[4].u_state.acs_decision[0]$_DFF_P_/D; 3 of 6429 endpoints miss, by 0.1577 ns in all
+
+Everything else passed, power at 55.03 mW (clock group 10.78 mW against
+20.97), leakage 6.4 uW, hold +0.075 ns, IR VDD 0.72% and VSS 0.67%, the
+frozen check with 0 changes to pins, pin order and outline. The failing
+path::
+
+     6  108.8040    0.6914    0.8170    3.0423 ^ u_acs.gen_state[3].u_state.acs_metric[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     6   96.5270    0.3140    0.5690    3.6114 ^ place9186/X (sg13g2_buf_2)
+     5   28.4489    0.2054    0.3127    3.9241 v _30403_/Y (sg13g2_inv_1)
+     ...
+     2   21.2977    0.3263    0.4091    6.0978 v _37390_/Y (sg13g2_nand3b_1)
+     3   87.3967    1.3241    1.2011    7.2990 ^ _44782_/Y (sg13g2_o21ai_1)
+                    1.3244    0.0189    7.3179 ^ u_acs.gen_state[4].u_state.acs_decision[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                             -0.6076    7.2530   library setup time
+
+An ``o21ai_1`` (the kit's only size) drives 87 fF at 1.32 ns of slew into
+the decision register, whose setup time grows to 0.61 ns with that slew.
+The flow read the same path 0.24 ns better than sign-off. Cause of the miss:
+the ECO round judged with nominal parasitics and was blocked by paths that
+sign-off does not time, so the release's margin did not reach the loop.
+Fix, for the next attempts: the ECO round extracts as sign-off does (via
+resistances as sign-off sets them, capacitance 12% up at slow and 12% down
+at fast; ``VD_ECO_CORNER_FACTORS`` and ``VD_ECO_CUT_RESISTANCE`` in
+``flow/common/eco.tcl``, default unchanged for the releases), holds scan
+enable low as sign-off's functional mode does (``flow/ihp/lp_eco_pre.tcl``),
+and repairs to +0.15 ns of setup, the ACS loop's aim
+(``flow/ihp/lp_eco.mk``).
+
+Attempt 2: no buf_16 in the tree (run ihp-lp-2)
+-----------------------------------------------
+
+Cause taken from attempt 1's tree: the root buffer setting put buf_16 on 215
+tree buffers. Change: root buffer ``sg13g2_buf_8``, so the tree takes only
+buf_4 and buf_8; everything else as attempt 1, from attempt 1's placed
+database (placement is before the change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Attempt 1
+     - Attempt 2
+   * - After the tree, placement parasitics
+     - 56.22 mW (tree 10.94)
+     - 54.92 mW (tree 9.65: 384 buf_4, 313 buf_8)
+   * - At global route, its parasitics
+     - 58.94 mW
+     - 57.49 mW
+   * - Mean ``clk`` arrival after the tree, slow / fast
+     - 2.169 / 1.005 ns
+     - 2.133 / 0.973 ns
+   * - Arrival spread after the tree, slow
+     - 0.238 ns
+     - 0.273 ns
+   * - Worst slack after the tree's repair, with the stage targets
+     - -0.588 ns
+     - -0.524 ns
+   * - Setup repair at global route
+     - 471 buffers, 847 sized up
+     - 354 buffers, 688 sized up
+
+Global routing: no overflow, 30.2%, 1,922k um. The split again found no gate
+to clone (the same line as attempt 1).

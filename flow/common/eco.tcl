@@ -32,25 +32,66 @@ if {$route_mode ni {all touched}} {
 # nothing is written from the database after it. An incremental route keeps
 # most wires, so there the routed database is extracted in a session of its
 # own (separate = 1).
+#
+# By default the flow's extraction: one SPEF for every corner. With
+# VD_ECO_CORNER_FACTORS ("slow 1.12 fast 0.88") the extraction is sign-off's
+# for IHP, whose rules are nominal: the via resistances of
+# VD_ECO_CUT_RESISTANCE (layer and ohms per cut) are set first, and each
+# corner gets its own SPEF with every capacitance scaled by its factor (the
+# second adjust_rc works on the first one's result), as eco/eco1/extract.tcl
+# does.
+proc eco_extract_commands {spef} {
+  set commands {}
+  if {[info exists ::env(VD_ECO_CUT_RESISTANCE)]} {
+    foreach {layer ohms} $::env(VD_ECO_CUT_RESISTANCE) {
+      lappend commands "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+  }
+  lappend commands "define_process_corner -ext_model_index 0 X"
+  lappend commands "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  if {[info exists ::env(VD_ECO_CORNER_FACTORS)]} {
+    set applied 1.0
+    foreach {corner factor} $::env(VD_ECO_CORNER_FACTORS) {
+      set step [expr {$factor / $applied}]
+      if {$step != 1.0} {
+        lappend commands "adjust_rc -cc_factor $step -gndc_factor $step"
+      }
+      set applied $factor
+      lappend commands "write_spef $spef.$corner"
+    }
+  } else {
+    lappend commands "write_spef $spef"
+  }
+  return $commands
+}
+
 proc eco_extract {{separate 0}} {
   set spef [file join $::env(OBJECTS_DIR) eco.spef]
+  set commands [eco_extract_commands $spef]
   if {$separate} {
     set script [file join $::env(OBJECTS_DIR) eco_extract.tcl]
     set channel [open $script w]
     puts $channel "read_db $::env(VD_ECO_IN)"
-    puts $channel "define_process_corner -ext_model_index 0 X"
-    puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-    puts $channel "write_spef $spef"
+    foreach command $commands {
+      puts $channel $command
+    }
     close $channel
     exec $::env(OPENROAD_EXE) -no_init -exit $script >@ stdout 2>@ stderr
     file delete $script
   } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    foreach command $commands {
+      uplevel #0 $command
+    }
   }
-  read_spef $spef
-  file delete $spef
+  if {[info exists ::env(VD_ECO_CORNER_FACTORS)]} {
+    foreach {corner factor} $::env(VD_ECO_CORNER_FACTORS) {
+      read_spef -corner $corner $spef.$corner
+      file delete $spef.$corner
+    }
+  } else {
+    read_spef $spef
+    file delete $spef
+  }
 }
 
 proc eco_slack {side} {

@@ -10,18 +10,8 @@ IHP_LP_REPORTS = $(IHP_WORK)/reports/ihp-sg13g2/vd_ihp/lp
 IHP_LP_LOGS = $(IHP_WORK)/logs/ihp-sg13g2/vd_ihp/lp
 IHP_LP_RTL = $(IHP_ECO1_RTL)
 
-# Clock tree. Release 1.1's tree builder, left to choose, characterized one
-# buffer and built all 705 tree buffers from sg13g2_buf_16; they take 20.6 of
-# the 65.68 mW, 13.8 of it internal. Priced on release 1.1's routed wires,
-# leaves at buf_4 and the trunk at buf_8 save 10.8 mW. The builder here picks
-# from buf_4 and buf_8, with buf_4 at the sink clusters; the root keeps
-# buf_16. The dummy loads that balanced the leaves (174 cells, 0.26 mW
-# priced) are left out. The other arguments are release 1.1's
-# (CTS_BUF_DISTANCE, CTS_CLUSTER_SIZE of config.mk and the flow's defaults),
-# repeated because CTS_ARGS replaces them.
-IHP_LP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-	-sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-	-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+# The level's own settings, an input of every stage from the tree on
+include $(IHP_ROOT)/flow/ihp/lp_settings.mk
 
 IHP_LP_SETTINGS = FLOW_VARIANT=lp VERILOG_FILES="$(addprefix $(IHP_ROOT)/,$(IHP_LP_RTL))"
 IHP_LP_BACKEND = $(IHP_LP_SETTINGS) CTS_ARGS="$(IHP_LP_CTS_ARGS)" \
@@ -45,22 +35,22 @@ ihp-lp-place: ihp-lp-floorplan
 	$(call ihp-stage,lp_place,$(IHP_PLACE_INPUTS),$(IHP_ORFS) $(IHP_LP_SETTINGS) do-place do-3_6_place_repair_timing && cp $(IHP_LP_RESULTS)/3_6_place_repair_timing.odb $(IHP_LP_RESULTS)/3_place.odb,../lp/3_place.odb,lp_floorplan)
 
 ihp-lp-cts: ihp-lp-place
-	$(call ihp-stage,lp_cts,$(IHP_CTS_INPUTS) flow/ihp/lp.mk,$(IHP_ORFS) $(IHP_LP_BACKEND) do-cts,../lp/4_cts.odb,lp_place)
+	$(call ihp-stage,lp_cts,$(IHP_CTS_INPUTS) flow/ihp/lp_settings.mk,$(IHP_ORFS) $(IHP_LP_BACKEND) do-cts,../lp/4_cts.odb,lp_place)
 
 # Global and detailed routing, with the ACS-loop split before global routing
 ihp-lp-route: ihp-lp-cts
 	$(call ihp-stage,lp_route,$(IHP_LP_ROUTE_INPUTS),$(IHP_ORFS) $(IHP_LP_BACKEND) do-route,../lp/5_route.odb,lp_cts)
 
-# The ECO round repairs what routing left, at sign-off's extraction, and
-# routes only the nets whose pins it changed.
+# The ECO round repairs what routing left, at sign-off's extraction
+# (flow/ihp/lp_eco.mk), and routes only the nets whose pins it changed.
+include $(IHP_ROOT)/flow/ihp/lp_eco.mk
+IHP_LP_ECO_INPUTS = $(IHP_ECO_INPUTS) flow/ihp/lp_eco.mk flow/ihp/lp_eco_pre.tcl
 IHP_LP_ECO = $(IHP_ORFS) $(IHP_LP_BACKEND) run RUN_SCRIPT=$(IHP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	VD_ECO_ROUTE=touched VD_ECO_IN=$(IHP_LP_RESULTS)/5_3_fillcell.odb VD_ECO_SDC=$(IHP_LP_RESULTS)/5_route.sdc \
-	VD_ECO_OUT=$(IHP_LP_RESULTS)/5_route.odb VD_ECO_REPORT=$(IHP_LP_REPORTS)/5_4_eco.txt \
-	VD_ECO_PRE_TCL=$(IHP_ROOT)/flow/ihp/eco_pre.tcl \
-	VD_ECO_SETUP_MARGIN=$(IHP_ECO_SETUP_MARGIN) VD_ECO_HOLD_MARGIN=$(IHP_ECO_HOLD_MARGIN)
+	VD_ECO_OUT=$(IHP_LP_RESULTS)/5_route.odb VD_ECO_REPORT=$(IHP_LP_REPORTS)/5_4_eco.txt $(IHP_LP_ECO_SETTINGS)
 
 ihp-lp-eco: ihp-lp-route
-	$(call ihp-stage,lp_eco,$(IHP_ECO_INPUTS),$(IHP_LP_ECO) && test -s $(IHP_LP_REPORTS)/5_4_eco.txt,../lp/5_route.odb,lp_route)
+	$(call ihp-stage,lp_eco,$(IHP_LP_ECO_INPUTS),$(IHP_LP_ECO) && test -s $(IHP_LP_REPORTS)/5_4_eco.txt,../lp/5_route.odb,lp_route)
 
 ihp-lp-final: ihp-lp-eco
 	$(call ihp-stage,lp_final,$(IHP_FINAL_INPUTS),$(IHP_ORFS) $(IHP_LP_BACKEND) do-finish do-gds,../lp/6_final.gds,lp_eco)
