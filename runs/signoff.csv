@@ -94,3 +94,22 @@ vd_ihp_eco1,setup_slack_ns,0.141082
 vd_ihp_eco1,synth_cells,32537
 vd_ihp_eco1,timed_endpoints,12990
 vd_ihp_eco1,wire_length_um,1.45383e+06
+vd_ihp_lp,bench_bits_per_clock,2
+vd_ihp_lp,bench_latency_deep,41
+vd_ihp_lp,bench_latency_mid,19
+vd_ihp_lp,bench_latency_shallow,13
+vd_ihp_lp,bench_survivor_steps,32
+vd_ihp_lp,cell_area_um2,480841
+vd_ihp_lp,core_area_um2,1.01036e+06
+vd_ihp_lp,deep_latency_over_depth,9
+vd_ihp_lp,die_area_um2,1.14298e+06
+vd_ihp_lp,excepted_endpoints,116
+vd_ihp_lp,exceptions,14
+vd_ihp_lp,hold_slack_ns,0.079566
+vd_ihp_lp,max_delays_ns,5.952
+vd_ihp_lp,period_ns,5.952
+vd_ihp_lp,power_mw,53.599
+vd_ihp_lp,setup_slack_ns,0.167079
+vd_ihp_lp,synth_cells,32537
+vd_ihp_lp,timed_endpoints,12990
+vd_ihp_lp,wire_length_um,1.4271e+06
