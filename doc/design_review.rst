@@ -405,6 +405,20 @@ output), and on the reset simulation of the patched RTL. F3 and F6 are
 covered by the CI rehearsal and the ``rebuilt`` check of both ECO levels.
 
 
+For the IHP power level (runs ihp-lp-breakdown, ihp-lp-1 and ihp-lp-2,
+record *IHP power recovery*): P1, the breakdown of release 1.1 adds up to
+sign-off's 65.68 mW and prices the tree's masters at 10.78 mW, since the
+tree held 693 ``sg13g2_buf_16`` and not 73; the level reads 53.60 mW at
+sign-off. P2, the split ran before global routing on both attempts and
+found no loaded compare gate; the ACS loop reads -0.065 ns on attempt 1,
+whose ECO round timed with nominal parasitics, and +0.167 ns on attempt 2,
+whose round times with sign-off's extraction, so before and after the
+split are the same. P3, the mean ``clk`` arrival moved +0.102 ns at slow
+and -0.005 ns at fast, and ``ring_clk`` -0.137 and -0.064 ns; both are in
+the integration notes with the level's models. P4 did not arise for power,
+which was met on the first attempt; the stage balance, which the level
+misses, is stated in the README and the run table in the same way.
+
 For the grade (run asap7-1g2-2, record *1.2 GHz ASAP7 grade*): G1, the
 grade's bench passes all twelve runs at 828 ps with both case sets. G2, the
 grid trials took VSS from 1.63% to 1.05% at 14.64 mW on release 1.1's

@@ -506,6 +506,51 @@ release 1.1 below M9 only (M8 moved, M7 at twice the density, edge straps on
 M5 and M6), inside the block's obstruction. The SDC copies in the views carry
 ``set core_period 828``.
 
+Release 1.3: the IHP power level
+--------------------------------
+
+``vd_ihp_lp`` replaces release 1.1 on IHP in the same slot of the tape ASIC.
+The parent keeps its floorplan, pin connections and feed points, since the
+outline, the pins, the pin order, the supply pins and the feed points are
+release 1.1's and the LEF is release 1.0's byte for byte. Clocks, modes and
+port budgets are release 1.1's. What changes for the parent (sign-off
+figures of both levels; run ihp-lp-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - Power, workload at typical
+     - 65.68 mW (1.051 W for sixteen)
+     - 53.60 mW (0.858 W for sixteen), leakage 6.3 uW
+   * - Mean ``clk`` arrival at the registers, slow / fast
+     - 1.962 / 0.839 ns
+     - 2.064 / 0.834 ns: 0.102 ns later at slow
+   * - Mean ``ring_clk`` arrival, slow / fast
+     - 0.882 / 0.377 ns
+     - 0.745 / 0.313 ns: 0.137 ns earlier at slow
+   * - Port registers from the mean arrival, slow
+     - 120 ps
+     - 156 ps (300 ps allowed)
+   * - Static drop inside the block, VDD / VSS
+     - 0.84% / 0.78%
+     - 0.69% / 0.65%
+   * - LEF
+     - release 1.0's
+     - release 1.0's, unchanged
+   * - Models
+     - ``views/eco1/ihp``
+     - ``views/lp/ihp``
+
+The port budgets count from the mean arrival, so the block's own checks
+pass either way, but the parent's clock tree sees the later ``clk`` and the
+earlier ``ring_clk`` in the rebuilt Liberty models: time the sixteen
+instances with ``views/lp/ihp`` and not with release 1.1's models. The ring
+chain between blocks runs on ``ring_clk`` with 20 ns budgets, far above the
+change.
+
 Pin positions
 -------------
 

@@ -668,3 +668,15 @@ If three different, well-founded attempts miss 59 mW with every other limit
 met, the goal stays pending with its best figure and what limits it, release
 1.3 is made from the best routed database, and the README says that it is not
 signed off.
+
+Outcome (record *IHP power recovery*): the first attempt met the power at
+55.03 mW and missed setup on the ACS loop by 0.065 ns, because its ECO
+round timed with nominal parasitics; the second took buf_8 as the tree's
+root buffer too and an ECO round at sign-off's extraction, and gave SIGNOFF
+PASS at 53.60 mW with the loop at +0.167 ns (run ihp-lp-2). The split found
+no gate to clone in either. Both attempts miss the stage balance (1.06 ns
+against 0.893 ns) because the error stage crosses a long wire between the
+deep tap and the sample line while the select stage came out 0.54 ns
+shorter than on release 1.1; release 1.3 is made from the second attempt
+with that miss listed.
+

@@ -1,3 +1,79 @@
+Release 1.3
+===========
+
+Release 1.3 is ``vd_ihp_lp``, the IHP build at lower power for the tape
+ASIC, which carries sixteen instances, one per track. It has release 1.1's
+function (the frozen RTL with ECO 1's clamp patch), its latency in clocks,
+clocks, modes, uncertainties and port budgets, and its outline, pins, pin
+order, supply pins and the parent's feed points. It was implemented afresh
+from that RTL through the release's IHP flow with the settings of
+``flow/ihp/lp.mk``. Releases 1.0, 1.1 and 1.2 are unchanged, and ``make
+signoff`` builds them as before and the level beside them.
+
+**Release 1.3 misses the stage balance** (1.056 ns against 0.893 ns, which
+the sign-off command does not check), so it is not signed off against the
+requirements although ``signoff run`` passes it; see the known limitations.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - Clock tree
+     - 693 ``sg13g2_buf_16``, 174 dummy loads
+     - 384 ``sg13g2_buf_4`` at the sink clusters, 313 ``sg13g2_buf_8``, no
+       dummy loads (``flow/ihp/lp_settings.mk``)
+   * - ACS loop
+     - ECO 1's clone of the loaded compare XNOR
+     - the same query before global routing; it found no gate to clone
+   * - Last repairs
+     - ECO 1's repair step
+     - ECO round on the routed database at sign-off's extraction, scan
+       enable held low, setup margin 0.15 ns, incremental route
+       (``flow/ihp/lp_eco.mk``, ``lp_eco_pre.tcl``)
+   * - Power at typical, workload
+     - 65.68 mW
+     - 53.60 mW (leakage 6.3 uW)
+
+Sign-off
+--------
+
+Run ihp-lp-2 gave SIGNOFF PASS in a whole ``signoff run --record`` (30
+checks): power 53.60 mW against the 59.0 mW goal, setup +0.167 ns at slow
+(the ACS loop), hold +0.080 ns at fast, port-register skew 156 ps (limit
+300 ps), IR VDD 0.69% and VSS 0.65% at the parent's feed points, the frozen
+check against release 1.1's routed database (0 changes to pins, pin order
+and outline), equivalence with the synthesized patched RTL, DRC and LVS
+clean. The project's checks on the routed database: floorplan and scan
+check, scan shift with SDF at slow and fast and the reset simulation pass;
+the stage balance fails. The record is *IHP power recovery*.
+
+Views
+-----
+
+``make views`` builds the level's views into ``build/views/lp/ihp``: GDS,
+LEF, Liberty at slow and fast, netlist, SPEF and both SDCs. The models are
+committed in ``views/lp/ihp``. The LEF equals release 1.0's byte for byte,
+and ``make views-check`` passes on the level's models (within 1.1 ps of the
+flat block).
+
+Known limitations
+-----------------
+
+- Stage balance missed: error stage 3.973 ns, select stage 2.917 ns, a
+  spread of 1.056 ns against 0.893 ns. The cause is a long wire between the
+  deep tap and the sample line, which lies in two pieces across the die;
+  the fix would be a placement guide, not tried.
+- The mean ``clk`` arrival at slow is 0.102 ns later than release 1.1's and
+  ``ring_clk``'s 0.137 ns earlier; the integration notes list both.
+- More endpoints lie within 0.5 ns of the period than on release 1.1 (110
+  against 49).
+- IHP density is not checked. The models are functional-mode only.
+
 Release 1.2
 ===========
 

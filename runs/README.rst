@@ -543,6 +543,36 @@ figure.
      - 0 router markers, DRC clean
      - 3,804 um2 routed
      - asap7_1g2
+   * - ihp-lp-breakdown
+     - a68bfc1 + ECO 1
+     - power of release 1.1's routed IHP database split from sign-off's per-cell table, with priced what-ifs: parts add up to 65.68 mW; tree of 693 buf_16 20.3 mW; tree masters priced at 10.78 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ihp_lp
+   * - ihp-lp-1
+     - a68bfc1 + ECO 1
+     - power level, tree of buf_4 and buf_8 with a buf_16 root, no dummy loads; ECO round on nominal extraction repaired nothing; whole sign-off 55.03 mW but setup missed on the ACS loop
+     - -0.065 (sign-off)
+     - -0.158
+     - +0.075 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 487,021 um2 routed
+     - ihp_lp
+   * - ihp-lp-2
+     - a68bfc1 + ECO 1
+     - buf_8 root buffer (no buf_16 in the tree); ECO round at sign-off's extraction with scan enable held low, 4 cells sized up; whole sign-off SIGNOFF PASS (30 checks), 53.60 mW; stage balance missed (1.056 ns against 0.893)
+     - +0.167 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 480,841 um2 routed
+     - ihp_lp
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
@@ -555,3 +585,5 @@ clean-clone runs asap7-release-1.1-r2 and ihp-release-1.1-r2 (record ``eco1``).
 The whole sign-off figures of the 1.2 GHz grade in ``signoff.csv`` are those
 of asap7-1g2-2 (record ``asap7_1g2``), which the release runs
 asap7-release-1.2 and asap7-release-1.2-r2 gave again.
+The whole sign-off figures of the IHP power level in ``signoff.csv`` are
+those of ihp-lp-2 (record ``ihp_lp``).

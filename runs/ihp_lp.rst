@@ -322,3 +322,203 @@ database (placement is before the change).
 
 Global routing: no overflow, 30.2%, 1,922k um. The split again found no gate
 to clone (the same line as attempt 1).
+
+Attempt 2 routed in 12 minutes to 0 markers. Its ECO round, with sign-off's
+extraction and scan enable held low (``flow/ihp/lp_eco.mk``,
+``flow/ihp/lp_eco_pre.tcl``), read::
+
+   before  setup    0.0065  hold    0.0699  slew    0  cap    0
+   nets changed: 19, nets routed again: 0
+   after   setup    0.1671  hold    0.0698  slew    0  cap    0
+
+Repair resized 4 cells up and swapped pins on 2 (it could not rebuffer the
+loop's XOR ``_30604_`` or the metric register ``acs_metric[7]``, RSZ-0075).
+The 19 changed nets had lost their wires in the resizing already, and the
+incremental route ended with 0 markers. The round's after-figure equals
+sign-off's setup slack to the picosecond. The final database is
+bit-identical when the stage runs again (sha1 11ef63d4).
+
+Whole sign-off of attempt 2 (run ihp-lp-2, ``signoff run
+signoff/vd_ihp_lp.toml --record``, before the level's models were
+committed): every check passed but ``rebuilt``, which had no committed
+models to compare yet. Power 53.60 mW (clock group 9.50 mW), leakage
+6.3 uW, setup +0.167 ns at slow (ACS loop, ``gen_state[3].acs_metric[6]``
+to ``gen_state[4].acs_metric[8]``), hold +0.080 ns at fast, both modes; IR
+VDD 0.69% and VSS 0.65%; the frozen check 0 changes to pins, pin order and
+outline; equivalence 3,210 of 3,210 registers and 58 of 58 outputs; DRC 862
+rules clean; LVS 0 opens and 0 shorts.
+
+Stage balance: missed
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/stage_balance.py`` on attempt 2's final database (final report's
+extraction) fails::
+
+   select             10    2.917    2.354  u_finder.finder2_metric[61]$_DFF_P_ -> u_deep.select_bits[0]$_DFF_P_
+   error              57    3.973    1.191  u_deep.rebuild_level0[0]$_DFF_P_ -> u_deep.out_error1[1]$_SDFF_PN0_
+   spread 1.056 (error 3.973 - select 2.917), limit 0.893 (15% of 5.952)
+   FAIL spread 1.056 exceeds 0.893
+
+Attempt 1 failed it the same way (error 4.016, select 2.942, 1.074 ns).
+Release 1.1 passes it at 0.651 ns, with the error stage at 3.874 ns and the
+select stage at 3.459 ns: the error stage is about as long here, the select
+stage 0.54 ns shorter. The error stage's worst path crosses 24 single-load
+buffers in series (``rebuffer10197`` to ``rebuffer10218``, buf_2 then
+buf_1, 2.6 ns), which the setup repair at global route strung along the
+wire from the deep tap's rebuild registers to its error logic; release 1.1
+has such chains too (18 and 8 buffers). The placement picture shows why
+the wire is long: the sample line (purple) lies in two pieces, one north of
+the upper arm and one along the east of the lower arm, and the taps' error
+logic joins the line to the rebuild registers across the die.
+
+What was tried, each judged on attempt 2's database and none kept:
+
+- An error-stage bound in the ECO round (3.7 ns, then 4.25 ns, of data path
+  and setup, at sign-off's extraction). At 3.7 ns the round stopped in
+  rebuffering (RSZ-0074, a global route that reached 1 of 2 pins of
+  ``u_deep.rebuild_level0[0]``); at 4.25 ns with setup repair held to
+  sizing and pin swaps, 11 cells sized up took the bound's slack only from
+  -0.245 to -0.195 ns.
+- Removing the chains in the ECO round: ``remove_buffers`` inside the
+  round's incremental global route stops with GRT-0703.
+- Removing the chains after global routing (in a trial session on the
+  global-route database): the whole wire falls on one gate (``_49543_``
+  nor2_2, 175 fF, 1.12 ns of slew), and the setup repair after it strung
+  302 new buffers and left the chains.
+- Thinning each chain to every fourth buffer as buf_4: the error stage's
+  worst arrival at global route went from 4.07 to 4.38 ns on
+  ``out_error1[6]``; no better.
+
+The select stage is made of drive-1 gates with one buf_8 fanout buffer,
+so downsizing it toward the error stage, the plan's lever, gains at most
+about 0.2 ns, not enough to be sure of the 0.16 ns needed with the margin
+that the extraction's difference asks for; it was not tried. The cause is
+the placement of the sample line against the taps, and the fix is a
+placement one (a guide that keeps the sample line's deep end beside the
+deep tap, or the taps' error logic beside the line), which needs a new
+placement and so a new attempt. It stays open: release 1.3 is made from
+attempt 2's database, and the README says that the level misses the stage
+balance.
+
+Release 1.1 against vd_ihp_lp
+-----------------------------
+
+Both columns are whole sign-off runs (``vd_ihp_eco1`` of release 1.2's
+build, ihp-lp-2), split by ``make ihp-lp-breakdown`` (with
+``IHP_LP_BREAKDOWN_LEVEL=vd_ihp_lp`` for the level), the slack bands and
+mean arrivals by ``scripts/slack_spread.py`` from sign-off's timing facts,
+the stage balance by ``scripts/stage_balance.py`` on each final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - vd_ihp_lp
+   * - Power at typical, workload
+     - 65.68 mW
+     - 53.60 mW (-12.08 mW, -18.4%)
+   * - Internal / switching / leakage
+     - 45.76 / 19.91 mW / 7.0 uW
+     - 35.84 / 17.75 mW / 6.3 uW
+   * - Clock tree (cells, mW, area)
+     - 876, 20.97 mW, 33,732 um2 (693 buf_16, 174 dummy loads, 9 gates)
+     - 706, 9.50 mW, 13,234 um2 (384 buf_4, 313 buf_8, 9 gates)
+   * - Registers
+     - 3,210, 29.74 mW (clock pins 16.28)
+     - 3,210, 29.57 mW (clock pins 16.14); 132 of drive 2 against 162
+   * - Logic
+     - 10.84 mW, 213,867 um2
+     - 10.83 mW, 213,021 um2
+   * - Repair buffers
+     - 2,913, 4.11 mW, 27,521 um2
+     - 2,867, 3.67 mW, 26,635 um2
+   * - Hold buffers
+     - 24 (``dlygate4sd3_1``), 0.025 mW
+     - 22, 0.025 mW
+   * - Cells placed, cell area
+     - 33,389, 503,157 um2
+     - 33,192, 480,841 um2
+   * - Wire length (routed)
+     - 1,454k um
+     - 1,427k um
+   * - Setup at slow, func / shift
+     - +0.141 / +4.434 ns
+     - +0.167 / +4.201 ns
+   * - Hold at fast, func / shift
+     - +0.071 / +0.071 ns
+     - +0.080 / +0.080 ns
+   * - ACS loop at sign-off
+     - +0.141 ns (after ECO 1's XNOR clone; +0.020 ns before it)
+     - +0.167 ns, ``gen_state[3].acs_metric[6]`` to ``gen_state[4].acs_metric[8]``;
+       the split found no gate to clone, so before and after are the same
+   * - Stage balance (0.893 ns)
+     - 0.651 ns (error 3.874, rebuild 3.223)
+     - **1.056 ns, missed** (error 3.973, select 2.917)
+   * - Port registers from the mean arrival (300 ps)
+     - 120 ps
+     - 156 ps
+   * - Mean ``clk`` arrival, slow / fast
+     - 1.962 / 0.839 ns
+     - 2.064 / 0.834 ns (+0.102 / -0.005 ns)
+   * - Mean ``ring_clk`` arrival, slow / fast
+     - 0.882 / 0.377 ns
+     - 0.745 / 0.313 ns (-0.137 / -0.064 ns)
+   * - IR drop at the parent's feed points, VDD / VSS
+     - 0.84% / 0.78%
+     - 0.69% / 0.65%
+   * - Outline, pins, pin order
+     - 
+     - 0 changes each (frozen check); LEF equal to release 1.0's
+
+Endpoint setup slack at slow, func mode, endpoints per band (ns)::
+
+   band                 vd_ihp_eco1       vd_ihp_lp
+   < 0                            0               0
+   0 to 0.1                       0               0
+   0.1 to 0.2                     1               7
+   0.2 to 0.3                     6               7
+   0.3 to 0.5                    42              96
+   0.5 to 0.75                  130             106
+   0.75 to 1                     83              58
+   1 to 1.5                     142              91
+   1.5 to 2                     425             333
+   2 to 3                       997            1202
+   >= 3                        4693            4619
+
+More endpoints sit below 0.5 ns (110 against 49): the tree of smaller
+buffers has more spread (0.274 ns of skew against 0.224) and the ECO round
+repaired only to +0.15 ns.
+
+Levers, priced and measured (sign-off against sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Priced
+     - Measured
+   * - Tree masters (buf_4 leaves, buf_8 trunk, buf_8 root) and no dummy
+       loads
+     - 10.78 + 0.26 mW
+     - clock group 20.97 to 9.50 mW, -11.46 mW; the whole level -12.08 mW
+       (repair buffers -0.44, registers -0.18, logic -0.01)
+   * - Held back: registers at drive 1, logic downsizing, repair buffers
+       at drive 1, unit guides, hold repair
+     - 0.24, 1.16, 0.61, 0.91, 0.03 mW at most
+     - not used; on vd_ihp_lp the same what-ifs price 0.03, 0.93 and
+       0.37 mW
+
+Project checks on ihp-lp-2's database: floorplan and scan check pass
+(utilization 63.4% of the L, start 58.0%, 8 chains of at most 451 flops);
+stage balance fails (above); scan shift with SDF at slow and fast passes on
+all 8 chains with 0 mismatches; the four-state reset simulation of the
+patched RTL passes (670 core and 97 ring clocks; it simulates the RTL, not
+the database); gate-level simulation is sign-off's own (``gatesim``, 24
+items). Mutants and coverage ran in the whole sign-off: 30 of 30, and 19 of 20
+control mutants caught with the twentieth counted as proved equivalent
+(sign-off's note names it: 105, ``acknowledge_sync`` stuck at 1 in
+``u_ring``), 100% of lines and branches.
+
+Not done or not checked: a third attempt (the stage balance needs a new
+placement, see above); IHP density; the held-back levers.

@@ -103,6 +103,7 @@ def main():
     caps = {}
     for name, pin_cap, wire_cap in read_tsv(args.whatif / "nets.tsv", header=False):
         caps[name] = (float(pin_cap), float(wire_cap))
+    area = {row[0]: float(row[1]) for row in read_tsv(args.whatif / "masters.tsv", header=False)}
     clock_only = {row[0]: float(row[1]) * 1e3 for row in read_tsv(args.whatif / "regclk.tsv", header=False)}
     whatifs = {row[0]: (int(row[1]), float(row[2]) * 1e3) for row in read_tsv(args.whatif / "whatif.tsv")}
 
@@ -151,11 +152,15 @@ def main():
     # sums
     totals = [0.0, 0.0, 0.0]
     parts = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    part_area = collections.defaultdict(float)
     detail = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for inst, values in power.items():
         for index in range(3):
             totals[index] += values[index]
         kind = part[inst]
+        if master[inst] not in area:
+            fail(f"master {master[inst]} of {inst} has no area in masters.tsv")
+        part_area[kind] += area[master[inst]]
         entry = parts[kind]
         entry[0] += 1
         for index in range(3):
@@ -199,11 +204,11 @@ def main():
     out("")
     names = {"clock": "clock tree", "register": "registers", "logic": "logic", "repair": "repair buffers",
              "hold": "hold buffers", "none": "ties, antenna diodes, fill"}
-    out(f"{'part':<40} {'cells':>7} {'internal':>9} {'switching':>9} {'leak uW':>8} {'total mW':>9} {'share':>6}")
+    out(f"{'part':<40} {'cells':>7} {'internal':>9} {'switching':>9} {'leak uW':>8} {'total mW':>9} {'share':>6} {'area um2':>10}")
     for kind in ("clock", "register", "logic", "repair", "hold", "none"):
         count, internal, switching, leakage = parts[kind]
         out(f"{names[kind]:<40} {count:>7} {internal:>9.3f} {switching:>9.3f} {leakage * 1e3:>8.2f} "
-            f"{internal + switching + leakage:>9.3f} {100 * (internal + switching + leakage) / total:>5.1f}%")
+            f"{internal + switching + leakage:>9.3f} {100 * (internal + switching + leakage) / total:>5.1f}% {part_area[kind]:>10.0f}")
     out("")
     headers = {
         "clock": "clock tree by master (extra: switching on the nets' wire capacitance)",

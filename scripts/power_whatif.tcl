@@ -10,6 +10,7 @@
 #   regclk.tsv  register, internal, switching, leakage (W) with every register pin
 #               but the clock held still: the clock pins' own power
 #   whatif.tsv  what-if, cells changed, total power (W) after the change, undone after
+#   masters.tsv master, area (um2)
 #
 # Each what-if swaps masters (or removes cells) on the routed wires, so it prices a
 # lever before any implementation: the wires, the activity and the placement stay.
@@ -56,6 +57,16 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     puts $channel [join [list [$inst getName] $master [[$iterm getMTerm] getName] \
                             [$iterm getIoType] [$net getName]] \t]
+  }
+}
+close $channel
+
+# master areas (um2)
+set channel [open $out/masters.tsv w]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    puts $channel [join [list [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]] \t]
   }
 }
 close $channel

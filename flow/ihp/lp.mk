@@ -64,7 +64,8 @@ ihp-lp-breakdown:
 	@mkdir -p build/breakdown/$(IHP_LP_BREAKDOWN_LEVEL)
 	VD_PB_SIGNOFF=build/signoff/$(IHP_LP_BREAKDOWN_LEVEL) VD_PB_OUT=build/breakdown/$(IHP_LP_BREAKDOWN_LEVEL) \
 	  openroad -no_init -exit scripts/power_whatif.tcl
-	python3 scripts/power_breakdown.py build/signoff/$(IHP_LP_BREAKDOWN_LEVEL) build/breakdown/$(IHP_LP_BREAKDOWN_LEVEL)
+	python3 scripts/power_breakdown.py build/signoff/$(IHP_LP_BREAKDOWN_LEVEL) build/breakdown/$(IHP_LP_BREAKDOWN_LEVEL) \
+	  --out build/breakdown/$(IHP_LP_BREAKDOWN_LEVEL)/breakdown.txt
 
 # Pictures: routed layers from the GDS, and the final placement by unit
 IHP_LP_PICTURES = $(IHP_WORK)/pictures/lp

@@ -14,9 +14,33 @@ on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 | Release | Levels | What it is | Built from |
 |---|---|---|---|
+| 1.3 | `vd_ihp_lp` | IHP power recovery: release 1.1's function, latency in clocks, clocks, port budgets, outline, pins and feed points, implemented afresh with a clock tree of smaller buffers; 53.60 mW against 65.68 mW; **misses the stage balance** | this commit; see below |
 | 1.2 | `vd_asap7_1g2` | the 1.2 GHz ASAP7 grade: release 1.1's function, latency in clocks, outline, pins and feed points, implemented afresh for a core period of 828 ps | this commit; build inputs of f871b27 |
 | 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, the IHP ACS-loop XNOR is cloned, and one ASAP7 ACS-loop gate takes a faster threshold voltage | this commit; build inputs of 6cfde0f |
 | 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
+
+Release 1.3 adds `vd_ihp_lp`, the IHP build for the tape ASIC's sixteen
+tracks at lower power, beside releases 1.0 to 1.2, which stay as they are.
+It is release 1.1's RTL through the release's IHP flow with the settings
+of `flow/ihp/lp.mk`: the clock tree built from `sg13g2_buf_4` and
+`sg13g2_buf_8` without dummy loads (release 1.1's tree was 693
+`sg13g2_buf_16`, 20.3 of its 65.68 mW), the ACS-loop split of ECO 1 run by
+query before global routing (it found no gate to clone), and an ECO round
+on the routed database that times with sign-off's extraction. A breakdown
+of release 1.1's power came first and priced the tree at 10.78 mW against
+the 6.68 mW needed (record *IHP power recovery*). The whole `signoff run
+--record` of vd_ihp_lp gives **SIGNOFF PASS** (30 checks, run ihp-lp-2):
+53.60 mW at typical with the workload (limit 59.0 mW; 0.858 W for sixteen
+instances against release 1.1's 1.051 W), leakage 6.3 uW, setup +0.167 ns,
+hold +0.080 ns, the frozen check against release 1.1's routed database and
+equivalence with the patched RTL. Its LEF is release 1.0's byte for byte.
+
+**vd_ihp_lp misses the stage balance**, which the requirements ask for and
+which sign-off does not check: `scripts/stage_balance.py` reads a spread of
+1.056 ns (error stage 3.973 ns, select stage 2.917 ns) against 0.893 ns on
+its database. Release 1.3 is therefore not signed off against the
+requirements, although the sign-off command passes it; the cause and what
+was tried are in the record, and the item is the first of the open items.
 
 Release 1.2 adds the 1.2 GHz ASAP7 grade for the 2.4 Gb/s channel,
 `vd_asap7_1g2`, beside releases 1.0 and 1.1, which stay as they are. It is
@@ -89,6 +113,30 @@ failing test, named in its commit. ECO 1 leaves `rtl/` as it is: its change
 is `eco/eco1/rtl.patch`, which make applies to a copy in `build/eco1/src`.
 
 ## Targets and results
+
+### Release 1.3
+
+Figures of `vd_ihp_lp` come from run ihp-lp-2 (whole sign-off and the
+project's checks on its routed database; record *IHP power recovery*),
+against release 1.1 (`vd_ihp_eco1`).
+
+| Target | Requirement | Release 1.1 | vd_ihp_lp | Run |
+|---|---|---|---|---|
+| Power, workload at typical | at most 59.0 mW | 65.68 mW | **53.60 mW** (leakage 6.3 uW) | ihp-lp-2 |
+| Power, sixteen instances | | 1.051 W | 0.858 W | ihp-lp-2 |
+| Core clock, setup at slow | 168 MHz (5.952 ns) | +0.141 ns | +0.167 ns (ACS loop); shift +4.201 ns | ihp-lp-2 |
+| Hold at fast | 0 or better | +0.071 ns | +0.080 ns, func and shift | ihp-lp-2 |
+| ACS loop at sign-off | at least +0.020 ns, aim +0.141 ns | +0.141 ns | +0.167 ns (no gate to split) | ihp-lp-2 |
+| Stage balance | within 15% of the period (0.893 ns) | 0.651 ns | **1.056 ns, missed** | `stage_balance`, routed |
+| Port registers from the mean clock arrival | 300 ps | 120 ps | 156 ps | ihp-lp-2 |
+| Mean `clk` arrival, slow / fast | listed past 0.1 ns | 1.962 / 0.839 ns | 2.064 / 0.834 ns (listed in the integration notes) | ihp-lp-2 |
+| Static IR drop per rail, parent's feed points | 3% | VDD 0.84%, VSS 0.78% | VDD 0.69%, VSS 0.65% | ihp-lp-2 |
+| Outline, pins, pin order | release 1.1's | | 0 changes each (frozen check); LEF equal to release 1.0's | ihp-lp-2 |
+| Cells, cell area | | 33,389, 503,157 um2 | 33,192, 480,841 um2 | ihp-lp-2 |
+| DRC and LVS | clean | clean | clean (862 rules; 0 opens, 0 shorts) | ihp-lp-2 |
+| Equivalence with the patched RTL | proved | proved | 3,210 of 3,210 registers, 58 of 58 outputs | ihp-lp-2 |
+| Scan shift with SDF | every chain at slow and fast | pass | 8 chains, 0 mismatches | `scan_shift`, routed |
+| Mutants, coverage | 85% / 70%; 90% | 30 of 30, 19 of 20; 100% | 30 of 30, 19 of 20; 100% / 100% | ihp-lp-2 |
 
 ### Release 1.2
 
@@ -180,6 +228,19 @@ Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 Nothing is on the pending list. These stand open or weak, each also in the
 release notes:
 
+- vd_ihp_lp misses the stage balance: 1.056 ns between the error stage
+  (3.973 ns) and the select stage (2.917 ns) against 0.893 ns. The error
+  stage's worst path crosses 24 buffers in series that setup repair strung
+  along a long wire between the deep tap and the sample line, which lies in
+  two pieces across the die; release 1.1 passes with the select stage at
+  3.459 ns. Bounding the error stage in the ECO round, removing or thinning
+  the chains did not shorten it (record *IHP power recovery*); a placement
+  guide for the sample line against the taps, which needs a new attempt, was
+  not tried.
+- vd_ihp_lp's clock arrives 0.102 ns later at slow than release 1.1's
+  (2.064 against 1.962 ns), and `ring_clk` 0.137 ns earlier; the parent
+  times the block with the level's own models (integration notes).
+
 - Release 1.0's IHP ACS loop has +0.020 ns of setup at sign-off, which ECO 1
   raises to +0.141 ns in release 1.1 by cloning the loaded XNOR. The flow's own
   ECO stage of release 1.0 still times at nominal extraction.
@@ -228,7 +289,7 @@ self-test, the four-state reset simulation, the flow through placement,
 `signoff run --early` on each placed database and the floorplan and scan
 check, for release 1.1 the patched model's self-test and `signoff run
 --only lock,design,bench` of both ECO levels on the patched copy, and the
-same of the 1.2 GHz grade. In a clean
+same of the 1.2 GHz grade and of the IHP power level. In a clean
 clone of 1ad3698 with an empty HOME, on a new machine with nothing else
 running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
 placement (6 minutes), which runs beside the IHP placement and the benches.
@@ -248,13 +309,14 @@ nothing else running, passed 14 of 14 in 8 minutes 45 seconds.
 | `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
 | `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner; on ASAP7 with an early twin each), netlist, SPEF at both corners and the SDC of both modes |
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
-| `make signoff` | all five levels: both kits to GDS, ECO 1 on each release database, the 1.2 GHz grade, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the five routed databases |
+| `make signoff` | all six levels: both kits to GDS, ECO 1 on each release database, the 1.2 GHz grade, the IHP power level, the hand-off views, the whole `signoff run` of each level (renewing `runs/signoff.csv`) and the project's checks on the six routed databases |
 | `make asap7-1g2`, `make asap7-1g2-pictures` | the 1.2 GHz grade from synthesis to GDS in the flow variant `1g2` (stages `asap7-1g2-synth` to `asap7-1g2-final`); its routed and final-placement pictures |
+| `make ihp-lp`, `make ihp-lp-pictures`, `make ihp-lp-breakdown` | the IHP power level from synthesis to GDS in the flow variant `lp` (stages `ihp-lp-synth` to `ihp-lp-final`); its pictures; the power breakdown of a signed-off IHP level with priced what-ifs (`IHP_LP_BREAKDOWN_LEVEL`, release 1.1 by default) |
 | `make views-asap7-1g2`, `make asap7-1g2-cases` | the grade's views in `build/views/1g2/asap7` (also part of `make views`); regenerate `tests/cases/asap7_1g2*` from the patched model |
 | `make eco1-source`, `make eco1-cases` | the patched copy of the RTL and model in `build/eco1/src`; regenerate `tests/cases/eco1` from the patched model |
 | `make asap7-eco1`, `make ihp-eco1` | ECO 1 on a release database: nets, timing before, new cells and routing, setup repair by threshold-voltage swaps, final stage, timing after (records in `build/eco1/KIT`) |
 | `make views-eco1`, `make eco1-pictures` | hand-off views of release 1.1 in `build/views/eco1/KIT` (also part of `make views`); unit pictures of the four final placements |
-| `make release` | `signoff run --release` on all five levels, after `make signoff` and `make views` in a clean clone |
+| `make release` | `signoff run --release` on all six levels, after `make signoff` and `make views` in a clean clone |
 | `make asap7-picture`, `make ihp-picture` | units and guide boxes of the placed database |
 
 ## Layout of the repository
@@ -271,7 +333,7 @@ nothing else running, passed 14 of 14 in 8 minutes 45 seconds.
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | plan, interface, design review, test plan, integration notes and release notes |
-| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1, `views/1g2/asap7` those of release 1.2 |
+| `views/` | the committed LEF and Liberty models of each kit (generated by `make views`, copied by `make views-update`); `views/eco1/KIT` the models of release 1.1, `views/1g2/asap7` those of release 1.2, `views/lp/ihp` those of release 1.3 |
 | `eco/eco1/` | ECO 1: RTL and model patches, net finder, layout, repair, timing and reroute scripts, make targets; `markers/` the scripts that located the IHP router markers |
 | `runs/` | run table, run records and layout pictures |
 
