@@ -52,6 +52,16 @@ clean. The project's checks on the routed database: floorplan and scan
 check, scan shift with SDF at slow and fast and the reset simulation pass;
 the stage balance fails. The record is *IHP power recovery*.
 
+The release runs were made in a clean clone of f3c2193 with an empty
+build folder, pulled to b856c6a (no build input changed): ``make signoff``
+passed 42 of 43 steps (the stage balance of vd_ihp_lp failed) with
+``runs/signoff.csv`` unchanged and every routed database equal to the
+working build's, and after ``make views``, ``signoff run --release`` gave
+SIGNOFF PASS on all six levels: vd_asap7 (29 checks), vd_ihp (30),
+vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30) and vd_ihp_lp (31,
+the record check included). Release 1.3 is built from the build inputs of
+b856c6a.
+
 Views
 -----
 

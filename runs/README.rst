@@ -573,6 +573,16 @@ figure.
      - 0 router markers, DRC clean
      - 480,841 um2 routed
      - ihp_lp
+   * - ihp-release-1.3
+     - a68bfc1 + ECO 1
+     - clean clone of f3c2193, empty build folder, pulled to 236e047 and b856c6a (no build input changed): make signoff 42 of 43 steps (stage balance of vd_ihp_lp failed), runs/signoff.csv unchanged, databases equal to the working build's (vd_ihp_lp sha1 11ef63d4); make views; make -j3 release: SIGNOFF PASS on vd_asap7 (29), vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30), vd_ihp_lp (31)
+     - +0.167 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 480,841 um2 routed
+     - ihp_lp
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
@@ -586,4 +596,5 @@ The whole sign-off figures of the 1.2 GHz grade in ``signoff.csv`` are those
 of asap7-1g2-2 (record ``asap7_1g2``), which the release runs
 asap7-release-1.2 and asap7-release-1.2-r2 gave again.
 The whole sign-off figures of the IHP power level in ``signoff.csv`` are
-those of ihp-lp-2 (record ``ihp_lp``).
+those of ihp-lp-2 (record ``ihp_lp``), which the release run ihp-release-1.3
+gave again.

@@ -522,3 +522,24 @@ control mutants caught with the twentieth counted as proved equivalent
 
 Not done or not checked: a third attempt (the stage balance needs a new
 placement, see above); IHP density; the held-back levers.
+
+Release 1.3 in a clean clone (run ihp-release-1.3)
+--------------------------------------------------
+
+A clone of f3c2193 with an empty build folder built release 1.0 of both
+kits first (``make asap7-final``, ``make ihp-final``, each alone, and the
+level up to its tree), was pulled to 236e047 (the level's committed models
+and record rows; no build input changed) and ran ``make -j4 signoff``:
+42 of 43 steps passed, the failure being ``balance-ihp-lp`` (above), and
+``runs/signoff.csv`` came out unchanged. Routed databases equal to the
+working build's (sha1): vd_ihp_lp 11ef63d4, vd_ihp_eco1 d4e97582, vd_ihp
+3a10bab0, vd_asap7 cdee6ef4, and the level's tree database f57bec56. Pulled
+to b856c6a (records only), ``make views`` and ``make -j3 release`` gave
+SIGNOFF PASS on all six levels in 14 minutes: vd_asap7 (29 checks),
+vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30) and
+vd_ihp_lp (31; record check 19 of 19 figures, rebuilt models 0 entries
+different, LEF equal to release 1.0's, frozen 0 changes, 53.6 mW).
+
+A CI rehearsal on b856c6a in a clean clone with an empty HOME, beside the
+release build, passed 15 of 15 steps in 14 minutes.
+

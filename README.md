@@ -14,7 +14,7 @@ on ASAP7 at 1.0 GHz and on IHP SG13G2 at 168 MHz.
 
 | Release | Levels | What it is | Built from |
 |---|---|---|---|
-| 1.3 | `vd_ihp_lp` | IHP power recovery: release 1.1's function, latency in clocks, clocks, port budgets, outline, pins and feed points, implemented afresh with a clock tree of smaller buffers; 53.60 mW against 65.68 mW; **misses the stage balance** | this commit; see below |
+| 1.3 | `vd_ihp_lp` | IHP power recovery: release 1.1's function, latency in clocks, clocks, port budgets, outline, pins and feed points, implemented afresh with a clock tree of smaller buffers; 53.60 mW against 65.68 mW; **misses the stage balance** | this commit; build inputs of b856c6a |
 | 1.2 | `vd_asap7_1g2` | the 1.2 GHz ASAP7 grade: release 1.1's function, latency in clocks, outline, pins and feed points, implemented afresh for a core period of 828 ps | this commit; build inputs of f871b27 |
 | 1.1 | `vd_asap7_eco1`, `vd_ihp_eco1` | ECO 1 on the release 1.0 databases: the errors clamp at -127 instead of -128, the IHP ACS-loop XNOR is cloned, and one ASAP7 ACS-loop gate takes a faster threshold voltage | this commit; build inputs of 6cfde0f |
 | 1.0 | `vd_asap7`, `vd_ihp` | the frozen RTL (a68bfc1) hardened on both kits | ab451ac, still rebuilt bit for bit by `make signoff` |
@@ -34,6 +34,18 @@ the 6.68 mW needed (record *IHP power recovery*). The whole `signoff run
 instances against release 1.1's 1.051 W), leakage 6.3 uW, setup +0.167 ns,
 hold +0.080 ns, the frozen check against release 1.1's routed database and
 equivalence with the patched RTL. Its LEF is release 1.0's byte for byte.
+
+Release 1.3 was made in a clean clone of f3c2193 with an empty build
+folder, pulled to 236e047 (the level's models; no build input changed) and
+to b856c6a before the release runs (run ihp-release-1.3): `make signoff`
+built all six levels and passed 42 of its 43 steps with `runs/signoff.csv`
+unchanged, the one failure being vd_ihp_lp's stage balance; the routed
+databases equal the working build's (sha1: vd_ihp_lp 11ef63d4, vd_ihp_eco1
+d4e97582, vd_ihp 3a10bab0, vd_asap7 cdee6ef4). After `make views`, `make
+release` gave SIGNOFF PASS on all six levels: vd_asap7 (29 checks), vd_ihp
+(30), vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30) and vd_ihp_lp
+(31, with the record check, the frozen check, the power goal and the
+rebuilt models). Release 1.3 is built from the build inputs of b856c6a.
 
 **vd_ihp_lp misses the stage balance**, which the requirements ask for and
 which sign-off does not check: `scripts/stage_balance.py` reads a spread of
@@ -297,7 +309,7 @@ Beside the release sign-off runs (clone of 817d842) it took 18 minutes. With
 the grade's bench added, a clean clone of aa13853 passed 14 of 14 steps in
 8 minutes 19 seconds, with `make signoff` running in another clone beside it,
 and a clean clone of 5485993 (release 1.2's records) on a new machine, with
-nothing else running, passed 14 of 14 in 8 minutes 45 seconds.
+nothing else running, passed 14 of 14 in 8 minutes 45 seconds. With the IHP power level's bench added, a clean clone of b856c6a with an empty HOME passed 15 of 15 steps in 14 minutes, beside the release 1.3 build in another clone.
 
 | Command | What it does |
 |---|---|
