@@ -7,6 +7,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
 KITS := asap7 ihp
+# The levels that CI doesn't place, named as their flow stages are
+EARLY_LEVELS := asap7-eco1 asap7-1g2 ihp-eco1 ihp-lp
 SIGNOFF_JOBS ?= 4
 CI_LOG := build/ci
 # A variable, because commas inside $(call) would split its arguments
@@ -25,7 +27,8 @@ IHP_PLACED = $(IHP_RESULTS)/3_place.odb
 .PHONY: test ci model-test cases bench mutants coverage place early check balance reset-xsim \
 	$(addprefix bench-,$(KITS)) $(addprefix mutants-,$(KITS)) $(addprefix coverage-,$(KITS)) \
 	$(addprefix early-,$(KITS)) $(addprefix check-,$(KITS)) $(addprefix balance-,$(KITS)) \
-	$(addprefix ci-flow-,$(KITS)) $(addprefix ci-function-,$(KITS))
+	$(addprefix ci-flow-,$(KITS)) $(addprefix ci-function-,$(KITS)) $(addprefix ci-levels-,$(KITS)) \
+	early-levels $(addprefix early-,$(EARLY_LEVELS))
 
 # CI
 
@@ -33,10 +36,12 @@ IHP_PLACED = $(IHP_RESULTS)/3_place.odb
 # summary fails the run if any step failed or left no status.
 test:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
-	-@$(MAKE) --no-print-directory -j 4 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp
+	@$(MAKE) --no-print-directory eco1-source
+	-@$(MAKE) --no-print-directory -j 6 -k SIGNOFF_JOBS=2 ci-flow-asap7 ci-flow-ihp ci-function-asap7 ci-function-ihp \
+		ci-levels-asap7 ci-levels-ihp
 	@python3 scripts/ci_summary.py $(CI_LOG) model bench-asap7 bench-ihp place-asap7 place-ihp \
 		early-asap7 early-ihp check-asap7 check-ihp reset-xsim model-eco1 bench-asap7-eco1 bench-ihp-eco1 bench-asap7-1g2 \
-		bench-ihp-lp
+		bench-ihp-lp $(addprefix early-,$(EARLY_LEVELS))
 
 # One step: $(1) name, $(2) command; the log goes to build/ci/NAME.log
 define ci_step
@@ -78,6 +83,15 @@ ci-flow-ihp:
 	$(call ci_step,early-ihp,signoff run signoff/vd_ihp.toml --early $(IHP_PLACED) --out build/signoff/early_ihp)
 	$(call ci_step,check-ihp,openroad -python -exit scripts/check_floorplan.py --kit ihp --odb $(IHP_PLACED))
 
+# The levels that CI doesn't place, held to signoff --early on their synthesized netlists
+ci-levels-asap7:
+	$(call ci_step,early-asap7-eco1,$(call early_level,asap7-eco1))
+	$(call ci_step,early-asap7-1g2,$(call early_level,asap7-1g2))
+
+ci-levels-ihp:
+	$(call ci_step,early-ihp-eco1,$(call early_level,ihp-eco1))
+	$(call ci_step,early-ihp-lp,$(call early_level,ihp-lp))
+
 # Function
 
 model-test:
@@ -106,11 +120,23 @@ reset-xsim:
 
 place: asap7-place ihp-place
 
-early: $(addprefix early-,$(KITS))
+early: $(addprefix early-,$(KITS)) early-levels
 early-asap7: asap7-place
 	signoff run signoff/vd_asap7.toml --early $(ASAP7_PLACED) --out build/signoff/early_asap7
 early-ihp: ihp-place
 	signoff run signoff/vd_ihp.toml --early $(IHP_PLACED) --out build/signoff/early_ihp
+
+# The other levels on their synthesized netlists, the file that each level's
+# configuration names as synth; $(1) is one of EARLY_LEVELS.
+early_level_toml = signoff/vd_$(subst -,_,$(1)).toml
+early_level_netlist = $(shell sed -n 's/^synth *= *"\(.*\)"$$/\1/p' $(call early_level_toml,$(1)))
+early_level = $(MAKE) --no-print-directory -j1 $(1)-synth && \
+	test -n "$(call early_level_netlist,$(1))" && \
+	signoff run $(call early_level_toml,$(1)) --early $(call early_level_netlist,$(1)) --out build/signoff/early_$(subst -,_,$(1))
+
+early-levels: $(addprefix early-,$(EARLY_LEVELS))
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	$(call early_level,$*)
 
 check: $(addprefix check-,$(KITS))
 check-asap7: asap7-place

@@ -77,7 +77,8 @@ Known limitations
 - Stage balance missed: error stage 3.973 ns, select stage 2.917 ns, a
   spread of 1.056 ns against 0.893 ns. The cause is a long wire between the
   deep tap and the sample line, which lies in two pieces across the die;
-  the fix would be a placement guide, not tried.
+  the fix would be a placement guide, not tried. The miss stands in
+  ``signoff/pending`` as ``stage_balance_ihp_lp``.
 - The mean ``clk`` arrival at slow is 0.102 ns later than release 1.1's and
   ``ring_clk``'s 0.137 ns earlier; the integration notes list both.
 - More endpoints lie within 0.5 ns of the period than on release 1.1 (110

@@ -237,10 +237,10 @@ Figures come from the runs listed in [runs/README.rst](runs/README.rst).
 
 ## Open items
 
-Nothing is on the pending list. These stand open or weak, each also in the
-release notes:
+These stand open or weak, each also in the release notes:
 
-- vd_ihp_lp misses the stage balance: 1.056 ns between the error stage
+- vd_ihp_lp misses the stage balance, listed in `signoff/pending` as
+  `stage_balance_ihp_lp`: 1.056 ns between the error stage
   (3.973 ns) and the select stage (2.917 ns) against 0.893 ns. The error
   stage's worst path crosses 24 buffers in series that setup repair strung
   along a long wire between the deep tap and the sample line, which lies in
@@ -295,21 +295,19 @@ Python 3. Nothing else is installed.
 
 ## Testing
 
-`make test` is the test command that CI runs (`.ci/run`). On both kits it runs
-`signoff run --only lock,design,bench,mutants,coverage`, the reference model's
-self-test, the four-state reset simulation, the flow through placement,
-`signoff run --early` on each placed database and the floorplan and scan
-check, for release 1.1 the patched model's self-test and `signoff run
---only lock,design,bench` of both ECO levels on the patched copy, and the
-same of the 1.2 GHz grade and of the IHP power level. In a clean
-clone of 1ad3698 with an empty HOME, on a new machine with nothing else
-running, it passed 13 of 13 steps in 7 minutes, most of it the ASAP7
-placement (6 minutes), which runs beside the IHP placement and the benches.
-Beside the release sign-off runs (clone of 817d842) it took 18 minutes. With
-the grade's bench added, a clean clone of aa13853 passed 14 of 14 steps in
-8 minutes 19 seconds, with `make signoff` running in another clone beside it,
-and a clean clone of 5485993 (release 1.2's records) on a new machine, with
-nothing else running, passed 14 of 14 in 8 minutes 45 seconds. With the IHP power level's bench added, a clean clone of b856c6a with an empty HOME passed 15 of 15 steps in 14 minutes, beside the release 1.3 build in another clone.
+`make test` is the test command that CI runs (`.ci/run`), and it fails when
+any of its steps fails. On both kits it runs `signoff run --only
+lock,design,bench,mutants,coverage`, the reference model's self-test, the
+four-state reset simulation, the flow through placement, `signoff run
+--early` on each placed database (vd_asap7 and vd_ihp) and the floorplan and
+scan check. For the four levels that it does not place (vd_asap7_eco1,
+vd_ihp_eco1, vd_asap7_1g2 and vd_ihp_lp) it runs the patched model's
+self-test, `signoff run --only lock,design,bench` on the patched copy of the
+RTL, and `signoff run --early` on each level's synthesized netlist, the file
+that its configuration names as `synth`, made by the level's own synthesis
+stage; on a netlist the early run judges the constraints in every mode and
+corner with the level's own settings (the grade's 828 ps period among them)
+but no taps.
 
 | Command | What it does |
 |---|---|
@@ -317,7 +315,8 @@ nothing else running, passed 14 of 14 in 8 minutes 45 seconds. With the IHP powe
 | `make mutants`, `make coverage` | mutants and coverage on both kits |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan and placement of both kits |
-| `make early`, `make check`, `make balance` | `signoff --early`, the floorplan check and the stage balance on the placed databases |
+| `make early` | `signoff --early` on the placed databases of both kits and on the synthesized netlists of the four other levels (`make early-levels`, or `make early-asap7-eco1` and so on) |
+| `make check`, `make balance` | the floorplan check and the stage balance on the placed databases |
 | `make asap7-final`, `make ihp-final` | each kit from synthesis to GDS, with the ECO round on the routed database (`asap7-eco`, `ihp-eco`) before the final stage; a stage reruns only when its inputs' content changes |
 | `make views` | hand-off views in `build/views/KIT`: GDS, LEF cut to the L, Liberty at the slow and at the fast corner (each written in a session with one corner; on ASAP7 with an early twin each), netlist, SPEF at both corners and the SDC of both modes |
 | `make views-check`, `make views-update` | read the LEF back into a parent with a neighbour in the notch and compare each model with the flat block; copy the LEF and models into `views/KIT` |
