@@ -192,10 +192,11 @@ west edge and ``ring_clk`` at the north edge.
 
 The ring clock may run slower than the table but never faster than a quarter
 of ``clk``, because the update handshake relies on that ratio to finish a
-transfer within 10 ring clocks. The testbench runs the ratio of exactly four
-(ring periods of 4.0 ns and 23.808 ns) as well as the nominal one. Both clocks
-must run while either reset is low, because every register has a synchronous
-reset or none.
+transfer within 10 ring clocks. It may stop outside reset, also during a
+transfer, which finishes once it runs again. The testbench runs the ratio of
+exactly four (ring periods of 4.0 ns and 23.808 ns) as well as the nominal
+one. Both clocks must run while either reset is low, because every register
+has a synchronous reset or none.
 
 The budgets count from the mean arrival of the port's clock at the block's
 registers. The SDCs take that arrival from the ``at_mean_arrival`` procedure
@@ -230,8 +231,9 @@ transfer, with an access on the first clock that the table allows.
      - 4 ``ring_clk`` periods
      - the ring register, the handshake, and in the core the target and both
        level tables, so every level reads zero while traffic goes on
-     - ``ring_shift`` and ``ring_update`` act from ring edge k + 2, where ring
-       edge k is the first to sample ``ring_rst_n`` high
+     - ``ring_shift`` acts from ring edge k + 2, and the first
+       ``ring_update`` after a ring reset comes at ring edge k + 10 or later,
+       where ring edge k is the first to sample ``ring_rst_n`` high
 
 A transfer that has started completes while the core is in reset. After a scan
 test both resets must be applied, because the chains leave scan data in the

@@ -289,9 +289,11 @@ Ring reset timing
   Registers of the ring domain are in reset at every ring edge m for which
   ring_rst_n was sampled low at ring edge m-2. The target, the level tables,
   the epoch, the acknowledge and the drain counter in the core are in reset at
-  every core edge m for which ring_rst_n was sampled low at core edge m-2. From
-  the first edge at which this reset acts, the branch metrics and the taps see
-  all levels at zero, and traffic goes on. A core reset alone keeps the target.
+  every core edge m for which ring_rst_n was sampled low at core edge m-2. The
+  pair accepted at the first core edge at which this reset acts is the first
+  whose branch metrics use zero levels, and every rebuild after that edge uses
+  zero levels until the next switch. Traffic goes on. A core reset alone keeps
+  the target.
   The four-clock minimum width makes sure that the request has been cleared
   before the core half of the handshake leaves reset, so that a short ring
   reset during a transfer cannot reload the old target.
@@ -329,7 +331,8 @@ Update handshake
 
   Branch-metric stage 1 uses the current table and tags each pair with the
   epoch. A tap rebuilds each pair with the table of its tag, so every error
-  at the ports is formed with the target that the pair's branch metrics used.
+  at the ports is formed with the target that the pair's branch metrics used,
+  or with zero levels for a pair in flight across a ring reset.
   The drain counter keeps the next switch at least D + 10 clocks after the last
   one, by which time every pair of the older epoch has left the deep tap.
 
@@ -340,7 +343,10 @@ Update spacing
   counter never holds it up. A controller must leave at least 16 ring clocks
   between ``ring_update`` pulses, and does so by construction because a new
   target takes 24 shifts. An update closer than that may be ignored, and one
-  during a transfer is ignored. Transfers complete while the core is in reset.
+  during a transfer is ignored. After a ring reset, ``ring_shift`` acts from
+  ring edge k + 2, and the first ``ring_update`` after a ring reset comes at
+  ring edge k + 10 or later, where ring edge k is the first to sample
+  ``ring_rst_n`` high. Transfers complete while the core is in reset.
 
 Scan
 ----

@@ -168,7 +168,7 @@ was left as it is.
      - Core resets of 4, 5 and 6 clocks in traffic keep the target, with a pair at the first accepting edge ``k+2`` and none at ``k+1``. Around one reset the target is (1.0, 1.0, 0, 0) with all bits 1 and samples at 2.0, so the third pair after the reset is the first output and its errors are 0.
      - 2, 4, 11
    * - ``ring_reset``
-     - A ring reset of 5 ring clocks in traffic sets the levels to zero while traffic goes on. A shift and update arrive on the first ring edge out of reset and none on the edge before, and a new target is loaded after that.
+     - A ring reset of 5 ring clocks in traffic sets the levels to zero while traffic goes on. A shift arrives on the first ring edge out of reset (``k+2``) and none on the edge before, an update at ring edge ``k+10``, the first that the interface allows, and a new target is loaded after that.
      - 2, 11
    * - ``update_in_reset``
      - A ``ring_update`` while the core is in reset is applied exactly once, and traffic follows.
@@ -243,7 +243,7 @@ Transfer phases
     minimum, from the first offset after an update at which its core half
     first acts in the phase, and once between transfers. The first ring edge
     out of each reset shifts and the edge before does nothing. After the last
-    reset that edge also issues an update.
+    reset an update follows at ring edge ``k+10``.
 
   A reset is placed by the state of the whole handshake at the first core edge
   at which it acts. For ``ring_rst_n`` that edge comes before the first ring
@@ -294,7 +294,8 @@ Transfer phases
   ``tests/cases/README.rst`` names for it. It also checks that the first core
   edge out of each ``rst_n`` reset accepts a pair and the first ring edge out
   of each ``ring_rst_n`` reset shifts. For every case it checks that each reset
-  lasts at least four clocks, and that a ``ring_update`` less than 16 ring
+  lasts at least four clocks, that no ``ring_update`` comes before ring edge
+  ``k+10`` after a ring reset, and that a ``ring_update`` less than 16 ring
   clocks after the one before meets a high request, a high synchronized
   acknowledge or the ring reset, which the interface says make it ignored. The last update of
   ``update_spacing`` came 15 ring clocks after its late update before this

@@ -60,6 +60,9 @@ RESET_LINES = 8
 TRANSFER_LINES = 8
 DRAIN_CLOCKS = 60
 SPACING = 16
+# The first ring_update after a ring reset comes at ring edge k + 10 or later,
+# where ring edge k is the first to sample ring_rst_n high.
+RING_RESET_UPDATE = 10
 
 
 class Channel:
@@ -717,10 +720,13 @@ def case_ring_reset(case):
     reset_line = update + 30
     case.ring_until(reset_line)
     case.ring_add(5, rst_n=0)
+    release = len(case.ring)
     case.ring_add(2)
+    # the word shifts from ring edge k + 2, with an update at k + 10 and one after the word
     word = vd.ring_word(SECOND_TARGET)
-    case.ring_add(update=1, data=word & 1, shift=1)
-    case.ring_shift_word(word >> 1, vd.RING_BITS - 1)
+    first_update = release + RING_RESET_UPDATE
+    for position in range(vd.RING_BITS):
+        case.ring_add(update=int(len(case.ring) == first_update), data=(word >> position) & 1, shift=1)
     second_update = len(case.ring)
     case.ring_add(update=1)
     end = traffic_start(case, second_update) + 300
@@ -730,9 +736,10 @@ def case_ring_reset(case):
     case.core_until(begin)
     case.core_stream(end - begin)
     case.finish()
-    case.facts.append("ring reset of 5 ring clocks in traffic, shift and update on the first edge out of reset")
-    case.facts.append(f"ring reset lines {reset_line} to {reset_line + 4}, access at line {reset_line + 7}, "
-                      f"new target (8, 11, 3, -2) updated at line {second_update}")
+    case.facts.append("ring reset of 5 ring clocks in traffic, shift from the first edge out of reset (k + 2), "
+                      "update at k + 10")
+    case.facts.append(f"ring reset lines {reset_line} to {reset_line + 4}, shift from line {reset_line + 7}, "
+                      f"update at line {first_update}, new target (8, 11, 3, -2) updated at line {second_update}")
 
 
 def case_update_in_reset(case):
@@ -1086,11 +1093,11 @@ def case_ring_reset_phases(case):
         case.phase_events.append(("ring_rst_n", reset_line, phase))
         ring_shift_until(case, spaced + SPACING + 8)
 
-    # one between transfers, with an update as well on the first edge out of reset
+    # one between transfers, with a shift from the first edge out of reset and an update at k + 10
     reset_line = len(case.ring)
     case.ring_add(4, rst_n=0)
     case.ring_add(2)
-    quiet_update = len(case.ring)
+    quiet_update = reset_line + 4 + RING_RESET_UPDATE
     ring_shift_until(case, quiet_update + SPACING, update_at=(quiet_update,))
     case.phase_events.append(("ring_rst_n", reset_line, "idle"))
     last = case.ring_load(SECOND_TARGET)
@@ -1100,7 +1107,7 @@ def case_ring_reset_phases(case):
     traffic_to_end(case, begin, last)
     for _, line, phase in case.phase_events:
         case.facts.append(f"ring_rst_n low from line {line} for 4 lines, acting in {phase}")
-    case.facts.append("a shift on the first ring edge out of each reset, with an update after the last, "
+    case.facts.append("a shift on the first ring edge out of each reset, with an update at k + 10 after the last, "
                       f"new target (8, 11, 3, -2) updated at line {last}")
 
 
@@ -1120,7 +1127,8 @@ CASES = {
 
 
 def check_specification_limits(case):
-    """Resets of at least four clocks, and an update closer than 16 ring clocks only where the interface ignores it."""
+    """Resets of at least four clocks, no ring_update within 10 ring clocks of a ring reset's release, and an
+    update closer than 16 ring clocks only where the interface ignores it."""
     for lines, split in ((case.core, vd.split_core_line), (case.ring, vd.split_ring_line)):
         levels = [split(line)[0] for line in lines] + [1]
         lows = [j for j in range(len(levels)) if levels[j] == 0 and (j == 0 or levels[j - 1])]
@@ -1130,6 +1138,11 @@ def check_specification_limits(case):
 
     states, acting = handshake_states(case, case.core, case.ring)
     updates = [j for j, line in enumerate(case.ring) if vd.split_ring_line(line)[1]]
+    ring_levels = [vd.split_ring_line(line)[0] for line in case.ring]
+    for k in (j for j in range(1, len(ring_levels)) if ring_levels[j] and not ring_levels[j - 1]):
+        early = [j for j in updates if k <= j < k + RING_RESET_UPDATE]
+        assert not early, (f"{case.kit} {case.name}: ring_update at line {early[0]} is ring edge k + {early[0] - k}, "
+                           f"where ring edge k = {k} is the first to sample ring_rst_n high")
     for previous, line in zip(updates, updates[1:]):
         state = states[("ring", line)]
         ignored = state["req"] or state["ack_sync"][1] or line in acting["ring_rst_n ring"]
