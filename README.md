@@ -307,7 +307,11 @@ RTL, and `signoff run --early` on each level's synthesized netlist, the file
 that its configuration names as `synth`, made by the level's own synthesis
 stage; on a netlist the early run judges the constraints in every mode and
 corner with the level's own settings (the grade's 828 ps period among them)
-but no taps.
+but no taps. In a clean clone of 80bef21 with an empty HOME, with nothing
+else running, it passed 19 of 19 steps in 7 minutes 48 seconds, most of it
+the ASAP7 placement (7 minutes 19 seconds), beside which the IHP placement,
+the benches and the four early runs (36 to 93 seconds each, synthesis
+included) ran.
 
 | Command | What it does |
 |---|---|
