@@ -583,6 +583,16 @@ figure.
      - 0 router markers, DRC clean
      - 480,841 um2 routed
      - ihp_lp
+   * - release-1.3-r2
+     - a68bfc1 + ECO 1
+     - checkout of 97a01cf on a new machine, empty build folder, with the ring_reset and ring_reset_phases cases' first update after a ring reset at ring edge k + 10: make -j4 signoff SIGNOFF_RECORD= 42 of 43 steps in 93 minutes (stage balance of vd_ihp_lp failed, listed as stage_balance_ihp_lp); every whole run SIGNOFF PASS with gatesim 24 of 24 on the new cases and record 21 of 21 against runs/signoff.csv; databases equal to those above (vd_asap7 cdee6ef4, vd_ihp 3a10bab0, vd_ihp_eco1 d4e97582, vd_ihp_lp 11ef63d4); make -j3 release in 15 minutes: SIGNOFF PASS on vd_asap7 (29), vd_ihp (30), vd_asap7_eco1 (30), vd_ihp_eco1 (31), vd_asap7_1g2 (30), vd_ihp_lp (31)
+     - +0.167 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 480,841 um2 routed
+     - ihp_lp
 
 The project's own checks on asap7-final-2 and ihp-final-4 (floorplan, stage
 balance, scan shift, SLVT share, reset simulation) are in the record
